@@ -1,0 +1,343 @@
+Scad-WBE plan
+=============
+
+Scad-WBE is the result-distribution and host writeback engine of the
+collective-offload NIC. It takes reduced 256-byte chunks from the reduction
+engine, reorders them per rank, applies each operation's strided descriptor,
+translates I/O pages to host pages and writes the result to host memory over
+a 512-bit AXI4 write master. Each rank ends with a flag write and a
+completion record. The block is implemented flat in ASAP7 as ``scad_wbe``
+at 1.125 GHz.
+
+The ports, registers and formats are specified in ``doc/interface.rst``.
+This document covers the structure, clocking, sizing and floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - Ingress
+     - ``wbe_ingress``
+     - core
+     - West port, beat count, slot and context allocation, two-entry write
+       buffer
+   * - Staging
+     - ``wbe_staging``
+     - core
+     - Eight 256x64 macros in two banks, bank arbitration, read register
+   * - Release
+     - ``wbe_release``
+     - core
+     - Slot table, 8 rank contexts, in-order drain per rank by page run
+   * - Address generation
+     - ``wbe_addrgen``
+     - core
+     - Descriptor table (two 128x64 macros), element addresses, page splits
+   * - Translation
+     - ``wbe_xlate``
+     - core
+     - 64x256 macro, 64 sets of 4 ways, misses to North, invalidation
+   * - Host write
+     - ``wbe_hostwr``
+     - core, half
+     - Command and data FIFOs, 256-to-512 gearbox, AW, W and B, flags
+   * - Tracker
+     - ``wbe_tracker``
+     - half
+     - ``TRACKER_ENTRIES`` outstanding writes, oldest-by-ID retire
+   * - Completion
+     - ``wbe_complete``
+     - core
+     - 256x32 macro of per-rank words, completion records
+   * - North port
+     - ``wbe_north``
+     - quarter
+     - Boundary registers of ``dsc``, ``xlt`` and ``cpl``
+   * - Registers
+     - ``wbe_regs``
+     - mgmt, core
+     - South port, register file, handshake to the core domain
+   * - Clocks and resets
+     - ``wbe_clocking``
+     - all
+     - Dividers, bypass and test muxes, reset synchronizers
+
+Cells that must not be restructured sit behind wrappers: ``wbe_sram_256x64``,
+``wbe_sram_128x64``, ``wbe_sram_64x256`` and ``wbe_sram_256x32`` (one per
+macro type), ``wbe_icg`` (ICGx*_ASAP7_75t_R), ``wbe_sync`` (two-flop
+synchronizer), ``wbe_clock_mux`` and ``wbe_clock_divider``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organisation
+   * - Staging
+     - ``fakeram_256x64``
+     - 8
+     - Two banks of four. Beat ``b`` of slot ``s`` is in bank ``b[0]`` at
+       word ``{s, b[2:1]}``; macro ``m`` of a bank holds bits ``[64m+63:64m]``.
+   * - Descriptors
+     - ``fakeram7_128x64``
+     - 2
+     - Descriptor bits ``[63:0]`` and ``[127:64]``, one word per descriptor.
+   * - Translation
+     - ``fakeram7_64x256``
+     - 1
+     - One word per set. Way ``w`` is bits ``[64w+63:64w]``: ``[63:36]`` tag
+       (page bits 33 to 6), ``[35:0]`` host page.
+   * - Completion
+     - ``fakeram7_256x32``
+     - 1
+     - One word per rank number: ``[16:0]`` chunks, ``[17]`` fault, ``[18]``
+       write error, ``[25:19]`` descriptor index.
+
+Every macro has one port and no write mask. A wrapper has the ports ``clk``,
+``ce``, ``we``, ``addr``, ``wdata`` and ``rdata``; a read returns the word on
+``rdata`` in the next cycle, and ``rdata`` is not used after that cycle. A
+read and a write of one macro never happen in the same cycle. The project
+keeps its own behavioural model of each macro in ``rtl/models``.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``core_clk``
+     - port
+     - 888.889 ps
+     - Reference. All datapath memories.
+   * - ``half_clk``
+     - 2:1 divider on ``core_clk``
+     - 1777.778 ps
+     - AXI boundary and tracker.
+   * - ``quarter_clk``
+     - 4:1 divider on ``core_clk``
+     - 3555.556 ps
+     - North boundary.
+   * - ``mgmt_clk``
+     - port
+     - 5 ns
+     - Register port.
+
+- Both dividers are ``core_clk`` flip-flops in ``wbe_clock_divider``, placed
+  beside the ``core_clk`` pin. The quarter flop toggles only in the cycle in
+  which the half flop rises, so each ``quarter_clk`` rising edge is also a
+  ``half_clk`` and a ``core_clk`` rising edge.
+- The dividers are reset only by ``div_rst_n``, which has no synchronizer and
+  is timed with an input delay. Every block that divides from this root then
+  starts on the same edge. ``core_rst_n`` never stops the dividers.
+- Each divided clock leaves the divider through a bypass mux
+  (``wbe_clock_mux``), and the generated clock is defined on the mux output,
+  not on the flop. In test mode the mux passes ``core_clk`` through a delay
+  that matches the divider's clock-to-output, so the half and quarter trees
+  keep their functional latency. A second mux passes ``core_clk`` to the
+  management tree in test mode; that tree is built to the core tree's
+  latency at the mux.
+- ``wbe_clocking`` gives the core domain copies of the divider phase:
+  ``half_last`` is 1 in the ``core_clk`` cycle that ends at a ``half_clk``
+  rising edge, and ``quarter_last`` likewise. A core register that a divided
+  domain reads changes only in such a cycle, or holds its value for the whole
+  divided period, and a core register that reads a divided register samples
+  only in such a cycle. Every crossing between ``core_clk`` and a divided
+  clock is therefore timed in one core period, without a multicycle path.
+- ``mgmt_clk`` is asynchronous. Its crossings use ``wbe_sync`` on a
+  four-phase handshake, and the held data beside it is bounded with
+  ``set_max_delay -ignore_clock_latency`` and cut for hold.
+
+Resets
+~~~~~~
+
+- ``core_rst_n`` passes through a plain two-flop synchronizer on
+  ``core_clk``; its output is the functional reset of the core, half and
+  quarter domains, asserted and released on ``core_clk`` edges. The half and
+  quarter registers read it over paths timed in one core period. A reset that
+  fell asynchronously into thousands of flip-flops through their D logic
+  could corrupt a macro write in flight, such as a descriptor write that must
+  survive the reset, so the functional reset never asserts asynchronously.
+- A second signal, asserted asynchronously by ``core_rst_n`` and released by
+  the functional reset's synchronizer output, gates every ready and valid
+  output, so no port accepts a transfer while the logic behind it is in reset.
+- ``mgmt_rst_n`` is handled the same way on ``mgmt_clk``.
+- Functional flip-flops have a synchronous reset, since ASAP7's scan
+  flip-flops have no asynchronous one. The synchronizer flops are not scanned.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Clocks
+   * - ``func``
+     - ``constraints/func.sdc``
+     - ``core_clk``, ``half_clk``, ``quarter_clk``, ``mgmt_clk``
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - ``core_clk`` at 10 ns only
+
+In shift mode ``test_mode`` and ``scan_en`` are 1, the bypass muxes pass
+``core_clk`` to the half and quarter trees and the test mux passes it to the
+management tree, so one scan clock shifts every chain. Clock gates take
+``scan_en`` on their test enable.
+
+Data path
+---------
+
+Ingress counts beats, takes a free slot at each chunk's first beat and finds
+or allocates the rank's context. It writes beat ``b`` to bank ``b[0]``.
+Release reads a slot's beats alternating banks in the same way. A read has
+priority over a write in its bank, and the losing write waits in the
+two-entry write buffer, after which the two streams run out of phase and no
+longer collide.
+
+Release keeps a context for each rank in progress: rank, descriptor, next
+chunk index, element position within the chunk, next element IOVA, current
+and next host page, chunk count. A context is allocated by the first chunk
+of a rank and freed when the completion record of its rank has been
+transferred. A slot can drain when its index equals its context's next index.
+Release picks contexts round robin and drains one run at a time, a run being
+the part of an element (or of a unit-stride chunk) in one page. Since a rank
+drains in index order, address generation adds the stride for each element
+and needs no multiplier.
+
+Each context looks up a page when it enters it, and the following page at the
+same time, so a unit-stride rank asks for its next translation 16 chunks
+before it needs it. A run whose page is not held waits, and only its context
+waits. After a rank's last chunk, release issues the flag write with the
+translated flag page.
+
+Host write keeps the per-rank order because it issues AWs in the order of its
+command queue and AWID is the rank. A flag waits outside that queue, in a
+register of its context, until the rank's data responses are all back, so it
+blocks no other rank. The tracker retires the oldest entry of the returned
+BID. A dropped write's entry is retired inside the block when it is the
+oldest entry of its rank. Completion counting keeps one word per rank number,
+read and written once for each retired write, and sends the record at the
+flag's retirement.
+
+Unit interfaces
+---------------
+
+Front end to host write (``core_clk``). One command per write (AXI burst),
+data or flag, in issue order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``wcmd_valid``, ``wcmd_ready``
+     - 1
+     - Handshake.
+   * - ``wcmd_ctx``
+     - 3
+     - Context of the rank.
+   * - ``wcmd_rank``
+     - 8
+     - Rank (AWID).
+   * - ``wcmd_addr``
+     - 48
+     - Host byte address.
+   * - ``wcmd_len``
+     - 2
+     - Beats minus one.
+   * - ``wcmd_small``
+     - 1
+     - Element under 64 bytes: one half-beat of data, replicated.
+   * - ``wcmd_size``
+     - 3
+     - Element size code, for the strobes of a small element.
+   * - ``wcmd_flag``
+     - 1
+     - Flag write. No data follows.
+   * - ``wcmd_value``
+     - 16
+     - Flag value.
+   * - ``wcmd_dsc``
+     - 7
+     - Descriptor index, for the completion record.
+   * - ``wcmd_fault``
+     - 1
+     - Translation fault: no AW or W, answered inside the block with an
+       error. Its data still follows and is discarded.
+   * - ``wcmd_chunk_end``
+     - 1
+     - Last write of a chunk.
+   * - ``wcmd_epoch``
+     - 1
+     - Invalidation epoch of the translation used.
+
+Front end to host write data (``core_clk``): ``wdat_valid``,
+``wdat_ready``, ``wdat_data[255:0]``. A full run of ``n`` beats sends ``2n``
+half-beats in address order, low half first. A small element sends one
+half-beat in which every byte lane ``l`` holds element byte ``l % E``.
+
+Host write to the front end: ``ctx_free_valid`` and ``ctx_free_id[2:0]``,
+a one-cycle pulse when a context's completion record has been transferred
+on ``cpl_*``; ``epoch_busy[1:0]``, bit ``e`` set while a write of epoch
+``e`` is in host write or the tracker.
+
+North to the front end (``core_clk`` side of ``wbe_north``): descriptor
+writes ``dw_valid``, ``dw_ready``, ``dw_index[6:0]``, ``dw_data[127:0]``;
+translation requests ``xreq_valid``, ``xreq_ready``, ``xreq_data[63:0]``;
+responses ``xrsp_valid``, ``xrsp_ready``, ``xrsp_data[63:0]``. Completion to
+North: ``crec_valid``, ``crec_ready``, ``crec_data[63:0]``. The formats are
+those of the ports.
+
+Registers and the core domain: event pulses ``ev_chunk_in``,
+``ev_burst_out``, ``ev_completion``, ``ev_xlt_lookup``, ``ev_xlt_miss``;
+sticky sets ``set_desc_mismatch``, ``set_ctx_overflow``, ``set_xlt_fault``,
+``set_write_error``; ``inval_start`` (pulse to translation) and
+``inval_busy`` (from translation, which combines it with ``epoch_busy``).
+
+Latencies and sizing
+--------------------
+
+The throughput figure assumes two latencies of the neighbours, which the
+testbench's models use:
+
+- write response: 200 ns from the AW transfer to the B transfer of the same
+  write;
+- translation: 80 ns from the ``xlt_req`` transfer to ``xlt_rsp_valid``.
+
+At unit stride a chunk is one burst of four beats every 8 core cycles
+(7.11 ns). To keep the W channel busy, the tracker must hold every burst
+issued during one response latency plus the time to retire an entry, about
+four ``half_clk`` cycles (7.1 ns), and a page split adds one burst every 16
+chunks:
+
+.. math::
+
+   N \ge \frac{200 + 7.1}{7.11} \cdot \frac{17}{16} = 30.9
+
+so ``TRACKER_ENTRIES`` is never set below 32. The value above that is chosen
+after the first synthesis to bring the placed design nearest 50,000 cells.
+
+A translation is asked for 16 chunks (113.8 ns) before a unit-stride rank
+needs it. The 80 ns service latency plus four ``quarter_clk`` cycles of
+boundary registers (14.2 ns) fits inside that, so a long rank into fresh
+pages keeps the W channel full.
+
+The W channel carries exactly the data rate. A flag write costs one W beat
+(two core cycles), so a rank of ``C`` chunks takes ``8 + 2/C`` core cycles a
+chunk.
