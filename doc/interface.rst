@@ -311,7 +311,10 @@ If any data write of the rank was dropped for a translation fault, or
 received an error response, no flag write is sent. The completion record
 reports the error instead, so a host that polls the flag never sees a rank as
 done whose data is incomplete. A fault on the flag's own page also suppresses
-the flag write.
+the flag write: the flag then takes a tracker entry, and the record is sent
+at its retirement with the fault bit set. An error response to the flag
+sets the record's write error bit. When no flag entry is made at all, the
+record is sent at the last retirement of the rank.
 
 Ordering
 ~~~~~~~~
@@ -321,8 +324,11 @@ Ordering
   order.
 - A rank's flag write is issued after the response of each of its data
   writes, and its completion record is sent after the flag's response.
-- Responses that share an ID return in order, as AXI requires, so the block
-  retires the oldest outstanding write of the returned ID.
+- Responses that share an ID return in order, as AXI requires. A write
+  response marks the oldest write of its ID that was sent on AW and is not
+  yet marked. The tracker entries of one ID retire in issue order, each when
+  it is marked or, for a dropped write, when it is the oldest entry of its
+  ID.
 - At most ``TRACKER_ENTRIES`` writes are outstanding, counting dropped
   writes and flags (see Tracker).
 
@@ -421,13 +427,16 @@ keeps its position within the chunk while other contexts go on.
 A fault response is kept as the page's translation for that rank only: every
 write of the rank into that page is dropped, takes a tracker entry and
 completes with an error in order with the rank's other writes. Faults are not
-cached.
+cached. ``STATUS.XLT_FAULT`` is set when a write is dropped, so a fault on a
+page that no write uses is not reported. A context that is freed discards the
+responses to its outstanding requests and sends them no more.
 
 Invalidation (``CONTROL.INVALIDATE``):
 
 - clears every valid bit of the cache and the pages held by every context;
 - marks every outstanding request stale, so that its response is discarded
-  and the request is sent again;
+  and the request is sent again (a stale request keeps its tag);
+- clears the faults held by contexts;
 - is reported complete (``STATUS.INVALIDATE_BUSY`` falls) only after every
   write translated before the invalidation has received its response.
 
@@ -501,6 +510,9 @@ block lowers ``reg_ack``. The host raises the next request only after
      - RW
      - core
      - ``[0]`` INVALIDATE: writing 1 starts an invalidation. Reads as 0.
+       A 1 written while ``INVALIDATE_BUSY`` is set starts the next
+       invalidation when the current one completes, and
+       ``INVALIDATE_BUSY`` stays set until then.
    * - ``0x0C``
      - ``STATUS``
      - RO, W1C

@@ -212,8 +212,9 @@ longer collide.
 Release keeps a context for each rank in progress: rank, descriptor, next
 chunk index, element position within the chunk, next element IOVA, current
 and next host page, chunk count. A context is allocated by the first chunk
-of a rank and freed when the completion record of its rank has been
-transferred. A slot can drain when its index equals its context's next index.
+of a rank and freed when completion counting makes the record of its rank.
+The reduction engine cannot reuse the rank number before the record is
+transferred, so the context is always free by then. A slot can drain when its index equals its context's next index.
 Release picks contexts round robin and drains one run at a time, a run being
 the part of an element (or of a unit-stride chunk) in one page. Since a rank
 drains in index order, address generation adds the stride for each element
@@ -227,12 +228,19 @@ translated flag page.
 
 Host write keeps the per-rank order because it issues AWs in the order of its
 command queue and AWID is the rank. A flag waits outside that queue, in a
-register of its context, until the rank's data responses are all back, so it
-blocks no other rank. The tracker retires the oldest entry of the returned
-BID. A dropped write's entry is retired inside the block when it is the
-oldest entry of its rank. Completion counting keeps one word per rank number,
-read and written once for each retired write, and sends the record at the
-flag's retirement.
+register of its context, so it blocks no other rank. Each context counts its
+data writes from the cycle release hands them to host write until they
+retire. The flag is ready once the rank's last chunk has been released and
+that count is zero, and it is suppressed by the context's failed bit, which
+is set when a dropped write or an error response of the rank retires. At the
+AW port a ready flag goes ahead of the command queue.
+
+A write response marks the oldest entry of its BID that was sent on AW. The
+oldest entry of each rank retires when it is marked or dropped, one
+retirement per ``half_clk`` cycle. Completion counting keeps one word per
+rank number, reads it in the ``half_last`` cycle of a retirement and writes
+it back in the next, and makes the record at the flag's retirement, or at
+the rank's last retirement when the flag is suppressed.
 
 Unit interfaces
 ---------------
@@ -293,8 +301,7 @@ half-beats in address order, low half first. A small element sends one
 half-beat in which every byte lane ``l`` holds element byte ``l % E``.
 
 Host write to the front end: ``ctx_free_valid`` and ``ctx_free_id[2:0]``,
-a one-cycle pulse when a context's completion record has been transferred
-on ``cpl_*``; ``epoch_busy[1:0]``, bit ``e`` set while a write of epoch
+a one-cycle pulse when completion counting makes a context's record; ``epoch_busy[1:0]``, bit ``e`` set while a write of epoch
 ``e`` is in host write or the tracker.
 
 North to the front end (``core_clk`` side of ``wbe_north``): descriptor

@@ -1,0 +1,195 @@
+Scad-WBE design review
+======================
+
+The plan was reviewed before design work by working concrete cases through
+it: ordinary operation, limits and errors, resets and mode changes, and the
+timing and area budgets. Each finding below came with a failing case, and
+the plan was changed before the RTL was written. A second reading of the
+plan against the requirements found six more cases (S1 to S6), which the
+specification settles in the same way.
+
+Every serious finding is covered by a named testbench run (``+test=NAME``,
+see ``tb/README.rst``) or by a flow run. Where a run is still missing or
+fails, the table says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Unit stride enters a new 4 KB page every 16 chunks. A blocking miss
+       of 12 or more cycles at each crossing gives about 8.75 cycles a
+       chunk against 8.0, since East has no spare bandwidth.
+     - high
+     - Each context looks up its next page when it enters a page. A miss
+       stalls only its own context. The translation latency is fixed in the
+       plan.
+     - ``workload`` (fresh pages, ``cycles_per_chunk``)
+   * - R2
+     - Eight ranks with buffers 2 MB apart move in step. With the set taken
+       from IOVA bits 17 to 12 all eight current pages share one four-way
+       set and every lookup misses.
+     - medium
+     - XOR-folded set index. One lookup per page per context.
+     - ``xlate`` (eight 2 MB-aligned ranks, ``XLT_MISSES`` checked)
+   * - R3
+     - The 64x256 macro has no write mask. A fill of one way rewrites the
+       other three while their valid bits stay set, so later hits return
+       stale or zero pages.
+     - high
+     - A fill writes the whole set with one way replaced. The macro models
+       have no mask.
+     - ``xlate`` (fill into a set with three valid ways, then a hit on
+       each)
+   * - R4
+     - W carries exactly the data rate. A rank of C chunks takes 8 + 2/C
+       cycles a chunk over its flag, and a short run at West hides it.
+     - medium
+     - The figure is measured on W data beats of one long rank with staging
+       full. The flag cost is stated and a second figure gives the
+       interleaved rate.
+     - ``workload``, ``interleaved``
+   * - R5
+     - A divider released through a synchronizer can start one core period
+       off the neighbour's, leaving 136 ps of a 700 ps budget. A core reset
+       alone restarts the dividers at an arbitrary phase.
+     - high
+     - Dividers reset only by ``div_rst_n``, synchronous and timed. The
+       core reset never stops them. Port outputs are gated by the
+       asynchronous reset.
+     - ``core_reset`` (phase against a reference started from
+       ``div_rst_n``, through core resets); phase assertions in every run
+   * - R6
+     - A core reset after two of four W beats leaves the slave waiting for
+       two more, and every later burst is shifted. A stale B retires a new
+       entry, and a stale translation response fills the wrong page.
+     - high
+     - ``core_rst_n`` is the interface reset of the neighbours too, and the
+       testbench resets its models with it.
+     - ``core_reset`` (AW and W stalled mid-burst, traffic from the first
+       cycle after)
+   * - R7
+     - A completion word survives a core reset. The restarted rank reports
+       a wrong count or an error, or is judged done early.
+     - high
+     - 256 valid flops cleared by the reset. An invalid word reads as zero.
+     - ``core_reset`` (same rank reused in the first cycle after)
+   * - R8
+     - A fault on a rank's last chunk issues no AW, so no B returns and the
+       flag and completion never come. Eight such ranks block every context.
+     - high
+     - Each dropped write takes a tracker entry that is answered inside the
+       block with an error, in order with its rank.
+     - ``faults`` (fault on the last chunk, record with the fault bit)
+   * - R9
+     - A miss is sent, software invalidates, and the old response then
+       fills. Later writes go to a freed host page.
+     - high
+     - Outstanding requests are marked stale at an invalidation. Their
+       responses are discarded and the requests sent again.
+     - ``xlate`` (invalidation between ``xlt_req`` and ``xlt_rsp``)
+   * - R10
+     - Operation B on rank 5 starts before A's flag response. A's record
+       counts B's responses and its clear wipes B's count.
+     - medium
+     - Reorder contract: a rank number is not reused while its rank is in
+       progress. Ingress flags a descriptor mismatch.
+     - sender model in every run; ``contract`` (mismatch status)
+   * - R11
+     - The cell-count rule can shrink the tracker below the latency that it
+       must cover. 32 entries cover about 228 ns, and at 400 ns a chunk
+       takes about 14 cycles.
+     - medium
+     - A write-response latency of 200 ns is fixed in the plan, and
+       ``TRACKER_ENTRIES`` is never set below 32.
+     - sizing in ``doc/plan.rst``; ``workload`` at 200 ns
+   * - R12
+     - In shift mode the bypass skips the divider's clock-to-output, and the
+       management tree is about 230 ps shorter than the core tree, so skew
+       and hold fail between the trees.
+     - high
+     - Bypass input delayed to match the divider. Management tree built to
+       the core tree's latency at its test mux. Skew and hold measured in
+       both modes.
+     - clock report in both modes; shift-mode hold at FF (not run yet: the
+       clock tree is not built)
+   * - R13
+     - The north macro row (translation, two descriptor macros, completion
+       and pin strips) is about 95 um wide in a 75 um region.
+     - low
+     - Descriptor macros stacked and facing the translation macro across
+       one strip. The outline at freeze keeps room.
+     - floorplan run and picture
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A context holds host pages H1 and H2 with no request outstanding.
+       Software invalidates and hands both pages to another process. The
+       context keeps using them, and so do writes already translated.
+     - high
+     - Invalidation also clears the pages held by every context.
+       ``INVALIDATE_BUSY`` stays set until every write translated before it
+       has received its response.
+     - ``xlate`` (invalidation while contexts hold pages)
+   * - S2
+     - After a core reset the macro still holds an old way. Two misses in
+       one set each keep the set as read at the miss. The second fill
+       writes its copy back and revives the old way with its valid bit set.
+     - high
+     - A fill reads the set again when the response arrives, merges the new
+       way and writes it. No other fill of the set comes between.
+     - ``xlate`` (two overlapping misses in one set after a core reset)
+   * - S3
+     - A strided chunk can touch four or more pages (64-byte elements at a
+       4 KB stride), more than a context holds. The chunk never drains, or
+       stops half way in the shared read path and stalls every rank.
+     - high
+     - Drain by run within a page. The element position stays in the
+       context while it waits, and other contexts go on.
+     - ``strided`` (a chunk spanning many pages)
+   * - S4
+     - "Ranks in progress" read as "ranks still being sent" lets a ninth
+       rank arrive while eight contexts wait for translations. Its chunk has
+       no context.
+     - medium
+     - A rank is in progress until its completion record is transferred. At
+       most eight, asserted at the West port. A ninth finds no context, sets
+       ``CONTEXT_OVERFLOW`` and waits.
+     - sender assertion in every run; ``contract`` (context overflow)
+   * - S5
+     - A translation fault or an error response drops part of a rank's
+       data, but the flag is still written with its normal value, so the
+       host reads old memory as a result.
+     - high
+     - No flag write after a failed write of the rank. The flag's entry is
+       answered inside the block with an error, and the record follows.
+     - ``faults`` (flag suppressed on a fault and on SLVERR)
+   * - S6
+     - ``core_rst_n`` falls just before a clock edge while a descriptor
+       write is in the macro's input registers. Some address flops clear and
+       the write enable does not, so a kept descriptor is overwritten.
+     - high
+     - Functional resets come from a plain two-flop synchronizer, so they
+       assert on a clock edge too. The asynchronous reset only gates the
+       ports.
+     - ``core_reset`` (descriptors written before the reset intact); the
+       reset structure is also checked by sign-off's crossings check
