@@ -370,8 +370,9 @@ North: descriptors, translation and completion (``quarter_clk``)
      - out
      - Completion record, below.
 
-A descriptor write takes effect for ranks whose first chunk arrives after
-it. Writing a descriptor that a rank in progress uses breaks contract rule 5,
+A descriptor write takes effect for ranks whose first chunk arrives at
+least 8 ``core_clk`` cycles (two ``quarter_clk`` periods) after its
+``dsc`` transfer. Writing a descriptor that a rank in progress uses breaks contract rule 5,
 and that rank may then use either value. Descriptors survive a core reset.
 
 The translation service returns exactly one response for each request, with
@@ -416,7 +417,11 @@ P[33:30]``, so buffers aligned to large powers of two spread over the sets.
 Each rank's context holds its current and its next host page. It looks a page
 up once, when it enters the page, and looks up the following page at the same
 time. A miss sends a request and stalls only its own context. A lookup that
-hits costs no request. Which way a fill replaces is free (pseudo-LRU), but a
+hits costs no request. After the rank's last chunk has been released, the
+flag page is looked up too, unless it is one of the two pages that the
+context holds. Misses of two contexts on one page are not merged, so the
+number of requests (``XLT_MISSES``) is the number of such lookups that
+miss. Which way a fill replaces is free (pseudo-LRU), but a
 fill never disturbs the other three ways of its set.
 
 A chunk is drained one run at a time, a run being the part of an element, or
