@@ -98,7 +98,13 @@ together with the block.
   ``core_rst_n`` rises is handled normally: the port's ready may be low for a
   few cycles, but the transfer completes once ready is 1.
 
-``mgmt_rst_n`` resets the register port only.
+``core_rst_n`` is held low for at least 2 ``core_clk`` cycles. The block
+holds its functional reset until a ``quarter_clk`` edge has passed with it
+applied, so every domain sees even the shortest pulse, and releases it up to
+8 ``core_clk`` cycles after ``core_rst_n`` rises.
+
+``mgmt_rst_n`` resets the register port only. It is held low for at least 2
+``mgmt_clk`` cycles.
 
 - While it is 0, ``reg_ack`` is 0.
 - A register handshake in flight is abandoned. The neighbour abandons it

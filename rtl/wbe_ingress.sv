@@ -55,8 +55,15 @@ module wbe_ingress (
   logic       first;
   logic       bank;
 
-  assign chk_ready = ready_q && port_en;
-  assign xfer = chk_valid && chk_ready;
+  // The port gate takes the asynchronous enable. The transfer logic uses the
+  // ready register alone, so the asynchronous reset never reaches a D input.
+  wbe_port_gate u_ready_gate (
+    .d  (ready_q),
+    .en (port_en),
+    .q  (chk_ready)
+  );
+
+  assign xfer = chk_valid && ready_q;
   assign first = (beat == 3'd0);
   assign bank = beat[0];
 
