@@ -1,0 +1,78 @@
+# COMMANDS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# VERSIONS
+SYNTH_VERSION := 0.19.0
+PNR_VERSION := 0.25.0
+SIM_VERSION := 2026-12-14
+EQUIV_VERSION := 0.14.0
+
+# THREADS
+SYNTH_THREADS := 8
+TOOL_THREADS := 4
+
+# Runs a Tcl script in the router and stops at its first error.
+PNR_SCRIPT = $(PNR) -threads $(TOOL_THREADS) -exit
+
+.PHONY: tools-check
+tools-check:
+	$(SYNTH) --version | grep -q '^gatesyn $(SYNTH_VERSION) '
+	$(PNR) -version | grep -q '^$(PNR_VERSION) laypnr '
+	$(SIM) --version | grep -q '^poppy $(SIM_VERSION) '
+	$(EQUIV) --version | grep -q '^eqcheck $(EQUIV_VERSION) '
+
+# SYNTHESIS
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/scad_wbe.v
+SYNTH_FLAVOURS := RVT,LVT
+TRACKER_ENTRIES ?=
+
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl | build-root
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl out=$(SYNTH_DIR) \
+	    threads=$(SYNTH_THREADS) flavours=$(SYNTH_FLAVOURS) tracker=$(TRACKER_ENTRIES) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/summary.rpt
+
+# Cell counts at each accepted tracker size, and by unit with the units kept
+# apart. Neither netlist goes on to layout.
+SIZE_DIR := build/synth_sizes
+TRACKER_SIZES := 32 64 96
+
+.PHONY: synth-sizes
+synth-sizes: | build-root
+	mkdir -p $(SIZE_DIR)
+	for entries in $(TRACKER_SIZES); do \
+	  $(SYNTH) tools/synth.tcl out=$(SIZE_DIR)/tracker_$$entries threads=$(SYNTH_THREADS) \
+	      flavours=$(SYNTH_FLAVOURS) tracker=$$entries > $(SIZE_DIR)/tracker_$$entries.log 2>&1 || exit 1; \
+	done
+	$(SYNTH) tools/synth.tcl out=$(SIZE_DIR)/units threads=$(SYNTH_THREADS) \
+	    flavours=$(SYNTH_FLAVOURS) units=1 > $(SIZE_DIR)/units.log 2>&1
+	for entries in $(TRACKER_SIZES); do \
+	  printf '%s entries: ' $$entries; head -n 1 $(SIZE_DIR)/tracker_$$entries/summary.rpt; \
+	done
+
+# EQUIVALENCE
+# The checker refuses paths through a symbolic link and inputs in its own
+# folder, so it runs in the real build folder with its inputs in in/.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR := build/eqcheck
+EQUIV_WALL := 1200
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) | build-root
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top scad_wbe $(addprefix --lib ,$(LIB_FILES)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck_job.py --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages \
+	    --findings $(EQUIV_DIR)/in/ref.findings --folder $(EQUIV_DIR) \
+	    --threads $(TOOL_THREADS) --wall $(EQUIV_WALL) $(LIB_FILES)
+	cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > check.log 2>&1; \
+	    status=$$?; tail -n 20 check.log; exit $$status
