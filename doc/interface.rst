@@ -319,8 +319,8 @@ reports the error instead, so a host that polls the flag never sees a rank as
 done whose data is incomplete. A fault on the flag's own page also suppresses
 the flag write: the flag then takes a tracker entry, and the record is sent
 at its retirement with the fault bit set. An error response to the flag
-sets the record's write error bit. When no flag entry is made at all, the
-record is sent at the last retirement of the rank.
+sets the record's write error bit. The flag page is translated even when the flag
+will be suppressed, so a fault on it still sets the fault bit.
 
 Ordering
 ~~~~~~~~
@@ -427,8 +427,9 @@ hits costs no request. After the rank's last chunk has been released, the
 flag page is looked up too, unless it is one of the two pages that the
 context holds. Misses of two contexts on one page are not merged, so the
 number of requests (``XLT_MISSES``) is the number of such lookups that
-miss. Which way a fill replaces is free (pseudo-LRU), but a
-fill never disturbs the other three ways of its set.
+miss. A fill takes an invalid way of its set when there is one,
+and otherwise the pseudo-LRU way. A fill never disturbs the other three ways
+of its set.
 
 A chunk is drained one run at a time, a run being the part of an element, or
 of a unit-stride chunk, that lies in one page. A run is released only while

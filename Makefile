@@ -1,0 +1,70 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+# SOURCES AND LIBRARIES
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACROS := fakeram_256x64 fakeram7_128x64 fakeram7_64x256 fakeram7_256x32
+LIB_FILES := $(foreach flavour,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+    $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))) \
+    $(MACROS:%=$(LIB_DIR)/%.lib)
+
+include tools/tools.mk
+include tb/bench.mk
+include flow/flow.mk
+include murphi/model.mk
+
+.PHONY: build-root synth check-clocks check-clocks-bad ci
+
+# build/ may be a link to a cache folder that does not exist yet.
+build-root:
+	mkdir -p $$(readlink -f build)
+
+synth: $(SYNTH_NETLIST)
+
+# CLOCK CHECK
+CLOCK_DIR := build/clocks
+CLOCK_CASES := $(sort $(wildcard tests/cases/clocks_*.sdc))
+CLOCK_CHECK = CLOCK_CHECK_NETLIST=$(SYNTH_NETLIST) CLOCK_CHECK_LIBS="$(LIB_FILES)" \
+    $(PNR_SCRIPT) flow/check_clocks.tcl
+
+check-clocks: $(SYNTH_NETLIST)
+	mkdir -p $(CLOCK_DIR)
+	@for mode in func shift; do \
+	  MODE=$$mode CLOCK_CHECK_SDC=constraints/$$mode.sdc $(CLOCK_CHECK) > $(CLOCK_DIR)/$$mode.log 2>&1 \
+	      || { tail -n 5 $(CLOCK_DIR)/$$mode.log; exit 1; }; \
+	  grep '^clock check:' $(CLOCK_DIR)/$$mode.log; \
+	done
+
+# Each case is named clocks_MODE_WHAT.sdc and must be stopped by the check
+# itself, not by a failure to load.
+check-clocks-bad: check-clocks
+	@test -n "$(CLOCK_CASES)"
+	@for case in $(CLOCK_CASES); do \
+	  name=$$(basename $$case .sdc); \
+	  mode=$$(cut -d_ -f2 <<< $$name); \
+	  if MODE=$$mode CLOCK_CHECK_SDC=$$case $(CLOCK_CHECK) > $(CLOCK_DIR)/$$name.log 2>&1; then \
+	    echo "$$name: accepted"; exit 1; \
+	  fi; \
+	  grep -q '^Error: .*clock check:' $(CLOCK_DIR)/$$name.log \
+	      || { echo "$$name: stopped without a clock check message"; tail -n 5 $(CLOCK_DIR)/$$name.log; exit 1; }; \
+	  echo "$$name: rejected, $$(grep -m 1 '^Error: .*clock check:' $(CLOCK_DIR)/$$name.log | sed 's/.*clock check: //')"; \
+	done
+
+# CONTINUOUS INTEGRATION
+# Sign-off checks on the sources alone. Coverage joins them at RTL freeze.
+CI_CHECKS := lock,design,bench,mutants
+PLACED_DEF := $(PNR_DIR)/6_detail_place.def
+PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
+
+ci: build-root
+	$(MAKE) tools-check
+	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --only $(CI_CHECKS) --out build/signoff/ci
+	$(MAKE) synth
+	$(MAKE) check-clocks-bad
+	$(MAKE) place
+	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --early $(PLACED_DEF) --out build/signoff/early

@@ -1,0 +1,379 @@
+Scad-WBE floorplan
+==================
+
+``scad_wbe`` is one flat rectangle, 1.5 times as tall as wide, holding
+twelve SRAM macros. The eight staging macros stand in two columns against
+the west half of the north edge. The translation, descriptor and completion
+macros form one row along the north edge of the east region. Standard cells
+fill the rest: ingress along the West pins, the staging read path in the
+channel between the columns, release, address generation, translation and
+host write in the east region, and registers and clocking at the south
+centre.
+
+The layout is built by six stages in ``flow/``, each of which leaves a
+database and a DEF in ``build/pnr/``. The settings of every stage are in
+``flow/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Result
+   * - Floorplan, macros, taps, pins
+     - ``floorplan.tcl``
+     - ``1_floorplan``
+   * - Power grid
+     - ``power.tcl``
+     - ``2_power``
+   * - Scan flop swap
+     - ``scan_swap.tcl``
+     - ``3_scan_swap``
+   * - Global placement
+     - ``global_place.tcl``
+     - ``4_global_place``
+   * - Scan stitching
+     - ``scan_stitch.tcl``
+     - ``5_scan_stitch``
+   * - Incremental global placement, scan enable tree, detailed placement
+     - ``detail_place.tcl``
+     - ``6_detail_place``
+
+``make floorplan`` runs the first two stages and ``make place`` all six,
+followed by the reports in ``build/pnr/reports`` and the picture
+``build/pnr/placed.png``. ``make check-floorplan`` holds the placed design
+to the targets below.
+
+Outline
+-------
+
+The outline is derived from the synthesized netlist until RTL freeze, when
+its width is written into ``core_width`` and stays fixed.
+
+- Macro area is 8 x 702.24 + 2 x 361.15 + 1556.10 + 351.12 = 8,247 um2.
+- The core area is (cell area + macro area) / 0.52, with a width of
+  sqrt(area / 1.5). The width is rounded to the 0.054 um site and the height
+  to the 0.27 um row.
+- The die is the core plus 2.16 um on every side for the pins.
+
+The north row sets a lower bound on the width. From west to east it needs
+the ingress strip, both staging columns and their channel, a shared halo gap,
+the translation macro, the lookup strip, the descriptor macros, the pin strip
+of the completion macro and the completion macro itself:
+
+.. math::
+
+   10 + 16.72 + 21 + 16.72 + 2 + 33.25 + 12 + 16.72 + 7 + 8.36 = 143.77\ \mu m
+
+At 1.5 times that height the core is 31,005 um2, so the cells must take at
+least 0.52 x 31,005 - 8,247 = 7,875 um2 for the row to fit at 52%. The
+floorplan stage stops if the derived outline is narrower than the row or
+shorter than the staging columns (4 x 42 + 3 x 2 = 174 um).
+
+.. list-table:: First netlist (56,084 cells, 14,688 flops)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cell area
+     - 8,474 um2
+   * - Core
+     - 146.394 x 219.510 um
+   * - Die
+     - 150.714 x 223.830 um
+   * - Starting utilization
+     - 52.0 %
+   * - Spare width over the north row
+     - 2.62 um, left in the completion pin strip
+   * - Utilization after placement, with taps, scan and repair buffers
+     - 56.7 %
+
+Macro placement
+---------------
+
+Every fakeram has all its signal pins on its left edge on M4, and its supply
+pins are M4 bars across the whole macro. The stage finds the macros by their
+master and sorts each kind by instance name, so the first four staging
+macros are bank 0 (``u_sram_b0_m0`` to ``m3``, north to south) and the next
+four bank 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Master
+     - Orientation
+     - Pin edge
+     - Place
+   * - Staging bank 0
+     - ``fakeram_256x64``
+     - MY
+     - east
+     - column at x = 10 um from the core edge, flush with the north edge
+   * - Staging bank 1
+     - ``fakeram_256x64``
+     - R0
+     - west
+     - column 21 um east of bank 0
+   * - Translation
+     - ``fakeram7_64x256``
+     - MY
+     - east
+     - 2 um east of bank 1, flush north
+   * - Descriptors (``u_dsc_hi`` over ``u_dsc_lo``)
+     - ``fakeram7_128x64``
+     - R0
+     - west
+     - 12 um east of translation, stacked, flush north
+   * - Completion
+     - ``fakeram7_256x32``
+     - R0
+     - west
+     - north-east corner of the core
+
+Notes on the spacing:
+
+- Rows are cut 1 um around every macro. This halo is the keep-out, and no
+  cell may be placed in it.
+- Stacked macros are 2 um apart, so the gap between them is entirely halo
+  and holds no short rows without taps.
+- Each pin edge has at least 5 um of rows in front of it for hold buffers.
+  Two facing pin edges therefore need 12 um: the staging channel has 21 um,
+  the lookup strip 12 um. The completion strip needs 7 um in front of the
+  descriptors' plain edge.
+- Bank 1 and the translation macro face each other with plain edges and share
+  one 2 um halo gap.
+- Macro x is on the 0.054 um site grid and y on the 0.048 um M4 pitch, so
+  every macro pin lands on an M4 track.
+- Macros sit flush with the north and east core edges to avoid row pieces
+  without taps.
+- Tap cells are placed in a checkerboard at a distance of 25 um, with a tap
+  at both ends of every row piece. The early sign-off run on the placed DEF
+  found every cell within the kit's tap distance.
+
+Staging write data crosses bank 0 and read data crosses bank 1 on M5 to M7,
+which the macros leave free.
+
+Pins
+----
+
+Ports are placed by query from their names. West and east pins use the
+horizontal layers M4 and M6, north and south pins the vertical layers M5 and
+M7, and no pin comes within 3 um of a die corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Ports
+     - Count
+     - Region
+   * - West
+     - ``chk_*``
+     - 306
+     - whole edge
+   * - East
+     - ``axi_*``
+     - 657
+     - from the south corner to 1 um below the completion macro
+   * - North
+     - ``dsc_*``, ``xlt_*``, ``cpl_*``
+     - 335
+     - above the east region, from the east edge of bank 1
+   * - South
+     - ``reg_*``
+     - 83
+     - 4 to 30 um west of the die centre
+   * - South
+     - ``core_clk``, ``mgmt_clk``
+     - 2
+     - die centre, 2 um apart, on M5
+   * - South
+     - ``div_rst_n``, ``core_rst_n``, ``mgmt_rst_n``, ``test_mode``,
+       ``scan_en``
+     - 5
+     - 2 to 12 um east of the die centre
+   * - South
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 32
+     - pairs spread evenly along the edge in index order, on M7
+
+The east edge is the densest: 657 pins over 172 um leave 0.26 um a pin,
+against 0.048 um tracks on M4 and 0.064 um on M6.
+
+Power grid
+----------
+
+The block is fed through M9 pins, which are the whole M9 straps. Signals
+route on M2 to M7, and M8 and M9 carry only power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pair pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.27
+   * - M5
+     - straps, joined to the rails by via stacks
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps
+     - 0.544
+     - 10.8
+   * - M8
+     - mesh, centred on the core
+     - 1.6
+     - 10.8
+   * - M9
+     - mesh and block pins, centred on the core
+     - 1.6
+     - 10.8
+
+- Over each macro a macro grid adds M5 straps every 2.16 um, joined to the
+  macro's M4 supply bars below and to the core's M6 straps above.
+- Vias between M6 and M7 and between M7 and M8 use a cut pitch of 0.078 um,
+  and between M8 and M9 0.114 um. The default via arrays break the kit's cut
+  spacing above M6.
+- M8 and M9 are centred on the core, so that the last pair at each edge
+  carries both nets whatever the outline.
+- The M7 straps take about 10% of M7 tracks. M5 and M6 keep the stock
+  pitch of the kit.
+
+IR drop
+-------
+
+The target is 2% of 0.63 V (12.6 mV) per rail at SS. The detailed placement
+stage estimates it with the placed cells at the tool's default activity and
+the macros at the power that the target assumes: 2 mW for each
+``fakeram_256x64`` and 1 mW for each other macro. The M8 and M9 resistances,
+which the platform leaves out, are taken from the extraction rules
+(8.4e-3 and 8.9e-3).
+
+.. list-table:: First netlist, after detailed placement (estimate)
+   :header-rows: 1
+
+   * - Grid
+     - Power (mW)
+     - VDD drop
+     - VSS drop
+   * - As built
+     - 54.2
+     - 2.05 %
+     - 1.85 %
+   * - M8 and M9 at 21.6 um
+     - 54.2
+     - 2.27 %
+     - 2.17 %
+   * - M5 at 2.7 um
+     - 54.2
+     - 1.98 %
+     - 1.29 %
+   * - M7 at 5.4 um
+     - 54.2
+     - 1.95 %
+     - 1.81 %
+   * - M5 at 2.7 um and M7 at 5.4 um
+     - 54.2
+     - 1.87 %
+     - 1.20 %
+
+The worst VDD drop is local. Only 4 of 65,323 supply pins lie above 2%, all
+in one cluster of three large repair buffers at the west end of a row in the
+lookup strip, and all but 20 are under 1.5%. A denser grid moves that
+spot little, so we keep the stock M5 pitch and leave the spot to the timing
+repair stages, which place and size those buffers again. Note that the
+default activity is not the workload's, so the figures are estimates until
+sign-off reads the workload's activity.
+
+Scan
+----
+
+After the floorplan, every ``DFFHQNx1`` to ``x3`` becomes the ``SDFHx1`` to
+``x3`` of the same threshold flavour, rebuilt under its own name with the
+same nets. Left out by name are the two flops of every ``wbe_sync`` instance
+(``*sync*/u_stage0`` and ``u_stage1``) and the two divider flops, whose QN
+outputs are the divided clocks. Clock gates and macros are not flops. A flop
+with no scan twin stops the stage.
+
+After the first global placement the scan flops are stitched into 16 chains
+by location:
+
+- Each flop's clock tree root is found by walking back from its clock pin
+  through buffers, inverters and clock gates.
+- Trees are grouped into clock families, ``core_clk`` with ``half_clk`` and
+  ``quarter_clk``, and ``mgmt_clk`` alone. A chain never leaves its family,
+  because a path between asynchronous clocks cannot be timed in functional
+  mode. The chains are shared out to the families by flop count, at least
+  one each.
+- Within a family each tree fills whole chains first. Its remainders share
+  the last chains, and a ``DLLx1`` lockup latch, clocked by the launching
+  flop's clock, sits where such a chain changes tree.
+- A chain of one tree runs up the left half of its flops and down the right
+  half, so both of its ends lie low. The chains take the ``scan_in`` and
+  ``scan_out`` pairs in x order.
+- The RTL ties ``scan_out`` low. The tie is disconnected, and removed once
+  it drives nothing, before the port is joined to its chain.
+- ``scan_en`` drives every SE pin. The detailed placement stage bounds the
+  fanout of the ``scan_en`` port to 24, so that the repair builds it a
+  buffer tree.
+
+.. list-table:: First netlist
+   :header-rows: 1
+
+   * - Family
+     - Flops
+     - Chains
+     - Longest chain
+     - Lockup latches
+   * - ``core_clk``, ``half_clk``, ``quarter_clk``
+     - 14,610
+     - 15
+     - 974
+     - 2
+   * - ``mgmt_clk``
+     - 66
+     - 1
+     - 66
+     - 0
+
+No chain holds a synchronizer, so none ends on a synchronizer's first stage.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads the placed DEF, the floorplan DEF, the
+kit's LEF files and ``flow/settings.tcl``, and fails on any of these:
+
+- core aspect ratio off 1.5 by more than 0.5%, or rows outside the core;
+- starting utilization (netlist cells and macros over the core, taps left
+  out) more than 1.5 points from 52%;
+- a macro missing, unfixed, outside the core, off the site or M4 grid, in the
+  wrong orientation, or closer than 2 um to another;
+- the staging columns, lookup strip or completion corner away from the plan,
+  or pin edges not facing their strip;
+- a cell or row within the halo of a macro, or less than the pin-edge room
+  in front of a macro's pins;
+- a port on another side or layer than its interface's, overlapping pins, or
+  ``core_clk`` more than 2 um from the die centre;
+- signal layers other than M1 to M7 at most, signal wiring above M7,
+  supply pins off M9, or no M8 and M9 mesh;
+- a plain flop left outside the named exclusions, a synchronizer in a chain,
+  an SE pin off the ``scan_en`` tree, a chain that does not run from
+  ``scan_in[i]`` to ``scan_out[i]``, a change of clock tree without a lockup
+  latch, or a scan flop in no chain.
+
+A check that cannot read its inputs fails. ``make check-floorplan-bad``
+applies ``tests/cases/floorplan_bad`` to a copy of the placed DEF and of the
+settings (a macro turned away from the channel, a pin off its edge, a pin on
+M8, a tap cell on a macro, a broken chain and M8 among the signal layers)
+and passes only if the check fails on each of them.

@@ -1,0 +1,1 @@
+s/^set signal_layers M2-M7/set signal_layers M2-M8/
