@@ -221,9 +221,13 @@ module wbe_xlate (
     end
   end
 
+  // Each way is chosen by a compare rather than a part-select at 64*fill_way.
+  // Yosys writes that select out with a negative base, which Verilator takes
+  // as base 0, and a fill of way 1, 2 or 3 then wrote zeros.
   always_comb begin
-    sram_wdata = sram_rdata;
-    sram_wdata[64*fill_way +: 64] = {f2_page[33:6], f2_host};
+    for (int w = 0; w < 4; w++) begin
+      sram_wdata[64*w +: 64] = (fill_way == 2'(w)) ? {f2_page[33:6], f2_host} : sram_rdata[64*w +: 64];
+    end
   end
 
   // LOOKUP INTAKE
