@@ -1,0 +1,38 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the SS corner with 5%
+derates and the SDC's uncertainty; placement runs have ideal clocks. Hold
+is at FF once a clock tree exists. Area is the standard-cell area reported
+by the stage (macros excluded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `001 <001_tracker_size.rst>`_
+     - 2ec3396
+     - synthesis at 32, 64, 96 entries
+     - core -284 (32 entries)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,884 / 16,602 / 17,293
+   * - `002 <002_first_placement.rst>`_
+     - 535b19a
+     - detailed placement, 64 entries
+     - quarter -857, half -110, core -88
+     - quarter -3,414, half -300, core -288
+     - not run
+     - not run
+     - not run
+     - 18,210
