@@ -87,9 +87,10 @@ set_output_delay {*}$mgmt_outside -max 2500 $south_outputs
 set_output_delay {*}$mgmt_outside -min 0 $south_outputs
 
 # RESETS
-# core_rst_n is asserted asynchronously and released through a two-flop
-# synchronizer, so it has no clock. The port gates must see the release
-# before the synchronizer output rises two core cycles later.
+# core_rst_n is asserted asynchronously and released through two-flop
+# synchronizers on core_clk and on the management tree, so it has no clock.
+# The port gates must see the release before the core synchronizer output
+# rises two core cycles later.
 set_max_delay 1777.778 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

@@ -98,7 +98,8 @@ together with the block.
   ``core_rst_n`` rises is handled normally: the port's ready may be low for a
   few cycles, but the transfer completes once ready is 1.
 
-``core_rst_n`` is held low for at least 2 ``core_clk`` cycles. The block
+``core_rst_n`` is held low for at least 8 ``core_clk`` cycles, so that the
+port enable of every divided domain sees it at one of its own edges. The block
 holds its functional reset until a ``quarter_clk`` edge has passed with it
 applied, so every domain sees even the shortest pulse, and releases it up to
 8 ``core_clk`` cycles after ``core_rst_n`` rises.

@@ -171,9 +171,15 @@ Resets
   fell asynchronously into thousands of flip-flops through their D logic
   could corrupt a macro write in flight, such as a descriptor write that must
   survive the reset, so the functional reset never asserts asynchronously.
-- A second signal, asserted asynchronously by ``core_rst_n`` and released by
-  the functional reset's synchronizer output, gates every ready and valid
-  output, so no port accepts a transfer while the logic behind it is in reset.
+- Every ready and valid output passes through a port gate (``wbe_port_gate``,
+  an AND cell). One input is ``core_rst_n`` itself, so the port closes as
+  soon as the pin falls. The other is an enable register on the port's own
+  clock (``core_open``, ``half_open``, ``quarter_open``), loaded from the
+  functional reset state, so it rises only while the gated output registers
+  still hold 0 and its path to the port is timed in that clock. The raw
+  reset reaches nothing but these gates and the synchronizers. An enable
+  register on a divided clock sees the reset only at its own edges, which is
+  why ``core_rst_n`` must stay low for 8 core cycles.
 - ``mgmt_rst_n`` is handled the same way on ``mgmt_clk``.
 - Functional flip-flops have a synchronous reset, since ASAP7's scan
   flip-flops have no asynchronous one. The synchronizer flops are not scanned.

@@ -53,6 +53,12 @@ set site_width 0.054
 if {$core_width eq {}} {
   set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
   set width [expr {sqrt($core_area / $aspect_ratio)}]
+
+  # The north macro row sets a floor on the width. Where the cell area alone
+  # gives less, the core is widened to the row and starts just under 52%.
+  if {$width < $row_width} {
+    set width [expr {ceil($row_width / $site_width) * $site_width}]
+  }
 } else {
   set width $core_width
 }

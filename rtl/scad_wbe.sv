@@ -1,6 +1,6 @@
 // Scad-WBE result-distribution and host writeback engine.
 module scad_wbe #(
-  parameter int TRACKER_ENTRIES = 64
+  parameter int TRACKER_ENTRIES = 32
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic         core_clk,
@@ -71,26 +71,34 @@ module scad_wbe #(
   logic half_last;
   logic quarter_last;
   logic core_rst;
+  logic core_open;
   logic core_port_en;
+  logic half_port_en;
+  logic quarter_port_en;
+  logic core_rst_mgmt_n;
   logic mgmt_rst;
   logic mgmt_port_en;
 
   wbe_clocking u_clocking (
-    .core_clk      (core_clk),
-    .mgmt_clk      (mgmt_clk),
-    .div_rst_n     (div_rst_n),
-    .core_rst_n    (core_rst_n),
-    .mgmt_rst_n    (mgmt_rst_n),
-    .test_mode     (test_mode),
-    .half_clk      (half_clk),
-    .quarter_clk   (quarter_clk),
-    .mgmt_tree_clk (mgmt_tree_clk),
-    .half_last     (half_last),
-    .quarter_last  (quarter_last),
-    .core_rst      (core_rst),
-    .core_port_en  (core_port_en),
-    .mgmt_rst      (mgmt_rst),
-    .mgmt_port_en  (mgmt_port_en)
+    .core_clk        (core_clk),
+    .mgmt_clk        (mgmt_clk),
+    .div_rst_n       (div_rst_n),
+    .core_rst_n      (core_rst_n),
+    .mgmt_rst_n      (mgmt_rst_n),
+    .test_mode       (test_mode),
+    .half_clk        (half_clk),
+    .quarter_clk     (quarter_clk),
+    .mgmt_tree_clk   (mgmt_tree_clk),
+    .half_last       (half_last),
+    .quarter_last    (quarter_last),
+    .core_rst        (core_rst),
+    .core_open       (core_open),
+    .core_port_en    (core_port_en),
+    .half_port_en    (half_port_en),
+    .quarter_port_en (quarter_port_en),
+    .core_rst_mgmt_n (core_rst_mgmt_n),
+    .mgmt_rst        (mgmt_rst),
+    .mgmt_port_en    (mgmt_port_en)
   );
 
   // INTERNAL CONNECTIONS
@@ -511,7 +519,8 @@ module scad_wbe #(
     .mgmt_rst          (mgmt_rst),
     .clk               (core_clk),
     .rst               (core_rst),
-    .core_port_en      (core_port_en),
+    .core_open         (core_open),
+    .core_rst_mgmt_n   (core_rst_mgmt_n),
     .reg_req           (reg_req),
     .reg_ack           (ack_q),
     .reg_write         (reg_write),
@@ -536,43 +545,43 @@ module scad_wbe #(
   // logic behind it has left reset.
   wbe_port_gate u_awvalid_gate (
     .d  (awvalid),
-    .en (core_port_en),
+    .en (half_port_en),
     .q  (axi_awvalid)
   );
 
   wbe_port_gate u_wvalid_gate (
     .d  (wvalid),
-    .en (core_port_en),
+    .en (half_port_en),
     .q  (axi_wvalid)
   );
 
   wbe_port_gate u_bready_gate (
     .d  (bready),
-    .en (core_port_en),
+    .en (half_port_en),
     .q  (axi_bready)
   );
 
   wbe_port_gate u_dsc_ready_gate (
     .d  (dsc_ready_q),
-    .en (core_port_en),
+    .en (quarter_port_en),
     .q  (dsc_ready)
   );
 
   wbe_port_gate u_req_valid_gate (
     .d  (req_valid_q),
-    .en (core_port_en),
+    .en (quarter_port_en),
     .q  (xlt_req_valid)
   );
 
   wbe_port_gate u_rsp_ready_gate (
     .d  (rsp_ready_q),
-    .en (core_port_en),
+    .en (quarter_port_en),
     .q  (xlt_rsp_ready)
   );
 
   wbe_port_gate u_cpl_valid_gate (
     .d  (cpl_valid_q),
-    .en (core_port_en),
+    .en (quarter_port_en),
     .q  (cpl_valid)
   );
 

@@ -9,12 +9,16 @@ module wbe_clocking (
   output logic half_clk,
   output logic quarter_clk,
   output logic mgmt_tree_clk,
-  output logic half_last,     // core cycle ending at a half_clk edge
-  output logic quarter_last,  // core cycle ending at a quarter_clk edge
+  output logic half_last,        // core cycle ending at a half_clk edge
+  output logic quarter_last,     // core cycle ending at a quarter_clk edge
   output logic core_rst,
-  output logic core_port_en,
+  output logic core_open,        // core_clk, follows the functional reset
+  output logic core_port_en,     // West handshakes
+  output logic half_port_en,     // East handshakes
+  output logic quarter_port_en,  // North handshakes
+  output logic core_rst_mgmt_n,  // core_rst_n on the management tree
   output logic mgmt_rst,
-  output logic mgmt_port_en
+  output logic mgmt_port_en      // South handshake
 );
 
   logic       half_div;
@@ -24,7 +28,8 @@ module wbe_clocking (
   logic       core_sync_n;
   logic       core_run;
   logic       spanned;
-  logic       core_open;
+  logic       half_open;
+  logic       quarter_open;
   logic       mgmt_sync_n;
 
   // DIVIDERS
@@ -100,15 +105,51 @@ module wbe_clocking (
 
   assign core_rst = ~core_run;
 
-  // Ports stay closed from the fall of core_rst_n until the functional reset
-  // has been applied and released, with no gap while the reset passes
-  // through the synchronizer.
-  assign core_open = core_sync_n && spanned && core_run;
+  // PORT ENABLES
+  // Each port's enable is a register on the port's own clock that follows the
+  // run flag, so it rises as the port's registers leave reset and falls no
+  // later than they are reset. core_rst_n closes the gates at once, but the
+  // pin must stay low until the enables have fallen, which takes up to eight
+  // core cycles for the North ports.
+
+  // No divided clock reads this one, so it also takes the synchronizer output
+  // and falls a cycle sooner.
+  always_ff @(posedge core_clk) begin
+    core_open <= core_sync_n && core_run;
+  end
+
+  always_ff @(posedge half_clk) begin
+    half_open <= core_run;
+  end
+
+  always_ff @(posedge quarter_clk) begin
+    quarter_open <= core_run;
+  end
 
   wbe_port_gate u_core_port_en (
     .d  (core_open),
     .en (core_rst_n),
     .q  (core_port_en)
+  );
+
+  wbe_port_gate u_half_port_en (
+    .d  (half_open),
+    .en (core_rst_n),
+    .q  (half_port_en)
+  );
+
+  wbe_port_gate u_quarter_port_en (
+    .d  (quarter_open),
+    .en (core_rst_n),
+    .q  (quarter_port_en)
+  );
+
+  // The management side learns of a core reset from the pin through its own
+  // synchronizer, because the run flag falls several core cycles later.
+  wbe_sync u_core_rst_mgmt_sync (
+    .clk (mgmt_tree_clk),
+    .d   (core_rst_n),
+    .q   (core_rst_mgmt_n)
   );
 
   // MANAGEMENT RESET
@@ -120,6 +161,9 @@ module wbe_clocking (
 
   assign mgmt_rst = ~mgmt_sync_n;
 
+  // The synchronizer output is already a register on the management tree,
+  // and it changes on the edge before the one that resets or releases the
+  // register port, so it serves as that port's enable.
   wbe_port_gate u_mgmt_port_en (
     .d  (mgmt_sync_n),
     .en (mgmt_rst_n),

@@ -210,6 +210,51 @@ module wbe_hostwr #(
     assign data_entry[i] = value;
   end
 
+  // RETIREMENTS FROM THE TRACKER
+  // The queue head is registered on the core side before anything counts it,
+  // so no path from half_clk runs through the accounting below.
+  retire_t ret_head;
+  logic    ret_head_valid;
+  logic    ret_load;
+  retire_t retire;
+  logic    retire_valid;
+  logic    retire_fire;
+  logic    retire_clk;
+  logic    cross_en;
+
+  assign cross_en = !half_last;
+  assign retire_fire = retire_valid && ret_ready;
+  assign ret_load = ret_head_valid && (!retire_valid || retire_fire);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_valid <= 1'b0;
+    end else if (!retire_valid || retire_fire) begin
+      retire_valid <= ret_head_valid;
+    end
+  end
+
+  wbe_icg u_retire_icg (
+    .clk     (clk),
+    .en      (ret_load),
+    .test_en (test_en),
+    .gclk    (retire_clk)
+  );
+
+  always_ff @(posedge retire_clk) begin
+    retire <= ret_head;
+  end
+
+  assign ret_valid = retire_valid;
+  assign ret_ctx = retire.ctx;
+  assign ret_rank = retire.rank;
+  assign ret_dsc = retire.dsc;
+  assign ret_fault = retire.fault;
+  assign ret_error = retire.error;
+  assign ret_flag = retire.flag;
+  assign ret_chunk_end = retire.chunk_end;
+  assign set_write_error = retire_fire && retire.error;
+
   // CONTEXT ACCOUNTING
   logic [7:0]  flag_valid;
   logic [7:0]  flag_ready;
@@ -220,11 +265,7 @@ module wbe_hostwr #(
   logic        flag_pick;
   logic [2:0]  flag_first;
   logic [2:0]  flag_ctx;
-  retire_t     retire;
-  logic        retire_valid;
-  logic        retire_fire;
-
-  assign retire_fire = retire_valid && ret_ready;
+  logic        suppress;
 
   for (genvar c = 0; c < 8; c++) begin : g_context
     logic data_in;
@@ -326,15 +367,18 @@ module wbe_hostwr #(
     end
   end
 
-  // The pick is registered. A context with a waiting flag takes no new
-  // writes, so a pick one cycle old is never wrong, only late.
+  // The pick is registered, with the suppress decision. A context with a
+  // waiting flag takes no new writes and has none outstanding, so its failed
+  // bit is settled and a pick one cycle old is never wrong, only late.
   always_ff @(posedge clk) begin
     if (rst) begin
       flag_pick <= 1'b0;
       flag_ctx <= 3'd0;
+      suppress <= 1'b0;
     end else begin
       flag_pick <= (flag_ready != '0);
       flag_ctx <= flag_first;
+      suppress <= failed[flag_first] || flag_slot[flag_first].fault;
     end
   end
 
@@ -349,7 +393,6 @@ module wbe_hostwr #(
   logic [1:0] beat_index;
   logic    idle;
   logic    flag_sel;
-  logic    suppress;
   logic    rec_ready;
   logic    rec_go;
   logic    beat_ready;
@@ -364,7 +407,6 @@ module wbe_hostwr #(
   logic [63:0] flag_mask;
 
   assign idle = !rec_done && !beats_done && (beat_index == 2'd0);
-  assign suppress = failed[flag_ctx] || flag.fault;
   assign flag_sel = idle && flag_pick && flag_valid[flag_ctx];
   assign flag_go = flag_sel && rec_ready && (suppress || beat_ready);
 
@@ -461,18 +503,20 @@ module wbe_hostwr #(
   // CROSSING TO HALF_CLK
   // Core-side pointers move at the edge that starts the last core cycle of a
   // half_clk period, one core period before the half_clk edge that reads them.
-  logic    cross_en;
   record_t rec_out;
   logic    rec_valid;
   logic    rec_take;
   beat_t   beat_out;
   logic    beat_valid;
   logic    beat_take;
-
-  assign cross_en = !half_last;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] rec_level;
+  logic [1:0] beat_level;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   wbe_phase_fifo #(
-    .WIDTH ($bits(record_t))
+    .WIDTH ($bits(record_t)),
+    .DEPTH (2)
   ) u_rec_fifo (
     .test_en  (test_en),
     .wr_clk   (clk),
@@ -481,6 +525,7 @@ module wbe_hostwr #(
     .wr_valid (rec_push),
     .wr_ready (rec_ready),
     .wr_data  (rec_in),
+    .wr_level (rec_level),
     .rd_clk   (half_clk),
     .rd_rst   (rst),
     .rd_phase (1'b1),
@@ -490,7 +535,8 @@ module wbe_hostwr #(
   );
 
   wbe_phase_fifo #(
-    .WIDTH ($bits(beat_t))
+    .WIDTH ($bits(beat_t)),
+    .DEPTH (2)
   ) u_beat_fifo (
     .test_en  (test_en),
     .wr_clk   (clk),
@@ -499,6 +545,7 @@ module wbe_hostwr #(
     .wr_valid (beat_push),
     .wr_ready (beat_ready),
     .wr_data  (beat_in),
+    .wr_level (beat_level),
     .rd_clk   (half_clk),
     .rd_rst   (rst),
     .rd_phase (1'b1),
@@ -507,45 +554,122 @@ module wbe_hostwr #(
     .rd_data  (beat_out)
   );
 
-  // ISSUE ON HALF_CLK
-  logic aw_slot;
-  logic issue_ok;
-  logic alloc_ready;
-  logic aw_load;
-  logic aw_done;
+  // RECORD STAGE
+  // Records are registered on half_clk before the tracker and AW logic see
+  // them.
+  record_t issue;
+  logic    issue_valid;
+  logic    issue_clk;
+  logic    issue_ok;
+  logic    alloc_ready;
+  logic    issue_go;
 
+  assign rec_take = !issue_valid || issue_go;
+
+  always_ff @(posedge half_clk) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+    end else if (rec_take) begin
+      issue_valid <= rec_valid;
+    end
+  end
+
+  wbe_icg u_issue_icg (
+    .clk     (half_clk),
+    .en      (rec_valid && rec_take),
+    .test_en (test_en),
+    .gclk    (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue <= rec_out;
+  end
+
+  // AW CHANNEL
+  // A record takes its tracker entry as it moves to the AW register, or to
+  // the holding register while the AW register waits for axi_awready, so
+  // the allocation never depends on the AW handshake of the same cycle.
+  typedef struct packed {
+    logic [7:0]  id;
+    logic [47:0] addr;
+    logic [1:0]  len;
+  } address_t;
+
+  address_t aw_in;
+  address_t aw_hold;
+  logic     aw_hold_valid;
+  logic     aw_hold_clk;
+  address_t aw_next;
+  logic     aw_push;
+  logic     aw_slot;
+  logic     aw_load;
+  logic     aw_clk;
+  logic     aw_done;
+
+  assign aw_in = '{id: issue.rank, addr: issue.addr, len: issue.len};
+  assign issue_ok = issue_valid && (issue.dropped || !aw_hold_valid);
+  assign issue_go = issue_ok && alloc_ready;
+  assign aw_push = issue_go && !issue.dropped;
   assign aw_slot = !axi_awvalid || axi_awready;
-  assign issue_ok = rec_valid && (rec_out.dropped || aw_slot);
-  assign rec_take = issue_ok && alloc_ready;
-  assign aw_load = rec_take && !rec_out.dropped;
+  assign aw_load = aw_slot && (aw_hold_valid || aw_push);
+  assign aw_next = aw_hold_valid ? aw_hold : aw_in;
 
   always_ff @(posedge half_clk) begin
     if (rst) begin
       axi_awvalid <= 1'b0;
+      aw_hold_valid <= 1'b0;
       aw_done <= 1'b0;
     end else begin
       if (aw_slot) begin
-        axi_awvalid <= aw_load;
+        axi_awvalid <= aw_hold_valid || aw_push;
       end
+      aw_hold_valid <= aw_hold_valid ? !aw_slot : (aw_push && !aw_slot);
       aw_done <= axi_awvalid && axi_awready;
     end
   end
 
-  always_ff @(posedge half_clk) begin
-    if (aw_load) begin
-      axi_awid <= rec_out.rank;
-      axi_awaddr <= rec_out.addr;
-      axi_awlen <= {6'd0, rec_out.len};
+  wbe_icg u_aw_hold_icg (
+    .clk     (half_clk),
+    .en      (aw_push && !aw_slot),
+    .test_en (test_en),
+    .gclk    (aw_hold_clk)
+  );
+
+  always_ff @(posedge aw_hold_clk) begin
+    aw_hold <= aw_in;
+  end
+
+  wbe_icg u_aw_icg (
+    .clk     (half_clk),
+    .en      (aw_load),
+    .test_en (test_en),
+    .gclk    (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    axi_awid <= aw_next.id;
+    axi_awaddr <= aw_next.addr;
+    axi_awlen <= {6'd0, aw_next.len};
+  end
+
+  // AW transfers are counted once per half_clk cycle, from a core register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_burst_out <= 1'b0;
+    end else begin
+      ev_burst_out <= half_last && aw_done;
     end
   end
 
-  // AW transfers counted once per half_clk cycle.
-  assign ev_burst_out = half_last && aw_done;
-
   // W CHANNEL
+  // The beat registers sit behind a clock gate, so the FIFO status from the
+  // core side drives one enable instead of 577 of them.
   logic w_slot;
+  logic w_load;
+  logic w_clk;
 
   assign w_slot = !axi_wvalid || axi_wready;
+  assign w_load = w_slot && beat_valid;
   assign beat_take = w_slot;
 
   always_ff @(posedge half_clk) begin
@@ -556,12 +680,17 @@ module wbe_hostwr #(
     end
   end
 
-  always_ff @(posedge half_clk) begin
-    if (w_slot && beat_valid) begin
-      axi_wdata <= beat_out.data;
-      axi_wstrb <= beat_out.strb;
-      axi_wlast <= beat_out.last;
-    end
+  wbe_icg u_w_icg (
+    .clk     (half_clk),
+    .en      (w_load),
+    .test_en (test_en),
+    .gclk    (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    axi_wdata <= beat_out.data;
+    axi_wstrb <= beat_out.strb;
+    axi_wlast <= beat_out.last;
   end
 
   // B CHANNEL
@@ -585,9 +714,16 @@ module wbe_hostwr #(
   end
 
   // TRACKER
-  retire_t tracker_ret;
-  logic    tracker_ret_valid;
-  logic    tracker_ret_ready;
+  localparam int RET_DEPTH = 4;
+
+  retire_t    tracker_ret;
+  logic       tracker_ret_valid;
+  logic       tracker_ret_room;
+  logic [2:0] ret_level;
+
+  // The tracker writes a retirement one cycle after it picks it, so it picks
+  // only while the queue has room for that one and the one still pending.
+  assign tracker_ret_room = (ret_level + 3'(tracker_ret_valid)) < 3'(RET_DEPTH);
 
   wbe_tracker #(
     .ENTRIES (TRACKER_ENTRIES)
@@ -597,19 +733,19 @@ module wbe_hostwr #(
     .test_en         (test_en),
     .alloc_valid     (issue_ok),
     .alloc_ready     (alloc_ready),
-    .alloc_ctx       (rec_out.ctx),
-    .alloc_rank      (rec_out.rank),
-    .alloc_dsc       (rec_out.dsc),
-    .alloc_dropped   (rec_out.dropped),
-    .alloc_fault     (rec_out.fault),
-    .alloc_flag      (rec_out.flag),
-    .alloc_chunk_end (rec_out.chunk_end),
-    .alloc_epoch     (rec_out.epoch),
+    .alloc_ctx       (issue.ctx),
+    .alloc_rank      (issue.rank),
+    .alloc_dsc       (issue.dsc),
+    .alloc_dropped   (issue.dropped),
+    .alloc_fault     (issue.fault),
+    .alloc_flag      (issue.flag),
+    .alloc_chunk_end (issue.chunk_end),
+    .alloc_epoch     (issue.epoch),
     .resp_valid      (b_valid),
     .resp_id         (b_id),
     .resp_error      (b_error),
+    .ret_ready       (tracker_ret_room),
     .ret_valid       (tracker_ret_valid),
-    .ret_ready       (tracker_ret_ready),
     .ret_ctx         (tracker_ret.ctx),
     .ret_rank        (tracker_ret.rank),
     .ret_dsc         (tracker_ret.dsc),
@@ -621,32 +757,29 @@ module wbe_hostwr #(
   );
 
   // RETIREMENTS TO THE CORE
+  // Room is reserved when the tracker picks, so the write side never waits.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic ret_fifo_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   wbe_phase_fifo #(
-    .WIDTH ($bits(retire_t))
+    .WIDTH ($bits(retire_t)),
+    .DEPTH (RET_DEPTH)
   ) u_ret_fifo (
     .test_en  (test_en),
     .wr_clk   (half_clk),
     .wr_rst   (rst),
     .wr_phase (1'b1),
     .wr_valid (tracker_ret_valid),
-    .wr_ready (tracker_ret_ready),
+    .wr_ready (ret_fifo_ready),
     .wr_data  (tracker_ret),
+    .wr_level (ret_level),
     .rd_clk   (clk),
     .rd_rst   (rst),
     .rd_phase (cross_en),
-    .rd_valid (retire_valid),
-    .rd_ready (ret_ready),
-    .rd_data  (retire)
+    .rd_valid (ret_head_valid),
+    .rd_ready (!retire_valid || retire_fire),
+    .rd_data  (ret_head)
   );
-
-  assign ret_valid = retire_valid;
-  assign ret_ctx = retire.ctx;
-  assign ret_rank = retire.rank;
-  assign ret_dsc = retire.dsc;
-  assign ret_fault = retire.fault;
-  assign ret_error = retire.error;
-  assign ret_flag = retire.flag;
-  assign ret_chunk_end = retire.chunk_end;
-  assign set_write_error = retire_fire && retire.error;
 
 endmodule

@@ -81,6 +81,10 @@ module wbe_north (
   logic        req_valid;
   logic        req_slot;
   logic [63:0] req_data;
+  logic        req_clk;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]  req_level;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   wbe_phase_fifo #(
     .WIDTH (64)
@@ -92,6 +96,7 @@ module wbe_north (
     .wr_valid (xreq_valid),
     .wr_ready (xreq_ready),
     .wr_data  (xreq_data),
+    .wr_level (req_level),
     .rd_clk   (quarter_clk),
     .rd_rst   (rst),
     .rd_phase (1'b1),
@@ -110,17 +115,26 @@ module wbe_north (
     end
   end
 
-  always_ff @(posedge quarter_clk) begin
-    if (req_slot && req_valid) begin
-      xlt_req_data <= req_data;
-    end
+  wbe_icg u_req_icg (
+    .clk     (quarter_clk),
+    .en      (req_slot && req_valid),
+    .test_en (test_en),
+    .gclk    (req_clk)
+  );
+
+  always_ff @(posedge req_clk) begin
+    xlt_req_data <= req_data;
   end
 
   // COMPLETION RECORDS
   logic        rec_valid;
   logic        rec_slot;
   logic [63:0] rec_data;
+  logic        rec_clk;
   logic        cpl_done;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]  rec_level;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   wbe_phase_fifo #(
     .WIDTH (64)
@@ -132,6 +146,7 @@ module wbe_north (
     .wr_valid (crec_valid),
     .wr_ready (crec_ready),
     .wr_data  (crec_data),
+    .wr_level (rec_level),
     .rd_clk   (quarter_clk),
     .rd_rst   (rst),
     .rd_phase (1'b1),
@@ -154,13 +169,25 @@ module wbe_north (
     end
   end
 
-  always_ff @(posedge quarter_clk) begin
-    if (rec_slot && rec_valid) begin
-      cpl_data <= rec_data;
-    end
+  wbe_icg u_cpl_icg (
+    .clk     (quarter_clk),
+    .en      (rec_slot && rec_valid),
+    .test_en (test_en),
+    .gclk    (rec_clk)
+  );
+
+  always_ff @(posedge rec_clk) begin
+    cpl_data <= rec_data;
   end
 
-  // Record transfers counted once per quarter_clk cycle.
-  assign ev_completion = quarter_last && cpl_done;
+  // Record transfers are counted once per quarter_clk cycle, from a core
+  // register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_completion <= 1'b0;
+    end else begin
+      ev_completion <= quarter_last && cpl_done;
+    end
+  end
 
 endmodule

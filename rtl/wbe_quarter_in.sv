@@ -19,6 +19,7 @@ module wbe_quarter_in #(
 
   logic [1:0]       wr_ptr;
   logic [1:0]       rd_ptr;
+  logic [1:0]       rd_ptr_port;  // copy of rd_ptr for the quarter_clk side
   logic [1:0]       level;
   logic             port_fire;
   logic             head_valid;
@@ -28,7 +29,7 @@ module wbe_quarter_in #(
   // QUARTER_CLK SIDE
   // Ready is a register, so it only promises room that a read on the same
   // edge cannot take away.
-  assign level = wr_ptr - rd_ptr;
+  assign level = wr_ptr - rd_ptr_port;
   assign port_fire = port_valid && port_ready;
 
   always_ff @(posedge quarter_clk) begin
@@ -60,15 +61,19 @@ module wbe_quarter_in #(
   end
 
   // CORE SIDE
+  // The read pointer also steers the wide read multiplexer, so the
+  // quarter_clk side reads its own copy, which carries no such load.
   assign head_valid = (wr_ptr != rd_ptr);
   assign take = cross_en && head_valid && (!out_valid || out_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_ptr <= 2'd0;
+      rd_ptr_port <= 2'd0;
       out_valid <= 1'b0;
     end else begin
       rd_ptr <= rd_ptr + 2'(take);
+      rd_ptr_port <= rd_ptr_port + 2'(take);
       if (take) begin
         out_valid <= 1'b1;
       end else if (out_ready) begin

@@ -6,7 +6,8 @@ module wbe_regs #(
   input  logic        mgmt_rst,
   input  logic        clk,
   input  logic        rst,
-  input  logic        core_port_en,
+  input  logic        core_open,        // core_clk, high while the core runs
+  input  logic        core_rst_mgmt_n,  // mgmt_clk, core_rst_n synchronized
 
   input  logic        reg_req,
   output logic        reg_ack,
@@ -76,7 +77,8 @@ module wbe_regs #(
   logic        answer_error;
   logic [31:0] answer_data;
   logic        core_ack_sync;
-  logic        core_alive_sync;
+  logic        core_open_sync;
+  logic        core_alive;
   logic        core_req_sync;
 
   wbe_sync u_ack_sync (
@@ -87,9 +89,11 @@ module wbe_regs #(
 
   wbe_sync u_alive_sync (
     .clk (mgmt_clk),
-    .d   (core_port_en),
-    .q   (core_alive_sync)
+    .d   (core_open),
+    .q   (core_open_sync)
   );
+
+  assign core_alive = core_open_sync && core_rst_mgmt_n;
 
   wbe_sync u_req_sync (
     .clk (clk),
@@ -117,7 +121,7 @@ module wbe_regs #(
     case (addr_in)
       ADDR_ID:          mgmt_value = ID_VALUE;
       ADDR_CONFIG:      mgmt_value = CONFIG_VALUE;
-      ADDR_MGMT_STATUS: mgmt_value = {30'd0, !core_alive_sync, access_error};
+      ADDR_MGMT_STATUS: mgmt_value = {30'd0, !core_alive, access_error};
       default:          mgmt_value = 32'd0;
     endcase
   end
@@ -137,7 +141,7 @@ module wbe_regs #(
             if (write_in && (addr_in == ADDR_MGMT_STATUS) && wdata_in[0]) begin
               access_error <= 1'b0;
             end
-          end else if (req_in && !core_alive_sync) begin
+          end else if (req_in && !core_alive) begin
             reg_ack <= 1'b1;
             access_error <= 1'b1;
             state <= ACKED;
@@ -147,7 +151,7 @@ module wbe_regs #(
           end
         end
         CORE_WAIT: begin
-          if (core_ack_sync || !core_alive_sync) begin
+          if (core_ack_sync || !core_alive) begin
             core_req <= 1'b0;
             reg_ack <= 1'b1;
             state <= ACKED;
@@ -179,7 +183,7 @@ module wbe_regs #(
   end
 
   always_ff @(posedge mgmt_clk) begin
-    if (state == IDLE && req_in && is_core && core_alive_sync && !core_ack_sync) begin
+    if (state == IDLE && req_in && is_core && core_alive && !core_ack_sync) begin
       hold_write <= write_in;
       hold_index <= addr_in[3:0];
       hold_wdata <= wdata_in;

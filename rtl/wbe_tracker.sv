@@ -21,8 +21,8 @@ module wbe_tracker #(
   input  logic [7:0] resp_id,
   input  logic       resp_error,
 
+  input  logic       ret_ready,      // room for a retirement picked in this cycle
   output logic       ret_valid,
-  input  logic       ret_ready,
   output logic [2:0] ret_ctx,
   output logic [7:0] ret_rank,
   output logic [6:0] ret_dsc,
@@ -38,7 +38,6 @@ module wbe_tracker #(
   localparam int SLOTS = 1 << IW;  // index range, entries above ENTRIES read as zero
 
   typedef struct packed {
-    logic dropped;
     logic fault;
     logic flag;
     logic chunk_end;
@@ -46,12 +45,11 @@ module wbe_tracker #(
   } info_t;
 
   // ENTRY STATE
-  logic [ENTRIES-1:0] busy;
-  logic [SLOTS-1:0]   done;
-  logic [SLOTS-1:0]   error;
-  info_t              info     [SLOTS];
-  logic [IW-1:0]      next     [SLOTS];  // next write of the same context
-  logic [IW-1:0]      next_axi [SLOTS];  // next AXI write of the same context
+  logic [SLOTS-1:0] ready;     // answered, or dropped
+  logic [SLOTS-1:0] error;
+  info_t            info     [SLOTS];
+  logic [IW-1:0]    next     [SLOTS];  // next write of the same context
+  logic [IW-1:0]    next_axi [SLOTS];  // next AXI write of the same context
 
   // CONTEXT STATE
   logic [7:0]    rank      [8];
@@ -63,14 +61,31 @@ module wbe_tracker #(
   logic [IW-1:0] axi_head  [8];
   logic [IW-1:0] axi_tail  [8];
 
-  // FREE ENTRY
+  // FREE ENTRIES
+  // The entry offered for the next allocation sits in a register. It is
+  // refilled from the entries not used since reset, then from a queue of
+  // retired entries, and straight from the retire pick when that queue is
+  // empty, so an entry retired in one cycle is offered in the next. The queue
+  // needs no reset values.
+  logic [CW-1:0]      fresh;
+  logic               fresh_left;
+  logic [IW-1:0]      free_queue [ENTRIES];
+  logic [IW-1:0]      free_read;
+  logic [IW-1:0]      free_write;
+  logic [CW-1:0]      free_count;
+  logic               queue_left;
   logic               free_valid;
   logic [IW-1:0]      free_index;
+  logic               refill;
+  logic               refill_valid;
+  logic [IW-1:0]      refill_index;
+  logic               pick_direct;
+  logic               queue_push;
+  logic               queue_pop;
   logic               alloc_fire;
   logic [ENTRIES-1:0] alloc_select;
-  logic [ENTRIES-1:0] taken;
-  logic               next_free_valid;
-  logic [IW-1:0]      next_free_index;
+  logic               pick_fire;
+  logic [IW-1:0]      pick_index;
 
   assign alloc_ready = free_valid;
   assign alloc_fire = alloc_valid && free_valid;
@@ -82,28 +97,66 @@ module wbe_tracker #(
     end
   end
 
-  // The search sees the registered busy vector and this cycle's allocation,
-  // so an entry retired now becomes free one cycle later.
-  assign taken = busy | alloc_select;
+  assign fresh_left = (fresh != CW'(ENTRIES));
+  assign queue_left = (free_count != '0);
+  assign refill = !free_valid || alloc_fire;
+  assign pick_direct = refill && !fresh_left && !queue_left && pick_fire;
+  assign queue_push = pick_fire && !pick_direct;
+  assign queue_pop = refill && !fresh_left && queue_left;
+  assign refill_valid = fresh_left || queue_left || pick_fire;
 
   always_comb begin
-    next_free_valid = 1'b0;
-    next_free_index = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (!taken[i]) begin
-        next_free_valid = 1'b1;
-        next_free_index = IW'(i);
-      end
+    if (fresh_left) begin
+      refill_index = fresh[IW-1:0];
+    end else if (queue_left) begin
+      refill_index = free_queue[free_read];
+    end else begin
+      refill_index = pick_index;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_valid <= 1'b0;
-      free_index <= '0;
+      fresh <= '0;
+      free_read <= '0;
+      free_write <= '0;
+      free_count <= '0;
     end else begin
-      free_valid <= next_free_valid;
-      free_index <= next_free_index;
+      if (refill) begin
+        free_valid <= refill_valid;
+      end
+      if (refill && fresh_left) begin
+        fresh <= fresh + 1'b1;
+      end
+      if (queue_pop) begin
+        free_read <= (free_read == IW'(ENTRIES - 1)) ? '0 : free_read + 1'b1;
+      end
+      if (queue_push) begin
+        free_write <= (free_write == IW'(ENTRIES - 1)) ? '0 : free_write + 1'b1;
+      end
+      free_count <= free_count + CW'(queue_push) - CW'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill) begin
+      free_index <= refill_index;
+    end
+  end
+
+  logic queue_clk;
+
+  wbe_icg u_queue_icg (
+    .clk     (clk),
+    .en      (queue_push),
+    .test_en (test_en),
+    .gclk    (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    if (queue_push) begin
+      free_queue[free_write] <= pick_index;
     end
   end
 
@@ -133,17 +186,17 @@ module wbe_tracker #(
   end
 
   // RETIRE PICK
-  logic [7:0]         head_ready;
-  logic [2:0]         last_ctx;
-  logic [15:0]        ready_twice;
-  logic [2:0]         pick_ctx;
-  logic               ret_fire;
-  logic [IW-1:0]      ret_index;
-  logic [ENTRIES-1:0] ret_select;
+  // The pick pops the head and frees its entry at once. The entry's fields
+  // are read one cycle later from the retire register, before any new
+  // allocation of that entry can overwrite them.
+  logic [7:0]  head_ready;
+  logic [2:0]  last_ctx;
+  logic [15:0] ready_twice;
+  logic [2:0]  pick_ctx;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      head_ready[c] = (count[c] != '0) && (info[head[c]].dropped || done[head[c]]);
+      head_ready[c] = (count[c] != '0) && ready[head[c]];
     end
   end
 
@@ -159,32 +212,42 @@ module wbe_tracker #(
     end
   end
 
-  assign ret_valid = (head_ready != '0);
-  assign ret_fire = ret_valid && ret_ready;
-  assign ret_ctx = pick_ctx;
-  assign ret_index = head[pick_ctx];
-  assign ret_rank = rank[pick_ctx];
-  assign ret_dsc = dsc[pick_ctx];
+  assign pick_fire = (head_ready != '0) && ret_ready;
+  assign pick_index = head[pick_ctx];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_ctx <= 3'd7;
+    end else if (pick_fire) begin
+      last_ctx <= pick_ctx;
+    end
+  end
+
+  // RETIRE REGISTER
+  logic [IW-1:0] ret_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ret_valid <= 1'b0;
+    end else begin
+      ret_valid <= pick_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_fire) begin
+      ret_ctx <= pick_ctx;
+      ret_index <= pick_index;
+    end
+  end
+
+  assign ret_rank = rank[ret_ctx];
+  assign ret_dsc = dsc[ret_ctx];
   assign ret_fault = info[ret_index].fault;
   assign ret_error = error[ret_index];
   assign ret_flag = info[ret_index].flag;
   assign ret_chunk_end = info[ret_index].chunk_end;
   assign ret_epoch = info[ret_index].epoch;
-
-  always_comb begin
-    ret_select = '0;
-    if (ret_fire) begin
-      ret_select[ret_index] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      last_ctx <= 3'd7;
-    end else if (ret_fire) begin
-      last_ctx <= pick_ctx;
-    end
-  end
 
   // ENTRY UPDATE
   logic [ENTRIES-1:0] link_select;
@@ -201,30 +264,23 @@ module wbe_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      busy <= '0;
-    end else begin
-      busy <= (busy | alloc_select) & ~ret_select;
-    end
-  end
-
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic          info_clk;
     logic          link_clk;
     logic          axi_link_clk;
-    logic          done_value;
+    logic          ready_value;
     logic          error_value;
     info_t         info_value;
     logic [IW-1:0] next_value;
     logic [IW-1:0] next_axi_value;
 
+    // A dropped write is ready to retire as soon as it is allocated.
     always_ff @(posedge clk) begin
       if (alloc_select[e]) begin
-        done_value <= 1'b0;
+        ready_value <= alloc_dropped;
         error_value <= 1'b0;
       end else if (resp_select[e]) begin
-        done_value <= 1'b1;
+        ready_value <= 1'b1;
         error_value <= resp_error;
       end
     end
@@ -237,7 +293,6 @@ module wbe_tracker #(
     );
 
     always_ff @(posedge info_clk) begin
-      info_value.dropped <= alloc_dropped;
       info_value.fault <= alloc_fault;
       info_value.flag <= alloc_flag;
       info_value.chunk_end <= alloc_chunk_end;
@@ -266,7 +321,7 @@ module wbe_tracker #(
       next_axi_value <= free_index;
     end
 
-    assign done[e] = done_value;
+    assign ready[e] = ready_value;
     assign error[e] = error_value;
     assign info[e] = info_value;
     assign next[e] = next_value;
@@ -274,7 +329,7 @@ module wbe_tracker #(
   end
 
   for (genvar e = ENTRIES; e < SLOTS; e++) begin : g_unused
-    assign done[e] = 1'b0;
+    assign ready[e] = 1'b0;
     assign error[e] = 1'b0;
     assign info[e] = '0;
     assign next[e] = '0;
@@ -290,7 +345,7 @@ module wbe_tracker #(
 
     assign push = alloc_fire && (alloc_ctx == 3'(c));
     assign axi_push = push && !alloc_dropped;
-    assign pop = ret_fire && (pick_ctx == 3'(c));
+    assign pop = pick_fire && (pick_ctx == 3'(c));
     assign axi_pop = resp_fire && (resp_ctx == 3'(c));
 
     always_ff @(posedge clk) begin

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/scad_wbe.v"
-def = "build/pnr/6_final.def"
+def = "build/pnr/11_final.def"
 gds = "build/gds/scad_wbe.gds"
 
 [[mode]]
@@ -110,7 +110,7 @@ reason = "asserted asynchronously and released through wbe_sync"
 # core-alive flag that the management side reads.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.core_req$*", "u_regs.core_ack$*", "u_clocking.core_run$*", "u_clocking.spanned$*", "u_clocking.u_core_rst_sync.u_stage1"]
+from = ["u_regs.core_req$*", "u_regs.core_ack$*", "u_clocking.core_open$*"]
 reason = "four-phase handshake strobes and the core-alive flag"
 
 [[crossing]]
