@@ -32,9 +32,10 @@ entries (run 002) gave 54,456 placed cells without taps, so 32 entries lands
 nearest the planned 50,000.
 
 The specification's lower bound is 32 entries (200 ns write-response
-latency, ``doc/plan.rst``), so the choice is 32. The workload run must then
-still give 8.0 cycles a chunk or less; this is checked with the bench in the
-run that follows the RTL change.
+latency, ``doc/plan.rst``), so the choice is 32. With the tracker at 32
+entries the workload run gives 7.986 cycles a chunk (commit 0bfb810). A
+scratch build at 31 entries gave 8.083, over the goal, which agrees with the
+bound: there is no spare entry.
 
 The cell count figures above are at synthesis, before scan, taps, timing
 repair and the clock tree.

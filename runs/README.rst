@@ -36,3 +36,12 @@ by the stage (macros excluded).
      - not run
      - not run
      - 18,210
+   * - `003 <003_placement_32_entries.rst>`_
+     - 0bfb810
+     - detailed placement, 32 entries
+     - core +28.5, half +300, quarter +407
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,567
