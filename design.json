@@ -50,7 +50,8 @@
       "tests/cases/regs.hex",
       "tests/cases/contract.hex",
       "tests/cases/random_1.hex",
-      "tests/cases/random_2.hex"
+      "tests/cases/random_2.hex",
+      "tests/cases/test_mode.hex"
     ],
     "seconds": 6,
     "timescale": "1ns/1ps",
@@ -65,7 +66,8 @@
       "+test=regs",
       "+test=contract",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -75,7 +75,9 @@ from the same root, so the divider phase is part of this interface:
   rising edge, counted from edge 0 as above.
 
 In test mode (``test_mode`` = 1) the dividers are bypassed and ``core_clk``
-clocks every register, the management registers included.
+clocks every register, the management registers included. The counters
+``BURSTS_OUT`` and ``COMPLETIONS`` count divided-clock events and are not
+defined in test mode.
 
 Reset behaviour
 ---------------
@@ -413,7 +415,9 @@ that the page has no mapping.
      - reserved
      - 0.
 
-Records are sent in the order in which the ranks' last responses arrive.
+A rank's record is sent after its last response. The order of the records
+of different ranks is free: while ``cpl_ready`` is held low, retirements
+that wait are taken round robin over the contexts.
 
 Translation
 -----------
@@ -494,7 +498,8 @@ South: register port (``mgmt_clk``)
      - Read data.
 
 The handshake has four phases. The host raises ``reg_req`` with
-``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block raises
+``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and keeps them stable
+until ``reg_ack`` rises. The block raises
 ``reg_ack`` when the access is done, the host lowers ``reg_req`` and the
 block lowers ``reg_ack``. The host raises the next request only after
 ``reg_ack`` has fallen. All four signals are synchronous to ``mgmt_clk``.

@@ -165,6 +165,16 @@ def strided():
     for (index, descriptor), count in zip(table, chunks):
         scenario.describe(phase, index, descriptor)
         scenario.add(phase, 40 + index, index, count)
+
+    # one-chunk ranks start on context 0 one after another, while a long rank
+    # of 4-byte elements keeps release busy on context 1
+    rotation = scenario.phase(max_active=2, in_order=True)
+    scenario.describe(rotation, 12, unit(0x42000 << 12, 1, flag + 0x60, 0x300D))
+    scenario.describe(rotation, 13, Descriptor(0x43000 << 12, flag + 0x68, 8, 0, 0x400E))
+    scenario.add(rotation, 60, 12, 1)
+    scenario.add(rotation, 61, 13, 16)
+    for n in range(12):
+        scenario.add(rotation, 62 + n, 12, 1)
     return scenario
 
 
@@ -251,6 +261,17 @@ def faults():
     scenario.add(phase, 5, 4, 3)
     scenario.add(phase, 6, 5, 5)
     scenario.add(phase, 1, 0, 8)
+
+    # dropped writes of three ranks compete for retirement with the responses
+    # of a long rank, so some of its entries wait after their response
+    contention = scenario.phase()
+    scenario.describe(contention, 6, unit(0x88000 << 12, 2, flag + 0x140, 0x5007))
+    scenario.add(contention, 7, 6, 32)
+    for n in range(3):
+        page = 0x89000 + 0x10 * n
+        scenario.faults.add(page)
+        scenario.describe(contention, 7 + n, Descriptor(page << 12, flag + 0x180 + 8 * n, 8, 0, 0x5008 + n))
+        scenario.add(contention, 8 + n, 7 + n, 4)
     return scenario
 
 
@@ -317,6 +338,29 @@ def contract():
     return scenario
 
 
+def test_mode():
+    scenario = Scenario("test_mode")
+    rng = random.Random(7)
+    phase = scenario.phase()
+    flag = 0xE7000 << 12
+
+    # every element of these ranks is on a page of its own and about half of
+    # the pages fault, so responses with and without fault follow each other
+    for n in range(6):
+        base = (0xE0000 + 0x100 * n) << 12
+        scenario.describe(phase, n, Descriptor(base + 4 * n, flag + 8 * n, 4100, 0, 0xE100 + n))
+        operation = scenario.add(phase, 0x90 + n, n, 1)
+        entered = predict(operation, set()).entered
+        scenario.faults |= {page for page in entered if rng.random() < 0.5}
+
+    # full beats at the core rate
+    for n in range(2):
+        base = (0xE6000 + 0x40 * n) << 12
+        scenario.describe(phase, 6 + n, unit(base, 3 + 3 * n, flag + 0x100 + 8 * n, 0xE200 + n))
+        scenario.add(phase, 0x98 + n, 6 + n, 12)
+    return scenario
+
+
 def random_mix(seed):
     scenario = Scenario("random_%d" % seed)
     rng = random.Random(seed)
@@ -378,7 +422,7 @@ def random_mix(seed):
 
 
 SCENARIOS = [workload, interleaved, strided, xlate, faults, core_reset, mgmt_reset,
-             regs, contract, lambda: random_mix(1), lambda: random_mix(2)]
+             regs, contract, lambda: random_mix(1), lambda: random_mix(2), test_mode]
 
 
 def main():

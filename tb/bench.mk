@@ -5,7 +5,7 @@ BENCH_FILES     := tb/scad_wbe_tb.sv
 BENCH_PERIOD_NS := 0.8889
 BENCH_RUNS      := test=workload test=interleaved test=strided test=xlate test=faults \
                    test=core_reset test=mgmt_reset test=regs test=contract \
-                   test=random,seed=1 test=random,seed=2
+                   test=random,seed=1 test=random,seed=2 test=test_mode
 
 BENCH_RTL ?= $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
              $(wildcard rtl/models/*.sv)

@@ -22,6 +22,7 @@ module scad_wbe_tb;
   real         low_ns;
   logic        core_clk    = 0;
   logic        mgmt_clk    = 0;
+  logic        reg_clk;                // clock of the register host
   logic        half_ref    = 0;
   logic        quarter_ref = 0;
   logic        div_rst_n   = 0;
@@ -82,6 +83,9 @@ module scad_wbe_tb;
   logic [31:0]  reg_rdata;
 
   scad_wbe dut (.*);
+
+  // In test mode the register port runs on core_clk and mgmt_clk stays low.
+  assign reg_clk = test_mode ? core_clk : mgmt_clk;
 
   // RUN STATE
   string  test_name;
@@ -279,6 +283,8 @@ module scad_wbe_tb;
   bit  xlt_random_order = 0;
   bit  xlt_hold      = 0;
   int  xlt_hold_until = 0;       // hold responses until this many are outstanding
+  int  xlt_burst      = 0;       // hold responses until this many are due, then send them back to back
+  bit  xlt_bursting   = 0;
   real xlt_hold_deadline = 0.0;
   int  xlt_ready_percent = 100;
   int  cpl_ready_percent = 100;
@@ -756,7 +762,9 @@ module scad_wbe_tb;
         int ready[$];
         ready.delete();
         foreach (requests[i]) if (requests[i].due <= $realtime) ready.push_back(i);
-        if (ready.size() > 0) begin
+        if (ready.size() == 0) xlt_bursting = 0;
+        else if (ready.size() >= xlt_burst || ready.size() == requests.size()) xlt_bursting = 1;
+        if (xlt_bursting) begin
           rsp_pick = xlt_random_order ? ready[$urandom_range(ready.size() - 1)] : ready[0];
           xlt_rsp_next = 1;
         end
@@ -898,6 +906,45 @@ module scad_wbe_tb;
     reset_in_cycle = !core_rst_n;
   end
 
+  // OUTPUT TIMING
+  // Half and quarter edges are core edges, so every West, East and North
+  // output settles just after a core_clk rising edge and then holds until the
+  // next one. In test mode the register port is held to the same rule.
+  bit output_reset = 1;
+
+  always @(negedge core_rst_n or negedge mgmt_rst_n) output_reset = 1;
+
+  function automatic logic [825:0] launched_outputs();
+    logic [32:0] south;
+    south = test_mode ? {reg_ack, reg_rdata} : 33'b0;
+    return {chk_ready, scan_out, south,
+            axi_awvalid, axi_awid, axi_awaddr, axi_awlen, axi_wvalid, axi_wdata, axi_wstrb, axi_wlast, axi_bready,
+            dsc_ready, xlt_req_valid, xlt_req_data, xlt_rsp_ready, cpl_valid, cpl_data};
+  endfunction
+
+  function automatic string moved_ports(logic [825:0] settled, logic [825:0] later);
+    string text;
+    logic [825:0] moved;
+    moved = settled ^ later;
+    text = "";
+    if (moved[825:809] != 0) text = {text, ", West or scan"};
+    if (moved[808:776] != 0) text = {text, ", South"};
+    if (moved[775:132] != 0) text = {text, ", East"};
+    if (moved[131:0] != 0) text = {text, ", North"};
+    return text.substr(2, text.len() - 1);
+  endfunction
+
+  always @(posedge core_clk) begin : output_timing
+    logic [825:0] settled;
+    #0.05;
+    settled = launched_outputs();
+    output_reset = !core_rst_n || !mgmt_rst_n;
+    #(period_ns - 0.1);
+    if (checks_on && !output_reset && launched_outputs() !== settled)
+      fail($sformatf("%s outputs changed between core_clk edges (edge %0d)",
+                     moved_ports(settled, launched_outputs()), core_cycle));
+  end
+
   // RESET OUTPUTS
   task automatic check_core_outputs_low(string when);
     if ({chk_ready, axi_awvalid, axi_wvalid, axi_bready, dsc_ready, xlt_req_valid, xlt_rsp_ready, cpl_valid} !== 8'b0)
@@ -906,7 +953,7 @@ module scad_wbe_tb;
   endtask
 
   always @(posedge core_clk) if (checks_on && !core_rst_n) check_core_outputs_low("during core reset");
-  always @(posedge mgmt_clk) if (checks_on && !mgmt_rst_n && reg_ack !== 1'b0) fail("reg_ack high during mgmt reset");
+  always @(posedge reg_clk) if (checks_on && !mgmt_rst_n && reg_ack !== 1'b0) fail("reg_ack high during mgmt reset");
 
   // CLOCK GENERATION
   initial begin
@@ -917,13 +964,16 @@ module scad_wbe_tb;
       #(low_ns);
       if (div_rst_n) divider_edge++;
       else divider_edge = -1;
-      half_edge    = divider_edge >= 0 && divider_edge % 2 == 0;
-      quarter_edge = divider_edge >= 0 && divider_edge % 4 == 0;
+      half_edge    = divider_edge >= 0 && (test_mode || divider_edge % 2 == 0);
+      quarter_edge = divider_edge >= 0 && (test_mode || divider_edge % 4 == 0);
       core_cycle++;
       core_clk = 1;
       if (divider_edge < 0) begin
         half_ref    = 0;
         quarter_ref = 0;
+      end else if (test_mode) begin
+        half_ref    = 1;
+        quarter_ref = 1;
       end else begin
         half_ref = half_edge;
         if (divider_edge % 4 == 0) quarter_ref = 1;
@@ -931,13 +981,17 @@ module scad_wbe_tb;
       end
       #(high_ns);
       core_clk = 0;
+      if (test_mode) begin
+        half_ref    = 0;
+        quarter_ref = 0;
+      end
     end
   end
 
   // mgmt_clk starts off the core grid, since the two are asynchronous
   initial begin
     #1.37;
-    forever begin
+    while (!test_mode) begin
       mgmt_clk = 1;
       #2.5;
       mgmt_clk = 0;
@@ -953,9 +1007,9 @@ module scad_wbe_tb;
     int waited;
     abandoned = 0;
     rdata = '0;
-    while (reg_busy) @(posedge mgmt_clk);
+    while (reg_busy) @(posedge reg_clk);
     reg_busy = 1;
-    @(posedge mgmt_clk);
+    @(posedge reg_clk);
     #(DRIVE);
     reg_req   = 1;
     reg_write = write;
@@ -963,7 +1017,7 @@ module scad_wbe_tb;
     reg_wdata = wdata;
     waited = 0;
     while (!abandoned) begin
-      @(posedge mgmt_clk);
+      @(posedge reg_clk);
       if (!mgmt_rst_n) abandoned = 1;
       else if (reg_ack) break;
       waited++;
@@ -980,7 +1034,7 @@ module scad_wbe_tb;
     reg_wdata = 32'(junk());
     waited = 0;
     while (!abandoned && reg_ack) begin
-      @(posedge mgmt_clk);
+      @(posedge reg_clk);
       waited++;
       if (waited > 400) begin
         fail($sformatf("reg_ack stays high after 0x%02h", address));
@@ -1238,6 +1292,13 @@ module scad_wbe_tb;
     b_latency_max = 120.0;
     xlt_latency_max = 80.0;
     run_phase(0, 20000.0);
+
+    // Context 0 restarts while release is busy on context 1. The sender idles
+    // half of its cycles, so that the new ranks start at any phase of the picks.
+    awready_percent = 100;
+    wready_percent  = 100;
+    idle_percent    = 50;
+    run_phase(1, 20000.0);
   endtask
 
   task automatic run_xlate();
@@ -1310,6 +1371,14 @@ module scad_wbe_tb;
     expect_reg(REG_STATUS, 32'h10F, 32'h008, "XLT_FAULT cleared alone");
     reg_write_word(REG_STATUS, 32'h8);
     expect_reg(REG_STATUS, 32'h10F, 32'h000, "WRITE_ERROR cleared");
+
+    // dropped writes of three ranks retire between the responses of a fourth
+    awready_percent = 100;
+    wready_percent  = 100;
+    b_latency_min   = 300.0;
+    b_latency_max   = 500.0;
+    run_phase(1, 20000.0);
+    expect_reg(REG_STATUS, 32'h10F, 32'h004, "XLT_FAULT after the dropped writes");
   endtask
 
   task automatic run_core_reset();
@@ -1353,20 +1422,20 @@ module scad_wbe_tb;
     fork
       reg_access(0, REG_CHUNKS_IN, '0, data, abandoned);
     join_none
-    @(posedge mgmt_clk);
+    @(posedge reg_clk);
     if (after_ack) begin
-      while (!reg_ack) @(posedge mgmt_clk);
+      while (!reg_ack) @(posedge reg_clk);
     end else begin
-      @(posedge mgmt_clk);
-      @(posedge mgmt_clk);
+      @(posedge reg_clk);
+      @(posedge reg_clk);
     end
     #1.1;
     mgmt_rst_n = 0;
     reg_req = 0;
     #0.05;
     if (reg_ack !== 1'b0) fail("reg_ack still high just after mgmt_rst_n fell");
-    while (reg_busy) @(posedge mgmt_clk);
-    repeat (4) @(posedge mgmt_clk);
+    while (reg_busy) @(posedge reg_clk);
+    repeat (4) @(posedge reg_clk);
     #1.6;
     mgmt_rst_n = 1;
     expect_reg(REG_ID, 32'hFFFFFFFF, 32'h57424501, "first access after the mgmt reset");
@@ -1516,6 +1585,18 @@ module scad_wbe_tb;
     expect_reg(REG_STATUS, 32'h10F, 32'h002, "CONTEXT_OVERFLOW");
   endtask
 
+  // Translations come back in bursts, which queue at the North boundary
+  // because the divided domains run at the core rate.
+  task automatic run_test_mode();
+    random_traffic();
+    xlt_burst       = 12;
+    xlt_latency_min = 10.0;
+    xlt_latency_max = 60.0;
+    b_latency_max   = 150.0;
+    run_phase(0, 20000.0);
+    expect_reg(REG_STATUS, 32'h10F, 32'h004, "STATUS in test mode");
+  endtask
+
   task automatic run_random();
     random_traffic();
 
@@ -1611,6 +1692,7 @@ module scad_wbe_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
+    test_mode = test_name == "test_mode";
     void'($urandom(seed));
     file = test_name == "random" ? $sformatf("tests/cases/random_%0d.hex", seed)
                                  : {"tests/cases/", test_name, ".hex"};
@@ -1628,6 +1710,7 @@ module scad_wbe_tb;
       "regs":        run_regs();
       "contract":    run_contract();
       "random":      run_random();
+      "test_mode":   run_test_mode();
       default:       fail({"unknown test ", test_name});
     endcase
     finish_run();
