@@ -14,6 +14,7 @@ LIB_FILES := $(foreach flavour,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIM
 include tools/tools.mk
 include tb/bench.mk
 include flow/flow.mk
+include flow/guards.mk
 include murphi/model.mk
 
 .PHONY: build-root synth check-clocks check-clocks-bad ci
@@ -66,5 +67,6 @@ ci: build-root
 	$(MAKE) check-clocks-bad
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) check-guards-bad
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --early $(PLACED_DEF) --out build/signoff/early

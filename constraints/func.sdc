@@ -88,15 +88,22 @@ set_output_delay {*}$mgmt_outside -min 0 $south_outputs
 
 # RESETS
 # core_rst_n is asserted asynchronously and released through two-flop
-# synchronizers on core_clk and on the management tree, so it has no clock.
-# The port gates must see the release before the core synchronizer output
-# rises two core cycles later.
+# synchronizers on core_clk and on the management tree. The port gates must
+# see the release before the core synchronizer output rises two core cycles
+# later.
 set_max_delay 1777.778 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # mgmt_rst_n works the same way on mgmt_clk and is bounded to one mgmt period.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports mgmt_rst_n]
 set_false_path -hold -from [get_ports mgmt_rst_n]
+
+# A zero input delay gives each reset pin an arrival on its own clock. Without
+# one the bounds above are still timed, but the timer lists the first
+# synchronizer stages as unconstrained endpoints. The bounds replace the setup
+# checks that the delays would add, and hold stays cut.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock mgmt_clk [get_ports mgmt_rst_n]
 
 # SCAN OUTPUTS
 # Nothing samples scan_out in functional mode, and a chain may end on a

@@ -1,10 +1,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/guards.tcl
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set results_dir [expr {[info exists ::env(PNR_RESULTS)] ? $::env(PNR_RESULTS) : "build/pnr"}]
 set netlist [expr {[info exists ::env(PNR_NETLIST)] ? $::env(PNR_NETLIST) : "build/synth/scad_wbe.v"}]
 set sdc_file [expr {[info exists ::env(PNR_SDC)] ? $::env(PNR_SDC) : "constraints/func.sdc"}]
+set shift_sdc [expr {[info exists ::env(PNR_SHIFT_SDC)] ? $::env(PNR_SHIFT_SDC) : "constraints/shift.sdc"}]
 file mkdir $results_dir
 
 # LIBRARIES
@@ -36,7 +38,7 @@ proc read_lefs {} {
 
 proc read_constraints {} {
   global sdc_file flow_dir
-  read_sdc $sdc_file
+  read_checked_sdc $sdc_file
   source $flow_dir/check_clocks.tcl
 }
 

@@ -3,6 +3,18 @@ source [file dirname [info script]]/common.tcl
 read_lefs
 read_verilog $netlist
 link_design $design_name
+
+# CONSTRAINTS
+# Placement times func alone, so the shift SDC is read only here, in a mode
+# of its own without a scene, to hold its names and clocks to the same checks.
+# The first mode made replaces the default one and drops its constraints, so
+# shift is read before func.
+set_mode shift
+read_checked_sdc $shift_sdc
+set ::env(MODE) shift
+source $flow_dir/check_clocks.tcl
+set ::env(MODE) func
+set_mode func
 read_constraints
 source $platform_dir/setRC.tcl
 
@@ -127,6 +139,7 @@ foreach inst [concat $staging $translation $descriptors $completion] {
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
+check_macro_placement $macro_halo
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

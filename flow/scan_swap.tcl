@@ -65,4 +65,8 @@ if {[llength $unscannable] > 0} {
   error "[llength $unscannable] flops have no scan equivalent"
 }
 
+# SUPPLIES OF THE NEW FLOPS
+global_connect
+check_supplies
+
 save_stage 3_scan_swap

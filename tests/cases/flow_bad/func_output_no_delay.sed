@@ -1,0 +1,1 @@
+/^set north_outputs /s/ cpl_\*}/}/

@@ -1,0 +1,1 @@
+/^add_pdn_connect -grid core -layers {M2 M5}$/d
