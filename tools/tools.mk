@@ -17,6 +17,14 @@ TOOL_THREADS := 4
 # Runs a Tcl script in the router and stops at its first error.
 PNR_SCRIPT = $(PNR) -threads $(TOOL_THREADS) -exit
 
+# SIMULATION
+# SIM_BUILD takes Verilator's options and builds an executable. SIM_FOUR_STATE
+# compiles and runs a file list at once in four states, with the cells' specify
+# blocks off, and exits 1 on $error or a failed assertion.
+SIM_BUILD := $(SIM) verilate
+SIM_FOUR_STATE := $(SIM) sim -nospecify --timescale 1ns/1ps \
+    --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
+
 .PHONY: tools-check
 tools-check:
 	$(SYNTH) --version | grep -q '^gatesyn $(SYNTH_VERSION) '
