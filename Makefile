@@ -15,6 +15,7 @@ include tools/tools.mk
 include tb/bench.mk
 include flow/flow.mk
 include flow/guards.mk
+include tb/gate.mk
 include murphi/model.mk
 
 .PHONY: build-root synth check-clocks check-clocks-bad ci

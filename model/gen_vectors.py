@@ -272,6 +272,22 @@ def faults():
         scenario.faults.add(page)
         scenario.describe(contention, 7 + n, Descriptor(page << 12, flag + 0x180 + 8 * n, 8, 0, 0x5008 + n))
         scenario.add(contention, 8 + n, 7 + n, 4)
+
+    # the completion port is held while these ranks finish, so their records
+    # wait for it and may leave in any order
+    held = scenario.phase()
+    for n in range(5):
+        base = (0x8A000 + 0x10 * n) << 12
+        scenario.describe(held, 10 + n, unit(base, n, flag + 0x200 + 8 * n, 0x5100 + n))
+        scenario.add(held, 0x30 + n, 10 + n, 1 + n % 2)
+    scenario.describe(held, 15, unit(0x8B000 << 12, 2, flag + 0x240, 0x5105))
+    scenario.add(held, 0x35, 15, 3, errors={2: SLVERR})
+    scenario.faults.add(0x8C001)
+    scenario.describe(held, 16, Descriptor(0x8C000 << 12, flag + 0x248, 1024, 4, 0x5106))
+    scenario.add(held, 0x36, 16, 3)
+    scenario.faults.add(0x8D800)
+    scenario.describe(held, 17, unit(0x8D000 << 12, 3, (0x8D800 << 12) + 0x20, 0x5107))
+    scenario.add(held, 0x37, 17, 2)
     return scenario
 
 

@@ -690,7 +690,16 @@ module wbe_hostwr #(
   always_ff @(posedge w_clk) begin
     axi_wdata <= beat_out.data;
     axi_wstrb <= beat_out.strb;
-    axi_wlast <= beat_out.last;
+  end
+
+  // WLAST is a control output, so it leaves reset known even before the
+  // first beat.
+  always_ff @(posedge half_clk) begin
+    if (rst) begin
+      axi_wlast <= 1'b0;
+    end else if (w_load) begin
+      axi_wlast <= beat_out.last;
+    end
   end
 
   // B CHANNEL

@@ -10,9 +10,9 @@ BENCH_RUNS      := test=workload test=interleaved test=strided test=xlate test=f
 BENCH_RTL ?= $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
              $(wildcard rtl/models/*.sv)
 
-# The kit's own cell models rest on timing-check delays that Verilator
-# leaves undriven, so the few cells that the wrappers use have functional
-# models of our own.
+# The kit's own cell models rest on timing-check delays that a two-state
+# build leaves undriven, so the few cells that the wrappers use have
+# functional models of our own.
 BENCH_CELLS ?= tb/kit_cells.sv
 
 .PHONY: vectors sim model-test
@@ -23,9 +23,12 @@ vectors:
 model-test:
 	cd model && python3 -m unittest -q test_scad_wbe_model
 
+# Sign-off builds the same files in Verilator, so the bench keeps to what
+# both builds take. The object folder is emptied to avoid mixing two builds.
 $(BENCH_DIR)/$(BENCH_TOP): $(BENCH_FILES) $(BENCH_CELLS) $(BENCH_RTL)
+	rm -rf $(BENCH_DIR)/obj
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	$(SIM_BUILD) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-TIMESCALEMOD \
 	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -j 2 \
 	  --Mdir $(BENCH_DIR)/obj -o ../$(BENCH_TOP) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES)

@@ -511,7 +511,8 @@ module scad_wbe_tb;
   int        figure_to     = 0;
   longint    any_w_first   = -1;
   longint    any_w_last    = -1;
-  int        final_order[$];      // ops whose last response was a B, in B order
+  int        finish_order[$];     // ops in the order of their last B
+  int        records_overtaking = 0;
 
   function automatic string write_text(int op, int line);
     logic [255:0] l;
@@ -619,7 +620,7 @@ module scad_wbe_tb;
     int op;
     op = responses[b_pick].op;
     op_b_seen[op]++;
-    if (op_b_seen[op] == op_writes[op] && op_flag_sent[op]) final_order.push_back(op);
+    if (op_b_seen[op] == op_writes[op]) finish_order.push_back(op);
     responses.delete(b_pick);
   endfunction
 
@@ -826,11 +827,12 @@ module scad_wbe_tb;
     else if (op_beats_seen[op] != op_lines[op] || op_b_seen[op] != op_writes[op])
       fail($sformatf("completion record of op %0d rank %0d with %0d of %0d beats and %0d of %0d responses",
                      op, rank, op_beats_seen[op], op_lines[op], op_b_seen[op], op_writes[op]));
-    if (op_flag_sent[op]) begin
-      if (final_order.size() == 0 || final_order[0] != op)
-        fail($sformatf("completion record of op %0d rank %0d out of the order of last responses", op, rank));
-      else
-        void'(final_order.pop_front());
+    for (int i = 0; i < finish_order.size(); i++) begin
+      if (finish_order[i] == op) begin
+        if (i > 0) records_overtaking++;
+        finish_order.delete(i);
+        break;
+      end
     end
     op_done[op] = 1;
     op_active[op] = 0;
@@ -1197,7 +1199,7 @@ module scad_wbe_tb;
     responses.delete();
     bursts.delete();
     early_beats.delete();
-    final_order.delete();
+    finish_order.delete();
     requests.delete();
     aw_seq = 0;
     w_bursts_done = 0;
@@ -1363,6 +1365,7 @@ module scad_wbe_tb;
   endtask
 
   task automatic run_faults();
+    int finished;
     random_traffic();
     b_latency_max = 150.0;
     run_phase(0, 20000.0);
@@ -1379,6 +1382,26 @@ module scad_wbe_tb;
     b_latency_max   = 500.0;
     run_phase(1, 20000.0);
     expect_reg(REG_STATUS, 32'h10F, 32'h004, "XLT_FAULT after the dropped writes");
+    reg_write_word(REG_STATUS, 32'h4);
+
+    // records held back while the ranks finish
+    b_latency_min = 200.0;
+    b_latency_max = 600.0;
+    cpl_hold = 1;
+    records_overtaking = 0;
+    start_phase(2);
+    #3000;
+    finished = 0;
+    for (int op = 0; op < op_count; op++)
+      if (op_phase[op] == 2 && !op_done[op] && lowest_unsent[op] == op_chunks[op]
+          && op_aw_seen[op] == op_writes[op] && op_b_seen[op] == op_writes[op])
+        finished++;
+    if (finished < 4) fail($sformatf("only %0d ranks finished while cpl_ready was held low", finished));
+    cpl_hold = 0;
+    wait_phase(2, 20000.0);
+    $display("held records: %0d ranks finished during the hold, %0d records overtook a rank that finished earlier",
+             finished, records_overtaking);
+    expect_reg(REG_STATUS, 32'h10F, 32'h00C, "faults and write errors of the held ranks");
   endtask
 
   task automatic run_core_reset();
@@ -1671,7 +1694,7 @@ module scad_wbe_tb;
     responses.delete();
     bursts.delete();
     early_beats.delete();
-    final_order.delete();
+    finish_order.delete();
     requests.delete();
     east_prev  = '0;
     north_prev = '0;
