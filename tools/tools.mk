@@ -15,7 +15,8 @@ SYNTH_THREADS := 8
 TOOL_THREADS := 4
 
 # Runs a Tcl script in the router and stops at its first error.
-PNR_SCRIPT = $(PNR) -threads $(TOOL_THREADS) -exit
+PNR_HOOKS := tools/pnr_hooks.tcl
+PNR_SCRIPT = env PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(TOOL_THREADS) -exit
 
 # SIMULATION
 # SIM_BUILD takes Verilator's options and builds an executable. SIM_FOUR_STATE
