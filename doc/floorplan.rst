@@ -38,11 +38,30 @@ database and a DEF in ``build/pnr/``. The settings of every stage are in
    * - Incremental global placement, scan enable tree, detailed placement
      - ``detail_place.tcl``
      - ``6_detail_place``
+   * - Clock trees, balance pads, SRAM clocks
+     - ``clock_tree.tcl``
+     - ``7_clock_tree``
+   * - Setup and hold repair on the built tree
+     - ``clock_repair.tcl``
+     - ``8_clock_repair``
+   * - Global route and timing repair
+     - ``global_route.tcl``
+     - ``9_global_route``
+   * - Detailed route and antenna check
+     - ``detail_route.tcl``
+     - ``10_detail_route``
+   * - Fill, supply connections, final checks
+     - ``final.tcl``
+     - ``11_final``
 
-``make floorplan`` runs the first two stages and ``make place`` all six,
-followed by the reports in ``build/pnr/reports`` and the picture
+``make floorplan`` runs the first two stages and ``make place`` the first
+six, followed by the reports in ``build/pnr/reports`` and the picture
 ``build/pnr/placed.png``. ``make check-floorplan`` holds the placed design
-to the targets below.
+to the targets below. ``make route`` runs the last five stages, streams the
+GDS to ``build/gds/scad_wbe.gds`` and draws ``build/pnr/routed.png``. The
+stages from the clock tree on time both modes at SS for setup and at FF for
+hold, and their shared loading is in ``flow/corners.tcl``. The clock trees
+are described in ``doc/clocks.rst``.
 
 Outline
 -------
@@ -200,6 +219,44 @@ M7, and no pin comes within 3 um of a die corner.
 
 The east edge is the densest: 657 pins over 172 um leave 0.26 um a pin,
 against 0.048 um tracks on M4 and 0.064 um on M6.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and the clock trunks on M4 to M7. M1 holds
+only cell pins and rails, and M8 and M9 only the power mesh. The global
+route stage stops if any overflow is left, and no layer has needed a
+capacity adjustment so far.
+
+.. list-table:: Netlist of 50,622 cells, routed
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Utilization after routing, with clock trees, port and hold buffers
+     - 59.9 %
+   * - Track use of the global route, M2 to M7
+     - 13.1 % (M4 fullest, 18.8 %)
+   * - Tightest global route spot
+     - 119 % of capacity over 2 um, over staging bank 1
+   * - Die area above 100 %
+     - 0.6 %
+   * - Global route overflow
+     - 0
+   * - Wire length (global route)
+     - 526,901 um
+   * - Detailed route violations
+     - 0
+   * - Antenna violations (the kit's LEF has no rules)
+     - 0
+
+The tightest spot moves with the netlist. On the two netlists before this
+one it lay at the pin edge of the translation macro, where the lookup strip
+meets the logic below the north row. The detailed route ends with no
+violation in every case.
+
+The fakeram macros have no layout in the kit, so they stay empty cells in
+the GDS, which is merged with KLayout by ``scripts/merge_gds.py``.
 
 Power grid
 ----------

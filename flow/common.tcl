@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $::env(PNR_HOOKS)
 source $flow_dir/guards.tcl
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7

@@ -6,11 +6,11 @@ load_stage 5_scan_stitch
 global_placement -incremental -timing_driven -density $place_density
 
 # scan_en sits under case analysis in the functional constraints and its port
-# has no drive limit, so only a fanout bound on the port and -case_ports give
-# it a tree. A bound on the whole design slowed timing paths with small buffers.
+# has no drive limit, so only a fanout bound on the port and a repair that
+# includes case-analysis nets give it a tree. A bound on the whole design slowed timing paths with small buffers.
 estimate_parasitics -placement
 set_max_fanout $scan_enable_fanout [get_ports scan_en]
-repair_design -case_ports
+repair_design_all_nets
 global_connect
 
 detailed_placement

@@ -52,3 +52,73 @@ check-floorplan-bad: $(PNR_DIR)/6_detail_place.odb
 	    grep -q "^FAIL $$key:" $(PNR_DIR)/bad/check.log || { echo "no failure on $$key"; exit 1; }; \
 	done < $(FLOORPLAN_BAD)/expected.txt
 	echo "bad floorplan case failed as expected"
+
+# CLOCK TREE AND ROUTING
+# ROUTE_DIR and PLACED_DB may point elsewhere to route a copy of a placed
+# layout while the placement stages run again.
+ROUTE_DIR ?= $(PNR_DIR)
+PLACED_DB ?= $(PNR_DIR)/6_detail_place.odb
+SHIFT_SDC := constraints/shift.sdc
+ROUTE_SETTINGS := flow/corners.tcl flow/settings.tcl flow/guards.tcl flow/check_clocks.tcl $(PNR_SDC) $(SHIFT_SDC)
+ROUTE_RUN = PNR_RESULTS=$(ROUTE_DIR) PNR_PLACED=$(PLACED_DB) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(SHIFT_SDC) \
+    taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
+
+define route_stage
+$(ROUTE_DIR)/$(1).odb: flow/$(2).tcl $(3) $(ROUTE_SETTINGS)
+	mkdir -p $(ROUTE_DIR)/logs
+	$$(ROUTE_RUN) flow/$(2).tcl > $(ROUTE_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(ROUTE_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call route_stage,7_clock_tree,clock_tree,$(PLACED_DB)))
+$(eval $(call route_stage,8_clock_repair,clock_repair,$(ROUTE_DIR)/7_clock_tree.odb))
+$(eval $(call route_stage,9_global_route,global_route,$(ROUTE_DIR)/8_clock_repair.odb))
+$(eval $(call route_stage,10_detail_route,detail_route,$(ROUTE_DIR)/9_global_route.odb))
+$(eval $(call route_stage,11_final,final,$(ROUTE_DIR)/10_detail_route.odb))
+
+# GDS
+# The kit has no layout of the fakeram macros, so they stay empty cells.
+GDS_FILE ?= build/gds/scad_wbe.gds
+PYTHON_EXE ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(GDS_FILE): $(ROUTE_DIR)/11_final.odb scripts/merge_gds.py
+	mkdir -p $(dir $@) $(ROUTE_DIR)/logs
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ROUTE_DIR)/11_final.def --top scad_wbe \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+	    $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeram.*' --out $@ \
+	    > $(ROUTE_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ROUTE_DIR)/logs/gds.log; exit 1; }
+	tail -n 1 $(ROUTE_DIR)/logs/gds.log
+
+$(ROUTE_DIR)/routed.png: $(ROUTE_DIR)/11_final.odb flow/picture.tcl
+	PICTURE_DEF=$(ROUTE_DIR)/11_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    taskset -c $(PNR_CPUS) $(OPENROAD) -exit flow/picture.tcl > $(ROUTE_DIR)/logs/routed_picture.log 2>&1
+
+# CLOCK REPORT
+# Insertion delay, skew and SLVT share of a layout in both modes at SS and FF.
+CLOCK_REPORT_DB ?= $(ROUTE_DIR)/11_final.odb
+CLOCK_REPORT = python3 scripts/clock_report.py --db $(CLOCK_REPORT_DB) \
+    --out $(dir $(CLOCK_REPORT_DB))reports/$(1).rpt $(2) -- taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
+
+# The late root case delays core_clk at its port, which must break the
+# insertion delay target and stop the report.
+CLOCK_REPORT_BAD := tests/cases/clock_report_late_root.sdc
+
+.PHONY: route clock-report clock-report-bad
+route: $(GDS_FILE) $(ROUTE_DIR)/routed.png
+	cat $(ROUTE_DIR)/reports/11_timing_summary.rpt
+
+clock-report: $(CLOCK_REPORT_DB)
+	$(call CLOCK_REPORT,clock_report,--sdc func=$(PNR_SDC) --sdc shift=$(SHIFT_SDC))
+
+clock-report-bad: $(CLOCK_REPORT_DB)
+	if $(call CLOCK_REPORT,clock_report_bad,--sdc func=$(CLOCK_REPORT_BAD) --corner SS) \
+	    > $(dir $(CLOCK_REPORT_DB))reports/clock_report_bad.out; then \
+	  echo "late root case passed the clock report"; exit 1; \
+	fi
+	grep -q 'core insertion max (ps) .* FAIL' $(dir $(CLOCK_REPORT_DB))reports/clock_report_bad.rpt \
+	    || { echo "late root case failed for another reason"; exit 1; }
+	echo "late root case failed as expected"
