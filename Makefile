@@ -71,3 +71,24 @@ ci: build-root
 	$(MAKE) check-guards-bad
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --early $(PLACED_DEF) --out build/signoff/early
+
+# SIGN-OFF
+# Everything from the RTL to GDS, the project's own checks on the final
+# layout, then the sign-off command. A failing own check does not stop the
+# others or the command, but fails the target at the end.
+SIGNOFF_OUT := build/signoff/scad_wbe
+OWN_CHECKS := clock-report clock-report-bad scan-shift scan-shift-bad xsim xsim-bad
+
+.PHONY: signoff
+signoff: build-root
+	$(MAKE) route
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) $$check > build/$$check.log 2>&1; then \
+	    echo "$$check: pass"; \
+	  else \
+	    echo "$$check: FAIL, see build/$$check.log"; failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
