@@ -18,7 +18,7 @@ with the SRAM views in both.
 Structure
 ---------
 
-.. list-table:: Trees of the netlist of 50,622 cells, as built
+.. list-table:: Trees of the netlist of 50,601 cells, as built
    :header-rows: 1
 
    * - Tree
@@ -29,25 +29,26 @@ Structure
    * - core
      - ``core_clk`` port
      - 11,857
-     - 567
-     - 8
+     - 608
+     - 7
    * - half
      - ``u_half_mux`` output
      - 1,980
-     - 283
+     - 269
      - 7
    * - quarter
      - ``u_quarter_mux`` output
      - 494
-     - 50
-     - 7
+     - 55
+     - 8
    * - management
      - ``mgmt_clk`` port
      - 74
      - 7
      - 4
 
-Sinks include the clock gates. Every tree is built from SLVT buffers
+Sinks include the clock gates. The buffers are those of the tree builder,
+without the pads and the twelve SRAM clock buffers. Every tree is built from SLVT buffers
 (``BUFx4f`` to ``BUFx24``). They are under 1,000 cells against an SLVT budget
 of 35%, and they keep the core tree under its insertion cap.
 
@@ -72,10 +73,15 @@ of 35%, and they keep the core tree under its insertion cap.
 - The three clock muxes are held (``set_dont_touch``) while the tree is
   built. The tree builder otherwise copied the management mux, and the copy
   missed the test clock that is joined to the original after the tree.
-- The twelve SRAMs are taken off the clock net before the tree is built and
-  hung on the nearest core leaf afterwards. Left on the net, the tree
-  builder puts them on a macro tree of their own, which can arrive well
-  before the registers and costs hold buffers on the macro inputs.
+- The twelve SRAMs are taken off the clock net before the tree is built.
+  Left on the net, the tree builder puts them on a macro tree of their own,
+  which can arrive well before the registers and costs hold buffers on the
+  macro inputs.
+- Once the tree stands, each SRAM gets a buffer of its own at its clock pin
+  (``<macro>_clock_drive``). It is the same cell as the nearest leaf buffer
+  that clocks registers only, and it is driven from that leaf's input net,
+  so the macro is clocked at about the time of that leaf's registers and no
+  leaf carries a macro pin (about 25 fF).
 
 Balance
 -------
@@ -85,28 +91,37 @@ out later than the core tree because they add the divider's clock-to-output
 and the mux. We therefore balance upwards only as far as the cap allows.
 
 - The mean latency of each tree is measured at SS in func (midway between
-  early and late, from a sample of its registers).
-- The latest tree sets the target. The core tree is padded only as far as its
-  latest register stays at 345 ps as estimated after the tree. On three
-  netlists the routed and extracted layout read that register 14 to 20 ps
-  earlier than this estimate, so about 20 ps of the cap are left.
-- Pads are ``BUFx4f`` SLVT buffers, added one at a time at the root of the
-  tree until its mean reaches the target. Buffers rather than delay cells
-  are used, so that the pads track the tree across corners.
+  early and late, from a sample of its registers). The query for the
+  registers of ``core_clk`` also returns those of the divided clocks, so the
+  core sample keeps only pins where ``core_clk`` itself arrives.
+- The latest tree sets the target. Pads are ``BUFx4f`` SLVT buffers, added
+  one at a time at the root of the core tree. Buffers rather than delay
+  cells are used, so that the pads track the tree across corners.
+- Padding stops when the core mean reaches the target or when the latest
+  core register reaches 345 ps (``core_insertion_aim`` in
+  ``flow/settings.tcl``) as estimated after the tree. That register is
+  measured again after every pad, because a pad moves the late arrivals
+  further than the mean.
+- The half and quarter trees are then padded up to the mean that the core
+  tree reached, where they are earlier.
 - Shift mode is then padded on the ``B1`` inputs alone, to the core mean in
   shift mode.
 - Repairs keep off the pads and the divider drivers (``set_dont_touch``).
 
-On the current netlist the core tree took two pads and reached 280 ps. The
-half tree stayed 32 ps and the quarter tree 44 ps above it, since neither
-can be made faster than it is. Shift mode needed no pads on the divided
-trees.
+On the current netlist the core tree measured 252 ps before padding, and
+the half and quarter trees 322 and 331 ps. Four pads brought the latest
+core register to 345 ps and the core mean to 305 ps, where padding stopped.
+The half tree stayed 15 ps and the quarter tree 24 ps above the core tree,
+since neither can be made faster than it is. Neither mode needed pads on
+the divided trees. The routed layout read the latest core register 20 ps
+earlier than the estimate after the tree (324.7 ps against 345.1 ps).
 
 The management tree is short in func (about 100 ps), and nothing in func
 times it against ``core_clk``. In shift mode ``core_clk`` reaches it through
-the test mux, so 13 pads on ``B1`` bring its mean to within 3 ps of the core
-mean as estimated, and 16 ps after routing. The scan chains never cross between the management family and the
-core family, but the tree still shares the scan clock with them.
+the test mux, so 15 pads on ``B1`` bring its mean to within 2 ps of the core
+mean as estimated, and 8 ps after routing. The scan chains never cross
+between the management family and the core family, but the tree still
+shares the scan clock with them.
 
 Port budgets and repair
 -----------------------
@@ -122,8 +137,8 @@ sign-off asks for one (1,339 on the current netlist). It then runs
 ``repair_design`` and ``repair_timing`` for setup and hold with a hold
 margin of 10 ps, and detailed placement. The scan enable tree is constant in
 both modes and is repaired for slew only with ``-case_ports``. On the
-current netlist the repair added 6,924 hold buffers. 1,326 of them drive a
-scan input directly, and the rest sit in chains on scan and data paths.
+current netlist the repair added 5,124 hold buffers, most of them on scan
+and data paths.
 
 Clock report
 ------------
@@ -173,7 +188,7 @@ latency to ``core_clk``, and passes only if the core insertion delay fails.
 Results
 -------
 
-Netlist of 50,622 cells, after routing and extraction. A pair figure is the
+Netlist of 50,601 cells, after routing and extraction. A pair figure is the
 worse of the two directions.
 
 .. list-table:: Routed layout, ps
@@ -185,55 +200,53 @@ worse of the two directions.
      - shift SS
      - shift FF
    * - Core insertion max
-     - 330.6
-     - 197.3
-     - 330.6
-     - 197.3
+     - 324.7
+     - 206.6
+     - 324.7
+     - 206.6
    * - Half insertion max
-     - 332.7
-     - 202.7
-     - 330.4
-     - 200.6
-   * - Quarter insertion max
      - 343.2
-     - 211.4
-     - 343.1
-     - 210.5
+     - 208.5
+     - 338.9
+     - 205.3
+   * - Quarter insertion max
+     - 340.8
+     - 217.8
+     - 339.6
+     - 216.4
    * - Core skew
-     - 66.6
-     - 35.3
-     - 66.6
-     - 35.3
+     - 24.5
+     - 19.3
+     - 24.5
+     - 19.3
    * - Half skew
-     - 13.3
-     - 11.3
-     - 13.3
-     - 11.3
+     - 15.7
+     - 12.8
+     - 15.7
+     - 12.8
    * - Quarter skew
-     - 10.9
-     - 8.6
-     - 10.9
-     - 8.6
+     - 4.8
+     - 11.7
+     - 4.8
+     - 11.7
    * - Worst core-half pair
-     - 57.1
-     - 34.3
-     - 53.5
-     - 32.0
+     - 30.8
+     - 12.5
+     - 25.2
+     - 9.1
    * - Worst core-quarter pair
-     - 71.8
-     - 42.7
-     - 69.9
-     - 41.4
+     - 37.4
+     - 26.8
+     - 34.5
+     - 25.1
    * - Management mean less core mean
      - not timed
      - not timed
-     - 16.4
-     - 9.0
+     - 8.4
+     - -0.7
 
-The SLVT share is 2.7% of 64,671 cells. Every target is met. The worst
-figure is the quarter-to-core pair at SS (71.8 ps against 80 ps). It comes
-from the quarter tree being 44 ps later than the core tree on average, with
-a core tree whose registers spread over 67 ps on this netlist.
+The SLVT share is 2.4% of 62,888 cells. Every target is met. The worst
+figure is the quarter-to-core pair at SS (37.4 ps against 80 ps).
 
 .. list-table:: Slack by stage, ps (setup at SS, hold at FF, worst of both modes)
    :header-rows: 1
@@ -244,40 +257,90 @@ a core tree whose registers spread over 67 ps on this netlist.
      - quarter_clk setup
      - Hold
    * - Tree built, before repair
-     - -19.9
-     - 284.1
-     - 294.4
-     - -72.6
+     - -5.5
+     - 246.6
+     - 262.5
+     - -51.7
    * - After repair
-     - 26.9
-     - 116.5
-     - 278.6
-     - 6.7
+     - 25.3
+     - 241.9
+     - 247.6
+     - 7.5
    * - Global route, after repair
-     - 26.9
-     - 107.0
-     - 277.6
-     - 10.9
+     - 19.0
+     - 240.8
+     - 271.7
+     - 10.3
    * - Routed and extracted
-     - 32.5
-     - 115.2
-     - 311.7
-     - 8.0
+     - 25.9
+     - 262.6
+     - 275.8
+     - 2.2
 
-These are the router's own figures with its extraction. Sign-off's slack,
-electrical, placement and routing checks (``--only``) passed on the routed
-layout of the previous netlist (50,538 cells, built by an earlier version of
-these scripts), with a setup slack of 61.7 ps and a hold
-slack of 8.6 ps over both modes and all three corners. On the current
-netlist the balance aim of 335 ps left the quarter-to-core pair at 80.3 ps,
-which the clock report failed, and the aim was raised to 345 ps.
+These are the router's own figures with its extraction. The routed hold
+figure is the shift mode at FF on ``core_clk``. In func the worst hold is
+8.3 ps. Sign-off's own checks were not run on this layout.
+
+Core skew and the macro clocks
+------------------------------
+
+An earlier version of the stage hung each SRAM directly on the core leaf
+nearest its clock pin, and a leaf could also be a buffer in front of a
+clock gate. The staging macros ``u_sram_b0_m0`` and ``u_sram_b1_m0`` both
+landed on one ``BUFx4f`` leaf that fed the gate of
+``u_north.u_req_fifo`` entry 1, with 55 fF of load against 5 fF on the leaf
+of entry 0. That leaf switched 42 ps later than its neighbour, and the 64
+registers behind the gate arrived about 60 ps after the rest of the core
+tree. The other core registers spread over 31 ps.
+
+The same registers were also the latest of the core tree, at the padding
+limit, so the core tree could not be padded towards the divided trees and
+the quarter-to-core pair stayed at 77.2 ps. The measured core mean also
+counted the half and quarter registers, and read 12 ps late. With a buffer
+of its own at every macro, a core sample of core registers only, and the
+limit measured after each pad, the routed figures at SS changed as follows.
+
+.. list-table:: Routed layout at SS, func, ps
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Core insertion max
+     - 344.0
+     - 324.7
+   * - Core insertion mean
+     - 268.3
+     - 312.0
+   * - Core skew
+     - 85.8
+     - 24.5
+   * - Worst core-half pair
+     - 71.9
+     - 30.8
+   * - Worst core-quarter pair
+     - 77.2
+     - 37.4
+   * - Hold buffers after repair
+     - 6,883
+     - 5,124
+   * - core_clk setup slack, routed
+     - 40.9
+     - 25.9
+
+The worst ``core_clk`` setup path is now a register-to-register path in
+``u_regs`` (``chunks_in``) at 25.9 ps, where it was one in ``u_hostwr`` at
+40.9 ps. The worst hold slack after routing fell from 6.3 ps to 2.2 ps in
+shift mode at FF. Both are met, and neither change has been traced further.
 
 Open items
 ----------
 
-- The quarter tree is about 44 ps later than the core tree, and the core
-  tree cannot be padded further under its cap, so the cross-ratio pairs keep
-  only 8 ps of margin. A shorter quarter tree (it has three buffer levels in
-  front of its clock gates) or a core tree with less spread would give room.
+- The quarter tree is about 27 ps later than the core tree on average after
+  routing, and the core tree stops at its insertion aim, so the worst
+  cross-ratio pair keeps 43 ps of margin. A shorter quarter tree (it has
+  three buffer levels in front of its clock gates) would give more room.
+- Shift-mode hold at FF is 2.2 ps after routing, against the repair's
+  margin of 10 ps.
 - The figures rest on the fakeram views, which have a typical corner only,
   and are estimates for the macro paths.

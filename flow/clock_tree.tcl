@@ -11,8 +11,8 @@ set_wire_rc -clock -layer M5
 
 # PINS OFF THE TREE
 # The tree builder would put the twelve macros on a tree of their own that
-# arrives well before the registers, so they are hung on the nearest register
-# leaf once the tree stands. It would also clock the divider flops, the
+# arrives well before the registers, so they join the register tree once
+# it stands. It would also clock the divider flops, the
 # bypass delay and the management test input from a leaf, and balance the
 # divided trees through them. These four pins go on the port net after the
 # tree is built, and the trees behind them are built as trees of their own.
@@ -79,13 +79,25 @@ foreach {flop mux} {u_half_flop u_half_mux u_quarter_flop u_quarter_mux} {
 }
 
 # SRAMS ON THE REGISTER TREE
-# Each macro takes the core_clk leaf whose driver is nearest its clock pin.
+# Each macro gets a buffer of its own at its clock pin, a copy of the nearest
+# core_clk leaf buffer that clocks registers only, driven from that leaf's
+# input net. A macro hung on a leaf directly adds about 25 fF to it. On a
+# weak leaf in front of a clock gate this delayed the 64 registers behind
+# the gate by 60 ps and set the core skew.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
-  if {[string match clknet_leaf_*_core_clk [$net getName]]} {
-    lappend leaves [list $net {*}[$inst getLocation]]
+  if {![string match clknet_leaf_*_core_clk [$net getName]]} continue
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
+      set registers_only 0
+      break
+    }
+  }
+  if {$registers_only} {
+    lappend leaves [list $inst {*}[$inst getLocation]]
   }
 }
 foreach iterm $sram_pins {
@@ -93,15 +105,19 @@ foreach iterm $sram_pins {
   set best {}
   set best_distance inf
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf inst leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $inst
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock tree: %-30s on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
+  set macro [[$iterm getInst] getName]
+  $iterm connect [[$best findITerm A] getNet]
+  set drive_cell [[$best getMaster] getName]
+  insert_buffer -load_pins [get_pins $macro/clk] -buffer_cell $drive_cell -location [place_of $macro clk] \
+    -buffer_name ${macro}_clock_drive -net_name ${macro}_clock
+  puts [format "clock tree: %-30s beside %s (%s), %.1f um away" $macro [$best getName] $drive_cell \
     [expr {$best_distance / 1000.0}]]
 }
 
@@ -135,12 +151,31 @@ proc mean_arrival {pins scene} {
   return [expr {$total / $count}]
 }
 
-# Every step-th register clock pin of a clock, the divider flops left out.
+# Latest late arrival in ps of the given register clock pins at one scene.
+proc latest_arrival {pins scene} {
+  set latest 0.0
+  foreach pin $pins {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {[regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+      set latest [expr {max($latest, $late)}]
+    }
+  }
+  return $latest
+}
+
+# Every step-th register clock pin of a clock in func. The divider flops
+# and the macros are no registers of the tree and are left out. The query
+# for core_clk also returns the registers of the clocks generated from it,
+# so a pin is kept only where this clock itself arrives.
 proc register_sample {clock step} {
   set sample {}
   set index 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[string match u_clocking.u_divider.* [get_full_name $pin]]} continue
+    set name [get_full_name $pin]
+    if {[string match u_clocking.u_divider.* $name]} continue
+    if {[[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
+    with_output_to_variable text { report_arrival -scene slow $pin }
+    if {![string match "*($clock ^) r*" $text]} continue
     if {$index % $step == 0} {
       lappend sample $pin
     }
@@ -149,14 +184,18 @@ proc register_sample {clock step} {
   return $sample
 }
 
-# Puts buffers in front of the given load pins, one at a time, while the
-# mean latency that the measure command returns is more than half a pad
-# short of the target. Each new buffer drives the one before, so the chain
-# grows towards the root.
-proc pad_loads {pins prefix target measure} {
+# Shortfall in ps of the mean latency of the given pins against a target.
+proc mean_gap {pins scene target} {
+  return [expr {$target - [mean_arrival $pins $scene]}]
+}
+
+# Puts buffers in front of the given load pins, one at a time, while the gap
+# command says that the tree is more than half a pad short of its target.
+# Each new buffer drives the one before, so the chain grows towards the root.
+proc pad_loads {pins prefix gap_command} {
   set count 0
   set step 0.0
-  set gap [expr {$target - [{*}$measure]}]
+  set gap [{*}$gap_command]
   while {$gap > $step / 2 && $count < $::pad_limit} {
     set first [lindex $pins 0]
     set location [place_of [string range $first 0 [string last / $first]-1] [file tail $first]]
@@ -166,7 +205,7 @@ proc pad_loads {pins prefix target measure} {
     incr count
     estimate_parasitics -placement
     set before $gap
-    set gap [expr {$target - [{*}$measure]}]
+    set gap [{*}$gap_command]
     set step [expr {$before - $gap}]
     if {$step <= 0} {
       break
@@ -196,15 +235,14 @@ estimate_parasitics -placement
 
 # Pads are buffers rather than delay cells, so that they track the trees
 # across corners. The latest of the three core-family trees sets the target
-# in func, but the core tree is padded only as far as its latest register
-# stays 5 ps under the insertion cap of 350 ps as estimated here. On three
-# netlists the routed layout read that register 14 to 20 ps earlier than
-# this estimate. Shift mode then pads the test inputs B1 alone. The
-# management tree meets core_clk only in shift mode, so its pads sit on B1
-# and func keeps a short tree.
+# in func. The core tree stops short of it once its latest register reaches
+# the aim, which is checked after every pad because a pad moves the late
+# arrivals more than the mean. The divided trees are then padded to the
+# mean that the core tree reached. Shift mode then pads the test inputs B1
+# alone. The management tree meets core_clk only in shift mode, so its pads
+# sit on B1 and func keeps a short tree.
 set clock_pad_cell BUFx4f_ASAP7_75t_SL
 set pad_limit 24
-set core_insertion_aim 345.0
 set samples [dict create \
   core_clk [register_sample core_clk 25] \
   half_clk [register_sample half_clk 5] \
@@ -214,32 +252,34 @@ dict for {clock sample} $samples {
   dict set func_mean $clock [mean_arrival $sample slow]
   puts [format "clock tree: %-12s mean %.1f ps before padding" $clock [dict get $func_mean $clock]]
 }
-set core_last 0.0
-foreach pin [register_sample core_clk 1] {
-  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-  if {[regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    set core_last [expr {max($core_last, $late)}]
-  }
-}
-set core_room [expr {[dict get $func_mean core_clk] + $core_insertion_aim - $core_last}]
-set target [expr {min([tcl::mathfunc::max {*}[dict values $func_mean]], $core_room)}]
-puts [format "clock tree: core_clk latest register at %.1f ps, padding target %.1f ps" $core_last $target]
+set target [tcl::mathfunc::max {*}[dict values $func_mean]]
+set core_registers [register_sample core_clk 1]
+puts [format "clock tree: core_clk latest register at %.1f ps, padding target %.1f ps" \
+  [latest_arrival $core_registers slow] $target]
 
-pad_loads $core_roots core_clk_pad $target [list mean_arrival [dict get $samples core_clk] slow]
+proc core_gap {} {
+  global samples target core_registers core_insertion_aim
+  set mean_short [mean_gap [dict get $samples core_clk] slow $target]
+  return [expr {min($mean_short, $core_insertion_aim - [latest_arrival $core_registers slow])}]
+}
+pad_loads $core_roots core_clk_pad core_gap
+set target [mean_arrival [dict get $samples core_clk] slow]
+puts [format "clock tree: core_clk latest register at %.1f ps after padding, divided target %.1f ps" \
+  [latest_arrival $core_registers slow] $target]
 foreach {clock mux} {half_clk u_half_mux quarter_clk u_quarter_mux} {
   set mux_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_clocking.$mux.u_cell/Y]] \
     -filter "direction == input"]
-  pad_loads [lmap pin $mux_loads {get_full_name $pin}] ${clock}_pad $target \
-    [list mean_arrival [dict get $samples $clock] slow]
+  pad_loads [lmap pin $mux_loads {get_full_name $pin}] ${clock}_pad \
+    [list mean_gap [dict get $samples $clock] slow $target]
 }
 
 set shift_target [mean_arrival [dict get $samples core_clk] shift_slow]
 foreach {clock mux} {half_clk u_half_mux quarter_clk u_quarter_mux} {
-  pad_loads [list u_clocking.$mux.u_cell/B1] ${clock}_test_pad $shift_target \
-    [list mean_arrival [dict get $samples $clock] shift_slow]
+  pad_loads [list u_clocking.$mux.u_cell/B1] ${clock}_test_pad \
+    [list mean_gap [dict get $samples $clock] shift_slow $shift_target]
 }
-pad_loads [list u_clocking.u_mgmt_mux.u_cell/B1] mgmt_test_pad $shift_target \
-  [list mean_arrival [all_registers -clock mgmt_clk -clock_pins] shift_slow]
+pad_loads [list u_clocking.u_mgmt_mux.u_cell/B1] mgmt_test_pad \
+  [list mean_gap [all_registers -clock mgmt_clk -clock_pins] shift_slow $shift_target]
 
 # Repairs keep off the pads and the divider drivers, which would otherwise
 # take slew buffers on their long wires.

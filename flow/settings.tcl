@@ -68,3 +68,6 @@ set lockup_master DLLx1_ASAP7_75t_R
 set scan_clock_families {{core_clk half_clk quarter_clk} {mgmt_clk}}
 set clock_pass_pattern {^(BUFx|HB|INVx|CKINVDCx|ICGx)}
 set scan_band_height 4.32
+
+# CLOCK TREE
+set core_insertion_aim 345.0   ;# ps, latest core register at SS as estimated after the tree
