@@ -56,8 +56,8 @@ check-clocks-bad: check-clocks
 	done
 
 # CONTINUOUS INTEGRATION
-# Sign-off checks on the sources alone. Coverage joins them at RTL freeze.
-CI_CHECKS := lock,design,bench,mutants
+# Sign-off checks on the sources alone, with coverage since RTL freeze.
+CI_CHECKS := lock,design,bench,mutants,coverage
 PLACED_DEF := $(PNR_DIR)/6_detail_place.def
 PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
 
@@ -77,6 +77,7 @@ ci: build-root
 # layout, then the sign-off command. A failing own check does not stop the
 # others or the command, but fails the target at the end.
 SIGNOFF_OUT := build/signoff/scad_wbe
+SIGNOFF_ARGS ?=
 OWN_CHECKS := clock-report clock-report-bad scan-shift scan-shift-bad xsim xsim-bad
 
 .PHONY: signoff
@@ -90,5 +91,5 @@ signoff: build-root
 	    echo "$$check: FAIL, see build/$$check.log"; failed="$$failed $$check"; \
 	  fi; \
 	done; \
-	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }

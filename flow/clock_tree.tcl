@@ -47,6 +47,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL
 unset_dont_touch $clock_muxes
 report_cts
 
+proc place_of {inst_name term} {
+  lassign [[[[ord::get_db_block] findInst $inst_name] findITerm $term] getAvgXY] found x y
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
 # ROOT PINS ON THE PORT NET
 set root_net [[$block findBTerm core_clk] getNet]
 set core_roots [lmap iterm [$root_net getITerms] {
@@ -56,6 +61,13 @@ foreach {name term} $root_loads {
   [[$block findInst $name] findITerm $term] connect $root_net
 }
 
+# The divider flops get one buffer of their own off the port net, since
+# sign-off wants every register behind a built tree. The bypass delay hangs on
+# the same buffer, so the shift-mode path keeps matching the divider.
+insert_buffer -load_pins [get_pins {u_clocking.u_divider.u_half_flop/CLK u_clocking.u_divider.u_quarter_flop/CLK u_clocking.u_divider.u_delay/A}] \
+  -buffer_cell BUFx12f_ASAP7_75t_SL -location [place_of u_clocking.u_divider.u_half_flop CLK] \
+  -buffer_name divider_clock_drive -net_name divider_clock
+
 # DIVIDER OUTPUTS
 # The divider flops and the clock muxes take the SLVT flavour of their
 # cells, since the divided trees start a clock-to-output after the core
@@ -63,10 +75,6 @@ foreach {name term} $root_loads {
 # quarter mux ends up by the North ports), so a strong buffer beside the
 # divider drives the wire to each mux input, from the flop in func and from
 # the bypass delay in shift.
-proc place_of {inst_name term} {
-  lassign [[[[ord::get_db_block] findInst $inst_name] findITerm $term] getAvgXY] found x y
-  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
 foreach mux {u_half_mux u_quarter_mux u_mgmt_mux} {
   replace_cell u_clocking.$mux.u_cell AO22x2_ASAP7_75t_SL
 }

@@ -45,3 +45,12 @@ by the stage (macros excluded).
      - not run
      - not run
      - 17,567
+   * - `004 <004_first_signoff.rst>`_
+     - 291fa90
+     - routed, GDS, full sign-off (FAIL: gatesim, clocks, record)
+     - +45.3 (sign-off, SS)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 10,157

@@ -31,6 +31,15 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
+# DIVIDER FLOPS
+# The divider flops sit at the root of the core_clk tree because the half and
+# quarter trees start from them; clocked at the mean they would push the
+# divided trees past their insertion cap and skew. div_rst_n reaches them
+# with its own input delay, timed at their early clock.
+[[timing.offset]]
+name = ["u_clocking.u_divider.u_half_flop", "u_clocking.u_divider.u_quarter_flop"]
+reason = "divider flops clocked at the root of the core tree, ahead of the mean, so that the divided trees start from them"
+
 # PORTS
 # Budgets of the ports that the specification leaves to the implementation.
 # The divider reset comes from the chip clock controller on core_clk.

@@ -918,8 +918,13 @@ module scad_wbe_tb;
 
   function automatic logic [825:0] launched_outputs();
     logic [32:0] south;
+    logic [15:0] scan;
     south = test_mode ? {reg_ack, reg_rdata} : 33'b0;
-    return {chk_ready, scan_out, south,
+
+    // Outside test mode a scan chain of the management domain ends on a
+    // mgmt_clk register, so scan_out is held to core edges in test mode only.
+    scan = test_mode ? scan_out : 16'b0;
+    return {chk_ready, scan, south,
             axi_awvalid, axi_awid, axi_awaddr, axi_awlen, axi_wvalid, axi_wdata, axi_wstrb, axi_wlast, axi_bready,
             dsc_ready, xlt_req_valid, xlt_req_data, xlt_rsp_ready, cpl_valid, cpl_data};
   endfunction
