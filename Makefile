@@ -93,3 +93,9 @@ signoff: build-root
 	done; \
 	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+
+# README PICTURE
+# A small copy of the routed layout's picture, made with ImageMagick.
+.PHONY: picture
+picture: $(ROUTE_DIR)/routed.png
+	convert $< -resize 360x -colors 64 PNG8:doc/images/layout.png

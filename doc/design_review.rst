@@ -119,8 +119,8 @@ First review
      - Bypass input delayed to match the divider. Management tree built to
        the core tree's latency at its test mux. Skew and hold measured in
        both modes.
-     - clock report in both modes; shift-mode hold at FF (not run yet: the
-       clock tree is not built)
+     - clock report in both modes and corners (``make clock-report``);
+       shift-mode hold at FF in sign-off's slack check (run 004: met)
    * - R13
      - The north macro row (translation, two descriptor macros, completion
        and pin strips) is about 95 um wide in a 75 um region.

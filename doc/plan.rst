@@ -354,3 +354,18 @@ pages keeps the W channel full.
 The W channel carries exactly the data rate. A flag write costs one W beat
 (two core cycles), so a rank of ``C`` chunks takes ``8 + 2/C`` core cycles a
 chunk.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 7a54a26 on. Every later change to ``rtl/``
+needs a reason from a report, a review finding or a failing test, named in
+its commit.
+
+The outline is fixed with it. From the measured areas of the frozen netlist
+(7,879 um2 of standard cells at the floorplan stage and 8,247 um2 of
+macros), 52% starting utilization and a height 1.5 times the width give a
+core of 143.8 x 215.7 um (31,022 um2) and, with the 2.16 um margin, a die of
+148.1 x 220.1 um (32,594 um2). The core is just wide enough for the north
+macro row (143.77 um).
+

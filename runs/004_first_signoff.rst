@@ -1,8 +1,8 @@
 004: first routed layout and full sign-off
 ==========================================
 
-``make signoff`` on commit 291fa90 plus the
-``make signoff`` target) rebuilt the design from synthesis to GDS and ran
+``make signoff`` on commit 291fa90, with the ``make signoff`` target added,
+rebuilt the design from synthesis to GDS and ran
 the project's checks and the sign-off command, 48 minutes in all.
 
 .. list-table:: Layout figures
