@@ -54,3 +54,12 @@ by the stage (macros excluded).
      - 0
      - 0
      - 10,157
+   * - `005 <005_signoff_after_fixes.rst>`_
+     - 7a54a26
+     - routed, GDS, full sign-off (FAIL: electrical)
+     - +40.9 (router, SS)
+     - 0
+     - +2.9 (FF, shift)
+     - 0
+     - 0
+     - see run 004
