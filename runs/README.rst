@@ -6,6 +6,10 @@ derates and the SDC's uncertainty; placement runs have ideal clocks. Hold
 is at FF once a clock tree exists. Area is the standard-cell area reported
 by the stage (macros excluded).
 
+``runs/signoff.csv`` holds the main figures of the last full sign-off run
+and is written by it (``make signoff SIGNOFF_ARGS=--record``); sign-off's
+record check holds later runs to it.
+
 .. list-table::
    :header-rows: 1
 
