@@ -10,7 +10,7 @@ channel between the columns, release, address generation, translation and
 host write in the east region, and registers and clocking at the south
 centre.
 
-The layout is built by six stages in ``flow/``, each of which leaves a
+The layout is built by twelve stages in ``flow/``, each of which leaves a
 database and a DEF in ``build/pnr/``. The settings of every stage are in
 ``flow/settings.tcl``.
 
@@ -53,11 +53,14 @@ database and a DEF in ``build/pnr/``. The settings of every stage are in
    * - Fill, supply connections, final checks
      - ``final.tcl``
      - ``11_final``
+   * - Slew ECO on the scan enable tree
+     - ``eco.tcl``
+     - ``12_eco``
 
 ``make floorplan`` runs the first two stages and ``make place`` the first
 six, followed by the reports in ``build/pnr/reports`` and the picture
 ``build/pnr/placed.png``. ``make check-floorplan`` holds the placed design
-to the targets below. ``make route`` runs the last five stages, streams the
+to the targets below. ``make route`` runs the last six stages, streams the
 GDS to ``build/gds/scad_wbe.gds`` and draws ``build/pnr/routed.png``. The
 stages from the clock tree on time both modes at SS for setup and at FF for
 hold, and their shared loading is in ``flow/corners.tcl``. The clock trees
@@ -257,6 +260,52 @@ violation in every case.
 
 The fakeram macros have no layout in the kit, so they stay empty cells in
 the GDS, which is merged with KLayout by ``scripts/merge_gds.py``.
+
+Slew ECO
+--------
+
+On ``11_final`` sign-off found 30 pins over the 320 ps slew limit at SS, in
+both modes. All of them are loads of two scan enable nets (``net3454`` and
+``net7``), each driven by an ``INVx1`` (``rebuffer3454`` and ``rebuffer7``)
+through 16 to 18 fF of routed wire. The router's own reports missed them
+because ``scan_en`` is held by case analysis in both modes, and the timer
+leaves constant pins out of its slew check.
+
+``eco.tcl`` reads the sign-off extraction of ``11_final`` (``SS.spef`` and
+``FF.spef``, folder ``ECO_PARASITICS``), lists the slew violators with the
+case analysis lifted, and resizes each driver to drive strength 3. Every
+other cell is locked during legalization, only the nets on the resized
+drivers are rerouted, and the fill is placed again. The stage then extracts
+``12_eco`` itself and stops if any slew violator is left.
+
+.. list-table:: Sign-off at SS, before and after the ECO
+   :header-rows: 1
+
+   * - Figure
+     - ``11_final``
+     - ``12_eco``
+   * - Pins over the slew limit (func, shift)
+     - 30, 30
+     - 0, 0
+   * - Slew at ``rebuffer3582/A`` (ps)
+     - 386
+     - 179 (router, sign-off parasitics)
+   * - Worst slew in the design (ps)
+     - 386
+     - 302 (``rebuffer3346/A``, not on the scan enable tree)
+   * - Worst setup slack, func (ps)
+     - 45.4
+     - 45.4
+   * - Worst hold slack, func FF (ps)
+     - 7.3
+     - 7.3
+   * - Worst hold slack, shift FF (ps)
+     - 5.6
+     - 5.0
+
+Note that the stage depends on a sign-off run of ``11_final``. When the
+layout before it changes, sign-off must be run on ``11_final`` again before
+the ECO is repeated, because the parasitics are matched by net name.
 
 Power grid
 ----------

@@ -75,6 +75,12 @@ $(eval $(call route_stage,9_global_route,global_route,$(ROUTE_DIR)/8_clock_repai
 $(eval $(call route_stage,10_detail_route,detail_route,$(ROUTE_DIR)/9_global_route.odb))
 $(eval $(call route_stage,11_final,final,$(ROUTE_DIR)/10_detail_route.odb))
 
+# The ECO reads the final stage's extraction, or sign-off's SS.spef and
+# FF.spef of 11_final from the folder that ECO_PARASITICS names.
+ECO_PARASITICS ?=
+$(ROUTE_DIR)/12_eco.odb: export ECO_PARASITICS := $(ECO_PARASITICS)
+$(eval $(call route_stage,12_eco,eco,$(ROUTE_DIR)/11_final.odb))
+
 # GDS
 # The kit has no layout of the fakeram macros, so they stay empty cells.
 GDS_FILE ?= build/gds/scad_wbe.gds
@@ -85,21 +91,21 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(GDS_FILE): $(ROUTE_DIR)/11_final.odb scripts/merge_gds.py
+$(GDS_FILE): $(ROUTE_DIR)/12_eco.odb scripts/merge_gds.py
 	mkdir -p $(dir $@) $(ROUTE_DIR)/logs
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(ROUTE_DIR)/11_final.def --top scad_wbe \
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ROUTE_DIR)/12_eco.def --top scad_wbe \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
 	    $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeram.*' --out $@ \
 	    > $(ROUTE_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ROUTE_DIR)/logs/gds.log; exit 1; }
 	tail -n 1 $(ROUTE_DIR)/logs/gds.log
 
-$(ROUTE_DIR)/routed.png: $(ROUTE_DIR)/11_final.odb flow/picture.tcl
-	PICTURE_DEF=$(ROUTE_DIR)/11_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+$(ROUTE_DIR)/routed.png: $(ROUTE_DIR)/12_eco.odb flow/picture.tcl
+	PICTURE_DEF=$(ROUTE_DIR)/12_eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    taskset -c $(PNR_CPUS) $(OPENROAD) -exit flow/picture.tcl > $(ROUTE_DIR)/logs/routed_picture.log 2>&1
 
 # CLOCK REPORT
 # Insertion delay, skew and SLVT share of a layout in both modes at SS and FF.
-CLOCK_REPORT_DB ?= $(ROUTE_DIR)/11_final.odb
+CLOCK_REPORT_DB ?= $(ROUTE_DIR)/12_eco.odb
 CLOCK_REPORT = python3 scripts/clock_report.py --db $(CLOCK_REPORT_DB) \
     --out $(dir $(CLOCK_REPORT_DB))reports/$(1).rpt $(2) -- taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 
@@ -109,7 +115,7 @@ CLOCK_REPORT_BAD := tests/cases/clock_report_late_root.sdc
 
 .PHONY: route clock-report clock-report-bad
 route: $(GDS_FILE) $(ROUTE_DIR)/routed.png
-	cat $(ROUTE_DIR)/reports/11_timing_summary.rpt
+	cat $(ROUTE_DIR)/reports/12_timing_summary.rpt
 
 clock-report: $(CLOCK_REPORT_DB)
 	$(call CLOCK_REPORT,clock_report,--sdc func=$(PNR_SDC) --sdc shift=$(SHIFT_SDC))

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/scad_wbe.v"
-def = "build/pnr/11_final.def"
+def = "build/pnr/12_eco.def"
 gds = "build/gds/scad_wbe.gds"
 
 [[mode]]
