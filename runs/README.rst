@@ -67,3 +67,12 @@ record check holds later runs to it.
      - 0
      - 0
      - see run 004
+   * - `006 <006_eco_signoff_pass.rst>`_
+     - cdff72b
+     - ECO on the routed database, GDS, full sign-off (PASS)
+     - +45.4 (sign-off, SS)
+     - 0
+     - +5.0 (FF, shift)
+     - 0
+     - 0
+     - 10,104

@@ -6,11 +6,11 @@ scad_wbe,core_area_um2,31022.4
 scad_wbe,die_area_um2,32594.2
 scad_wbe,excepted_endpoints,214
 scad_wbe,exceptions,15
-scad_wbe,hold_slack_ns,0.005627
+scad_wbe,hold_slack_ns,0.005043
 scad_wbe,max_delays_ns,17.6667
 scad_wbe,period_ns,0.888889
-scad_wbe,power_mw,71.4987
-scad_wbe,setup_slack_ns,0.0454
+scad_wbe,power_mw,71.4986
+scad_wbe,setup_slack_ns,0.045396
 scad_wbe,synth_cells,50589
 scad_wbe,timed_endpoints,61424
-scad_wbe,wire_length_um,406114
+scad_wbe,wire_length_um,406119
