@@ -85,3 +85,8 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_cycles_per_chunk"
 max = 8.0
+
+# Outline fixed at RTL freeze: 52% starting utilization, 1.5 times as tall as wide.
+[[goal]]
+figure = "die_area_um2"
+max = 32600
