@@ -10,6 +10,17 @@ MACROS := fakeram_256x64 fakeram7_128x64 fakeram7_64x256 fakeram7_256x32
 LIB_FILES := $(foreach flavour,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
     $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))) \
     $(MACROS:%=$(LIB_DIR)/%.lib)
+# Both SDCs source the sign-off command's helper.
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+# STAGE KEYS
+# A stage's key lists the hashes of the files it reads and the variables that
+# change its result. The key is rewritten only when that changes, and the
+# stage's result depends on the key alone, so new file dates redo nothing.
+STAGE_KEY := python3 scripts/stage_key.py
+
+.PHONY: FORCE
+FORCE:
 
 include tools/tools.mk
 include tb/bench.mk

@@ -66,6 +66,29 @@ stages from the clock tree on time both modes at SS for setup and at FF for
 hold, and their shared loading is in ``flow/corners.tcl``. The clock trees
 are described in ``doc/clocks.rst``.
 
+Make decides what to redo from the content of each stage's inputs, not from
+file dates. Before a stage runs, ``scripts/stage_key.py`` writes its key
+beside its result (``build/pnr/9_global_route.key``):
+
+- the SHA-256 of every file that the stage reads, which are its script and
+  the scripts that it sources, the SDCs with the sign-off helper that they
+  source, ``tools/tools.mk``, and the database or netlist of the stage
+  before it,
+- the make variables that change the result (``TOOL_THREADS``, and
+  ``ECO_PARASITICS`` for the ECO), and the kit's folder, whose libraries
+  and LEF files are keyed by path only.
+
+The key is rewritten only when this content changes, and the stage runs
+only when its key is newer than its result. A new checkout over an old
+build folder therefore redoes nothing, and a stage whose database comes out
+unchanged ends the chain there. ``PNR_CPUS`` is not keyed, because the
+cores do not change the result. A stage that fails removes its key, so it
+runs again next time even where it saved its database before stopping.
+Synthesis (``build/synth.key``), the two pictures and the GDS are keyed in
+the same way. Synthesis and the six placement stages gave identical files
+when run twice from the same inputs, and the later stages have not been
+checked for this.
+
 Outline
 -------
 

@@ -1,30 +1,49 @@
 # LAYOUT
 PNR_DIR := build/pnr
 PNR_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 PNR_CPUS ?= 4-7
 PNR_SETTINGS := flow/settings.tcl flow/common.tcl
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 
 # Each stage runs on its own set of cores and leaves an .odb and a DEF.
 PNR_RUN = MODE=func PNR_RESULTS=$(PNR_DIR) PNR_NETLIST=$(SYNTH_NETLIST) PNR_SDC=$(PNR_SDC) \
-    taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
+    PNR_SHIFT_SDC=$(SHIFT_SDC) taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 
+# SHARED STAGE INPUTS
+# The kit is keyed by its path alone, and PNR_CPUS not at all, because the
+# cores do not change the result.
+FLOW_INPUTS := flow/guards.tcl flow/check_clocks.tcl $(PNR_HOOKS) tools/tools.mk $(SDC_HELPER)
+FLOW_TEXTS := 'TOOL_THREADS=$(TOOL_THREADS)' 'PLATFORM_DIR=$(PLATFORM_DIR)'
+
+# A stage's key is made after the stage before it, and hashes that stage's
+# database as one of its inputs. A stage that fails removes its key, so that
+# it runs again even where it had saved its database before it stopped.
 define pnr_stage
-$(PNR_DIR)/$(1).odb: flow/$(2).tcl $(3) $(PNR_SETTINGS) flow/check_clocks.tcl
+$(PNR_DIR)/$(1).key: FORCE $(3)
+	@$$(STAGE_KEY) $$@ --input flow/$(2).tcl $(3) $(4) $$(PNR_SETTINGS) $$(PNR_SDC) $$(FLOW_INPUTS) \
+	    --text $$(FLOW_TEXTS)
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).key
 	mkdir -p $(PNR_DIR)/logs
-	$$(PNR_RUN) flow/$(2).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(PNR_DIR)/logs/$(1).log; exit 1; }
+	$$(PNR_RUN) flow/$(2).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || { rm -f $$<; tail -n 30 $(PNR_DIR)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call pnr_stage,1_floorplan,floorplan,$(SYNTH_NETLIST) $(PNR_SDC)))
+$(eval $(call pnr_stage,1_floorplan,floorplan,$(SYNTH_NETLIST),$(SHIFT_SDC)))
 $(eval $(call pnr_stage,2_power,power,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_scan_swap,scan_swap,$(PNR_DIR)/2_power.odb))
 $(eval $(call pnr_stage,4_global_place,global_place,$(PNR_DIR)/3_scan_swap.odb))
 $(eval $(call pnr_stage,5_scan_stitch,scan_stitch,$(PNR_DIR)/4_global_place.odb))
 $(eval $(call pnr_stage,6_detail_place,detail_place,$(PNR_DIR)/5_scan_stitch.odb))
 
-$(PNR_DIR)/placed.png: $(PNR_DIR)/6_detail_place.odb flow/picture.tcl
+$(PNR_DIR)/placed.png.key: FORCE $(PNR_DIR)/6_detail_place.odb
+	@$(STAGE_KEY) $@ --input flow/picture.tcl $(PNR_DIR)/6_detail_place.def --text 'PLATFORM_DIR=$(PLATFORM_DIR)'
+
+$(PNR_DIR)/placed.png: $(PNR_DIR)/placed.png.key
 	PICTURE_DEF=$(PNR_DIR)/6_detail_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	    taskset -c $(PNR_CPUS) $(OPENROAD) -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
+	    taskset -c $(PNR_CPUS) $(OPENROAD) -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
+	    || { rm -f $<; tail -n 20 $(PNR_DIR)/logs/picture.log; exit 1; }
 
 .PHONY: floorplan place check-floorplan check-floorplan-bad
 floorplan: $(PNR_DIR)/2_power.odb
@@ -58,50 +77,60 @@ check-floorplan-bad: $(PNR_DIR)/6_detail_place.odb
 # layout while the placement stages run again.
 ROUTE_DIR ?= $(PNR_DIR)
 PLACED_DB ?= $(PNR_DIR)/6_detail_place.odb
-SHIFT_SDC := constraints/shift.sdc
-ROUTE_SETTINGS := flow/corners.tcl flow/settings.tcl flow/guards.tcl flow/check_clocks.tcl $(PNR_SDC) $(SHIFT_SDC)
+ROUTE_SETTINGS := flow/corners.tcl flow/settings.tcl $(PNR_SDC) $(SHIFT_SDC)
 ROUTE_RUN = PNR_RESULTS=$(ROUTE_DIR) PNR_PLACED=$(PLACED_DB) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(SHIFT_SDC) \
     taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 
 define route_stage
-$(ROUTE_DIR)/$(1).odb: flow/$(2).tcl $(3) $(ROUTE_SETTINGS)
+$(ROUTE_DIR)/$(1).key: FORCE $(3)
+	@$$(STAGE_KEY) $$@ --input flow/$(2).tcl $(3) $(4) $$(ROUTE_SETTINGS) $$(FLOW_INPUTS) \
+	    --text $$(FLOW_TEXTS) $(5)
+
+$(ROUTE_DIR)/$(1).odb: $(ROUTE_DIR)/$(1).key
 	mkdir -p $(ROUTE_DIR)/logs
-	$$(ROUTE_RUN) flow/$(2).tcl > $(ROUTE_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(ROUTE_DIR)/logs/$(1).log; exit 1; }
+	$$(ROUTE_RUN) flow/$(2).tcl > $(ROUTE_DIR)/logs/$(1).log 2>&1 || { rm -f $$<; tail -n 30 $(ROUTE_DIR)/logs/$(1).log; exit 1; }
 endef
 
 $(eval $(call route_stage,7_clock_tree,clock_tree,$(PLACED_DB)))
 $(eval $(call route_stage,8_clock_repair,clock_repair,$(ROUTE_DIR)/7_clock_tree.odb))
 $(eval $(call route_stage,9_global_route,global_route,$(ROUTE_DIR)/8_clock_repair.odb))
-$(eval $(call route_stage,10_detail_route,detail_route,$(ROUTE_DIR)/9_global_route.odb))
+$(eval $(call route_stage,10_detail_route,detail_route,$(ROUTE_DIR)/9_global_route.odb,$(ROUTE_DIR)/9_global_route.guide))
 $(eval $(call route_stage,11_final,final,$(ROUTE_DIR)/10_detail_route.odb))
 
-# The ECO reads the final stage's extraction, or sign-off's SS.spef and
-# FF.spef of 11_final from the folder that ECO_PARASITICS names.
+# The ECO reads the final stage's extraction, or sign-off's SS.spef of
+# 11_final from the folder that ECO_PARASITICS names.
 ECO_PARASITICS ?=
+ECO_SPEFS := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef,$(ROUTE_DIR)/11_final.spef)
 $(ROUTE_DIR)/12_eco.odb: export ECO_PARASITICS := $(ECO_PARASITICS)
-$(eval $(call route_stage,12_eco,eco,$(ROUTE_DIR)/11_final.odb))
+$(eval $(call route_stage,12_eco,eco,$(ROUTE_DIR)/11_final.odb,$(ECO_SPEFS),'ECO_PARASITICS=$(ECO_PARASITICS)'))
 
 # GDS
 # The kit has no layout of the fakeram macros, so they stay empty cells.
 GDS_FILE ?= build/gds/scad_wbe.gds
 PYTHON_EXE ?= python3
-PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_MERGE = $(PYTHON_EXE) scripts/merge_gds.py --top scad_wbe --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeram.*'
 
-$(GDS_FILE): $(ROUTE_DIR)/12_eco.odb scripts/merge_gds.py
+$(GDS_FILE).key: FORCE $(ROUTE_DIR)/12_eco.odb
+	@$(STAGE_KEY) $@ --input scripts/merge_gds.py $(ROUTE_DIR)/12_eco.def --text "command=$(GDS_MERGE)"
+
+$(GDS_FILE): $(GDS_FILE).key
 	mkdir -p $(dir $@) $(ROUTE_DIR)/logs
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(ROUTE_DIR)/12_eco.def --top scad_wbe \
-	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
-	    $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeram.*' --out $@ \
-	    > $(ROUTE_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ROUTE_DIR)/logs/gds.log; exit 1; }
+	$(GDS_MERGE) --def $(ROUTE_DIR)/12_eco.def --out $@ \
+	    > $(ROUTE_DIR)/logs/gds.log 2>&1 || { rm -f $<; tail -n 20 $(ROUTE_DIR)/logs/gds.log; exit 1; }
 	tail -n 1 $(ROUTE_DIR)/logs/gds.log
 
-$(ROUTE_DIR)/routed.png: $(ROUTE_DIR)/12_eco.odb flow/picture.tcl
+$(ROUTE_DIR)/routed.png.key: FORCE $(ROUTE_DIR)/12_eco.odb
+	@$(STAGE_KEY) $@ --input flow/picture.tcl $(ROUTE_DIR)/12_eco.def --text 'PLATFORM_DIR=$(PLATFORM_DIR)'
+
+$(ROUTE_DIR)/routed.png: $(ROUTE_DIR)/routed.png.key
 	PICTURE_DEF=$(ROUTE_DIR)/12_eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	    taskset -c $(PNR_CPUS) $(OPENROAD) -exit flow/picture.tcl > $(ROUTE_DIR)/logs/routed_picture.log 2>&1
+	    taskset -c $(PNR_CPUS) $(OPENROAD) -exit flow/picture.tcl > $(ROUTE_DIR)/logs/routed_picture.log 2>&1 \
+	    || { rm -f $<; tail -n 20 $(ROUTE_DIR)/logs/routed_picture.log; exit 1; }
 
 # CLOCK REPORT
 # Insertion delay, skew and SLVT share of a layout in both modes at SS and FF.
@@ -128,3 +157,4 @@ clock-report-bad: $(CLOCK_REPORT_DB)
 	grep -q 'core insertion max (ps) .* FAIL' $(dir $(CLOCK_REPORT_DB))reports/clock_report_bad.rpt \
 	    || { echo "late root case failed for another reason"; exit 1; }
 	echo "late root case failed as expected"
+
