@@ -39,12 +39,21 @@ SYNTH_NETLIST := $(SYNTH_DIR)/scad_wbe.v
 SYNTH_FLAVOURS := RVT,LVT
 TRACKER_ENTRIES ?=
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl | build-root
+# The key stays outside the synthesis folder, which every run clears, and a
+# failed run removes it so that the next one starts again.
+SYNTH_KEY := $(SYNTH_DIR).key
+
+$(SYNTH_KEY): FORCE | build-root
+	@$(STAGE_KEY) $@ --input $(RTL_FILES) constraints/func.sdc $(SDC_HELPER) tools/synth.tcl tools/tools.mk \
+	    --text 'SYNTH_FLAVOURS=$(SYNTH_FLAVOURS)' 'TRACKER_ENTRIES=$(TRACKER_ENTRIES)' \
+	    'SYNTH_THREADS=$(SYNTH_THREADS)' 'LIB_DIR=$(LIB_DIR)'
+
+$(SYNTH_NETLIST): $(SYNTH_KEY)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl out=$(SYNTH_DIR) \
 	    threads=$(SYNTH_THREADS) flavours=$(SYNTH_FLAVOURS) tracker=$(TRACKER_ENTRIES) \
-	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $<; tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/summary.rpt
 
