@@ -89,7 +89,7 @@ ci: build-root
 # others or the command, but fails the target at the end.
 SIGNOFF_OUT := build/signoff/scad_wbe
 SIGNOFF_ARGS ?=
-OWN_CHECKS := clock-report clock-report-bad scan-shift scan-shift-bad xsim xsim-bad
+OWN_CHECKS := clock-report clock-report-bad scan-shift scan-shift-bad xsim xsim-bad cell-classes cell-classes-bad
 
 .PHONY: signoff
 signoff: build-root

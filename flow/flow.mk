@@ -158,3 +158,26 @@ clock-report-bad: $(CLOCK_REPORT_DB)
 	    || { echo "late root case failed for another reason"; exit 1; }
 	echo "late root case failed as expected"
 
+# CELL CLASSES
+# The cells that layout added to the synthesized netlist, by class, with each
+# hold buffer sorted by the worst hold path through it. Without an extraction
+# the placement estimates serve, as for a database before routing.
+CELL_CLASSES_DB ?= $(ROUTE_DIR)/12_eco.odb
+CELL_CLASSES_SPEF ?= $(ROUTE_DIR)/12_eco.spef
+CELL_CLASSES_BAD := tests/cases/cell_classes_unknown.log
+
+.PHONY: cell-classes cell-classes-bad
+cell-classes: $(CELL_CLASSES_DB)
+	python3 scripts/cell_classes.py --db $(CELL_CLASSES_DB) --spef "$(CELL_CLASSES_SPEF)" --synth $(SYNTH_NETLIST) \
+	    --out $(dir $(CELL_CLASSES_DB))reports/cell_classes.rpt -- taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
+
+# A session log with a cell that no class takes must stop the report.
+cell-classes-bad: $(SYNTH_NETLIST)
+	mkdir -p $(PNR_DIR)/bad
+	if python3 scripts/cell_classes.py --log $(CELL_CLASSES_BAD) --synth $(SYNTH_NETLIST) \
+	    --out $(PNR_DIR)/bad/cell_classes.rpt > $(PNR_DIR)/bad/cell_classes.out; then \
+	  echo "unknown cell was given a class"; exit 1; \
+	fi
+	grep -q 'no class for added cell spare_gate_3' $(PNR_DIR)/bad/cell_classes.out \
+	    || { cat $(PNR_DIR)/bad/cell_classes.out; echo "failed for another reason"; exit 1; }
+	echo "unknown cell case failed as expected"
