@@ -6,3 +6,12 @@
 proc repair_design_all_nets {} {
   repair_design -case_ports
 }
+
+# Hold repair pads by default the ends that already meet the hold margin
+# narrowly, as well as those that miss it. Here only the misses get buffers.
+proc repair_setup_and_hold {hold_margin} {
+  repair_timing -setup -hold -hold_margin $hold_margin -hold_missed_only
+}
+proc repair_hold {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
