@@ -4,17 +4,18 @@ load_stage $results_dir/7_clock_tree.odb 1
 estimate_parasitics -placement
 report_stage 7
 
+source $flow_dir/scan_order.tcl
+estimate_parasitics -placement
+
 # PORT BUFFERS
 # Sign-off wants a buffer at every port that switches. The constant test
 # controls and the clock ports are left out.
 buffer_ports
 
 # TIMING REPAIR
-# Setup at SS and hold at FF, in both modes. The tree stays as built. The
-# scan enable tree is constant in both modes, so only a repair that includes
-# case-analysis nets keeps its slew in check.
-repair_design_all_nets
-repair_timing -setup -hold -hold_margin 10
+# Setup at SS and hold at FF, in both modes. The tree stays as built.
+repair_design_with_scan_enable
+repair_setup_and_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement

@@ -92,6 +92,15 @@ foreach {flop mux} {u_half_flop u_half_mux u_quarter_flop u_quarter_mux} {
 # input net. A macro hung on a leaf directly adds about 25 fF to it. On a
 # weak leaf in front of a clock gate this delayed the 64 registers behind
 # the gate by 60 ps and set the core skew.
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [$iterm getInst]]
+    }
+  }
+  return [list NULL]
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
@@ -121,11 +130,17 @@ foreach iterm $sram_pins {
     }
   }
   set macro [[$iterm getInst] getName]
-  $iterm connect [[$best findITerm A] getNet]
+  set tap $best
+  for {set level 0} {$level < $sram_clock_level} {incr level} {
+    lassign [net_driver_inst [[$tap findITerm A] getNet]] parent
+    if {$parent eq "NULL" || ![string match clkbuf* [$parent getName]]} break
+    set tap $parent
+  }
+  $iterm connect [[$tap findITerm A] getNet]
   set drive_cell [[$best getMaster] getName]
-  insert_buffer -load_pins [get_pins $macro/clk] -buffer_cell $drive_cell -location [place_of $macro clk] \
+  insert_buffer -load_pins [get_pins $macro/clk] -buffer_cell $drive_cell -location [place_of [$tap getName] A] \
     -buffer_name ${macro}_clock_drive -net_name ${macro}_clock
-  puts [format "clock tree: %-30s beside %s (%s), %.1f um away" $macro [$best getName] $drive_cell \
+  puts [format "clock tree: %-30s beside %s (%s), tapped at %s, %.1f um away" $macro [$best getName] $drive_cell [$tap getName] \
     [expr {$best_distance / 1000.0}]]
 }
 
@@ -224,21 +239,10 @@ proc pad_loads {pins prefix gap_command} {
 
 # BYPASS DELAY
 # The bypass delay stands in for the divider's clock-to-output in shift mode.
-# With the divider flops in SLVT, the hold buffer that the RTL names is too
-# slow, so the hold buffer whose half tree comes closest to its func latency
-# is kept.
-set half_sample [register_sample half_clk 5]
-set bypass_best {}
-foreach cell {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL} {
-  replace_cell u_clocking.u_divider.u_delay $cell
-  estimate_parasitics -placement
-  set gap [expr {abs([mean_arrival $half_sample shift_slow] - [mean_arrival $half_sample slow])}]
-  puts [format "clock tree: bypass %-22s %5.1f ps from func" $cell $gap]
-  if {$bypass_best eq "" || $gap < [lindex $bypass_best 1]} {
-    set bypass_best [list $cell $gap]
-  }
-}
-replace_cell u_clocking.u_divider.u_delay [lindex $bypass_best 0]
+# It takes a plain buffer, so that each divided tree arrives before the core
+# tree in shift and its test pads below bring it to the core mean. Shift
+# mode decides hold only, since its setup has 10 ns.
+replace_cell u_clocking.u_divider.u_delay $bypass_delay_master
 estimate_parasitics -placement
 
 # Pads are buffers rather than delay cells, so that they track the trees
@@ -281,13 +285,14 @@ foreach {clock mux} {half_clk u_half_mux quarter_clk u_quarter_mux} {
     [list mean_gap [dict get $samples $clock] slow $target]
 }
 
-set shift_target [mean_arrival [dict get $samples core_clk] shift_slow]
+# Shift mode is padded at FF, where its hold is decided.
+set shift_target [mean_arrival [dict get $samples core_clk] shift_fast]
 foreach {clock mux} {half_clk u_half_mux quarter_clk u_quarter_mux} {
   pad_loads [list u_clocking.$mux.u_cell/B1] ${clock}_test_pad \
-    [list mean_gap [dict get $samples $clock] shift_slow $shift_target]
+    [list mean_gap [dict get $samples $clock] shift_fast $shift_target]
 }
 pad_loads [list u_clocking.u_mgmt_mux.u_cell/B1] mgmt_test_pad \
-  [list mean_gap [all_registers -clock mgmt_clk -clock_pins] shift_slow $shift_target]
+  [list mean_gap [all_registers -clock mgmt_clk -clock_pins] shift_fast $shift_target]
 
 # Repairs keep off the pads and the divider drivers, which would otherwise
 # take slew buffers on their long wires.

@@ -70,6 +70,22 @@ proc load_stage {path {tree_built 0}} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# The timer computes no slew on a net held by case analysis, so the scan
+# enable tree, constant in both modes, is repaired with its case lifted.
+proc repair_design_with_scan_enable {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode func
+  repair_design_all_nets
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports scan_en]
+  }
+  set_mode func
+}
+
 proc save_stage {name} {
   global results_dir
   write_db $results_dir/$name.odb

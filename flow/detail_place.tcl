@@ -5,12 +5,16 @@ load_stage 5_scan_stitch
 # PLACEMENT AFTER STITCHING
 global_placement -incremental -timing_driven -density $place_density
 
-# scan_en sits under case analysis in the functional constraints and its port
-# has no drive limit, so only a fanout bound on the port and a repair that
-# includes case-analysis nets give it a tree. A bound on the whole design slowed timing paths with small buffers.
+# SCAN ENABLE TREE
+# scan_en has no drive limit at its port, so a fanout bound on the port gives
+# it a tree. A bound on the whole design slowed timing paths with small
+# buffers. The timer computes no slew on a net held by case analysis, so the
+# case is lifted while the tree is built, or its slews would go unseen.
 estimate_parasitics -placement
 set_max_fanout $scan_enable_fanout [get_ports scan_en]
+unset_case_analysis [get_ports scan_en]
 repair_design_all_nets
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 detailed_placement

@@ -6,17 +6,14 @@ file mkdir $reports_dir
 set block [ord::get_db_block]
 
 # PARASITICS
-# ASAP7 has one set of RC rules, so the final stage's own extraction serves
-# both corners. ECO_PARASITICS may name a folder with sign-off's SS.spef and
-# FF.spef of the same layout instead.
+# ASAP7 has one set of RC rules, so one extraction serves every scene. It is
+# read without -corner, since a file read for a corner reaches only the
+# functional scenes of that corner and leaves the shift scenes without wires.
+# ECO_PARASITICS may name a folder with sign-off's SS.spef of the same layout.
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
-  foreach {corner process} {slow SS fast FF} {
-    read_spef -corner $corner $::env(ECO_PARASITICS)/$process.spef
-  }
+  read_spef $::env(ECO_PARASITICS)/SS.spef
 } else {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $results_dir/11_final.spef
-  }
+  read_spef $results_dir/11_final.spef
 }
 
 # The scan enable tree is constant under case analysis in both modes, and the
@@ -69,65 +66,110 @@ foreach {pin slew} $violators {
   }
 }
 
-# ECO
-# Every cell but the resized drivers is locked while the placer makes room.
-remove_fillers
-global_route -start_incremental
-
-set old_status {}
-foreach inst [$block getInsts] {
-  dict set old_status [$inst getName] [$inst getPlacementStatus]
-}
-
-# An inverter or buffer of drive 1 or 2 with tens of um of routed wire sets
-# the slew at the far loads. Drive 3 brings them under 200 ps at SS.
-foreach inst_name $drivers {
-  set master [[[$block findInst $inst_name] getMaster] getName]
-  if {![regexp {^(INV|BUF)x(p[0-9]+|1|2)_(.*)$} $master -> kind drive suffix]} {
-    error "eco: no resizing rule for $inst_name ($master)"
-  }
-  set new_master ${kind}x3_$suffix
-  puts "eco: $inst_name $master -> $new_master"
-  replace_cell $inst_name $new_master
-}
-
-foreach inst [$block getInsts] {
-  if {[$inst getName] ni $drivers && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [dict get $old_status [$inst getName]]
-  }
-}
-
-# Reroute every signal net on a resized driver.
-foreach inst_name $drivers {
-  foreach iterm [[$block findInst $inst_name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# HOLD ENDPOINTS
+# Routing moves hold slack a few ps either way from the global-route
+# estimate, so endpoints that ended under the repair's margin are listed.
+proc hold_endpoints {} {
+  global hold_margin
+  set endpoints {}
+  foreach {mode scene} {func fast shift shift_fast} {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      lappend endpoints [list [get_full_name [get_property $path endpoint]] $scene [get_property $path slack]]
     }
   }
+  set_mode func
+  return $endpoints
 }
-global_route -end_incremental -allow_congestion
+set hold_before [hold_endpoints]
+set report [open $reports_dir/12_hold_before.rpt w]
+foreach endpoint $hold_before {
+  puts $report [format "%-60s %-10s %6.1f ps" {*}$endpoint]
+}
+close $report
+puts "eco: [llength $hold_before] hold endpoints under the margin of $hold_margin ps before the edit"
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports_dir/12_route_drc.rpt -verbose 1
+# ECO
+# Drivers of slow nets are resized and the hold repair runs once more, with
+# every other cell locked while the placer makes room. Every net on a new or
+# changed cell is routed again. With nothing to mend the routed layout is
+# kept as it is.
+set changes {}
+if {[llength $drivers] > 0 || [llength $hold_before] > 0} {
+  remove_fillers
+  global_route -start_incremental
 
-# FILL
-set fill_cells {}
-foreach vt {R L SL} {
-  foreach width {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${width}_ASAP7_75t_$vt
+  set old_status {}
+  set old_master {}
+  foreach inst [$block getInsts] {
+    dict set old_status [$inst getName] [$inst getPlacementStatus]
+    dict set old_master [$inst getName] [[$inst getMaster] getName]
   }
+
+  # An inverter or buffer of drive 1 or 2 with tens of um of routed wire sets
+  # the slew at the far loads. Drive 3 brings them under 200 ps at SS.
+  foreach inst_name $drivers {
+    set master [[[$block findInst $inst_name] getMaster] getName]
+    if {![regexp {^(INV|BUF)x(p[0-9]+|1|2)_(.*)$} $master -> kind drive suffix]} {
+      error "eco: no resizing rule for $inst_name ($master)"
+    }
+    replace_cell $inst_name ${kind}x3_$suffix
+  }
+  if {[llength $hold_before] > 0} {
+    repair_hold $hold_margin
+  }
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $old_master $name]} {
+      lappend changes "$name added ($master)"
+      lappend touched $inst
+    } elseif {[dict get $old_master $name] ne $master} {
+      lappend changes "$name [dict get $old_master $name] -> $master"
+      lappend touched $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [dict get $old_status [$inst getName]]
+    }
+  }
+
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -allow_congestion
+
+  # DETAILED ROUTE
+  detailed_route -output_drc $reports_dir/12_route_drc.rpt -verbose 1
+
+  # FILL
+  set fill_cells {}
+  foreach vt {R L SL} {
+    foreach width {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${width}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+set report [open $reports_dir/12_eco_changes.rpt w]
+puts $report [expr {[llength $changes] ? [join $changes \n] : "no change"}]
+close $report
+puts "eco: [llength $changes] cells changed"
 
 # ROUTING CHECK
 drt::check_drc -output_file $reports_dir/12_drc.rpt
@@ -149,4 +191,17 @@ close $report
 puts "eco: [expr {[llength $violators] / 2}] pins over the slew limit after the edit"
 if {[llength $violators] > 0} {
   error "eco: slew violations left, see $reports_dir/12_slew_after.rpt"
+}
+
+set hold_after [hold_endpoints]
+set report [open $reports_dir/12_hold_after.rpt w]
+foreach endpoint $hold_after {
+  puts $report [format "%-60s %-10s %6.1f ps" {*}$endpoint]
+}
+close $report
+puts "eco: [llength $hold_after] hold endpoints under the margin after the edit"
+foreach endpoint $hold_after {
+  if {[lindex $endpoint 2] < 0} {
+    error "eco: hold violated after the edit, see $reports_dir/12_hold_after.rpt"
+  }
 }

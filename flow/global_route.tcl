@@ -22,8 +22,8 @@ global_route -allow_congestion -verbose -congestion_report_file $reports_dir/9_c
 estimate_parasitics -global_routing
 report_stage 9_before_repair
 global_route -start_incremental
-repair_design_all_nets
-repair_timing -setup -hold -hold_margin 10
+repair_design_with_scan_enable
+repair_setup_and_hold $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion
 check_placement

@@ -68,6 +68,12 @@ set lockup_master DLLx1_ASAP7_75t_R
 set scan_clock_families {{core_clk half_clk quarter_clk} {mgmt_clk}}
 set clock_pass_pattern {^(BUFx|HB|INVx|CKINVDCx|ICGx)}
 set scan_band_height 4.32
+set scan_order_wire_weight 0.5 ;# ps of late clock that one um of scan wire is worth
 
 # CLOCK TREE
-set core_insertion_aim 345.0   ;# ps, latest core register at SS as estimated after the tree
+set core_insertion_aim 360.0   ;# ps, latest core register at SS as estimated after the tree
+set bypass_delay_master BUFx4f_ASAP7_75t_SL
+set sram_clock_level 2         ;# tree levels above the nearest register leaf that clock each macro
+
+# TIMING REPAIR
+set hold_margin 6.0            ;# ps, on top of the SDC's hold uncertainty
