@@ -67,9 +67,12 @@ of 35%, and they keep the core tree under its insertion cap.
 - The divider flops and the three muxes take the SLVT flavour of their
   cells. This takes about 20 ps off the divided trees.
 - ``u_delay`` stands in for the divider's clock-to-output in shift mode.
-  The ``HB4xp67`` that the RTL names is 20 ps too slow against an SLVT
-  flop, so the stage tries the four SLVT hold buffers and keeps the one
-  whose half tree comes closest to its func latency (``HB2xp67``, 5 ps).
+  It becomes a ``BUFx4f`` SLVT buffer, so that each divided tree arrives
+  before the core tree in shift mode and its test pads (below) bring it to
+  the core mean. An earlier version kept the hold buffer whose half tree
+  matched its func latency at SS. The divided trees then stayed as late
+  after the core tree in shift mode as in func, although shift mode has no
+  insertion cap to respect and decides hold only.
 - The three clock muxes are held (``set_dont_touch``) while the tree is
   built. The tree builder otherwise copied the management mux, and the copy
   missed the test clock that is joined to the original after the tree.
@@ -77,11 +80,19 @@ of 35%, and they keep the core tree under its insertion cap.
   Left on the net, the tree builder puts them on a macro tree of their own,
   which can arrive well before the registers and costs hold buffers on the
   macro inputs.
-- Once the tree stands, each SRAM gets a buffer of its own at its clock pin
+- Once the tree stands, each SRAM gets a buffer of its own
   (``<macro>_clock_drive``). It is the same cell as the nearest leaf buffer
-  that clocks registers only, and it is driven from that leaf's input net,
-  so the macro is clocked at about the time of that leaf's registers and no
-  leaf carries a macro pin (about 25 fF).
+  that clocks registers only. It is driven from the input net of the tree
+  buffer two levels above that leaf (``sram_clock_level``) and placed
+  beside that buffer, so no leaf carries a macro pin (about 25 fF) and the
+  macro is clocked about two tree levels before the registers around it.
+  The fakeram views ask for 50 ps of hold at every input, which the early
+  clock covers for most inputs. The inputs had 70 ps or more of setup slack
+  at SS in run 006, when the macros were clocked with their leaf.
+- Placed at the macro, the same buffer put its wire on the tapped net and
+  made the registers behind that net the latest of the core tree by 9 ps,
+  which the insertion cap then took from the core padding. Beside the
+  tapped buffer it costs the tree nothing.
 
 Balance
 -------
@@ -98,14 +109,17 @@ and the mux. We therefore balance upwards only as far as the cap allows.
   one at a time at the root of the core tree. Buffers rather than delay
   cells are used, so that the pads track the tree across corners.
 - Padding stops when the core mean reaches the target or when the latest
-  core register reaches 345 ps (``core_insertion_aim`` in
+  core register reaches 360 ps (``core_insertion_aim`` in
   ``flow/settings.tcl``) as estimated after the tree. That register is
   measured again after every pad, because a pad moves the late arrivals
-  further than the mean.
+  further than the mean. Routing has read the latest core register 18 ps
+  earlier than this estimate in every run so far (344.7 ps estimated against
+  326.9 ps routed in run 006, 368.5 against 350.8 in a trial), so the aim
+  leaves about 8 ps under the 350 ps cap.
 - The half and quarter trees are then padded up to the mean that the core
   tree reached, where they are earlier.
 - Shift mode is then padded on the ``B1`` inputs alone, to the core mean in
-  shift mode.
+  shift mode at FF, where shift-mode hold is decided.
 - Repairs keep off the pads and the divider drivers (``set_dont_touch``).
 
 On the current netlist the core tree measured 252 ps before padding, and
@@ -132,13 +146,38 @@ replace one that was read before the tree, so the repair runs in a session
 of its own that reads each SDC once, after the tree. Every later stage does
 the same.
 
-``clock_repair.tcl`` first puts a buffer on every port that switches, since
-sign-off asks for one (1,339 on the current netlist). It then runs
-``repair_design`` and ``repair_timing`` for setup and hold with a hold
-margin of 10 ps, and detailed placement. The scan enable tree is constant in
-both modes and is repaired for slew only with ``-case_ports``. On the
-current netlist the repair added 5,124 hold buffers, most of them on scan
-and data paths.
+``clock_repair.tcl`` first reorders the scan chains against the built tree
+(below) and puts a buffer on every port that switches, since sign-off asks
+for one (1,339 on the current netlist). It then runs ``repair_design`` and
+``repair_timing`` for setup and hold, and detailed placement. Global route
+runs both again on the routed wires.
+
+- The timer computes no slew on a net held by case analysis, and the scan
+  enable tree is constant in both modes. ``repair_design`` therefore runs
+  with the case analysis on ``scan_en`` lifted, in the stage that builds the
+  tree (detailed placement), after the clock tree and on the global routes.
+  The ECO stage then finds no slew violator on the routed layout.
+- The hold margin of the repair is 4 ps on top of the SDC's 8 ps hold
+  uncertainty. In a trial layout with this margin the router's hold figures
+  after extraction (6.1 ps in shift, 6.3 ps in func, at FF) were within
+  0.3 ps of sign-off's (6.0 ps in both), so the 10 ps used before bought
+  buffers rather than safety, 1,100 of them on scan links alone.
+
+Scan order
+----------
+
+The chains are stitched by location before the tree exists
+(``flow/scan_stitch.tcl``). A link into a flop that the tree clocks later
+than the flop before it then needs hold buffers in shift mode. After the
+tree, ``flow/scan_order.tcl`` traces every chain back from its scan output
+and cuts it into runs at its lockup latches and at any link through an odd
+number of inverters. Inside each run, first and last flop kept, two
+neighbours swap places wherever that lowers the cost of the three links
+around them. The cost of a link is the lateness of its capture clock over
+its launch clock in shift mode at FF, plus 0.5 ps for each um of wire
+(``scan_order_wire_weight``). Only SI pins are reconnected, and buffers left
+without a load are removed. ``scripts/scan_chains.py`` traces the reordered
+chains for the scan shift run of the final netlist.
 
 Clock report
 ------------

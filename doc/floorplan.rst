@@ -53,7 +53,7 @@ database and a DEF in ``build/pnr/``. The settings of every stage are in
    * - Fill, supply connections, final checks
      - ``final.tcl``
      - ``11_final``
-   * - Slew ECO on the scan enable tree
+   * - Slew ECO on the routed database
      - ``eco.tcl``
      - ``12_eco``
 
@@ -287,48 +287,30 @@ the GDS, which is merged with KLayout by ``scripts/merge_gds.py``.
 Slew ECO
 --------
 
-On ``11_final`` sign-off found 30 pins over the 320 ps slew limit at SS, in
-both modes. All of them are loads of two scan enable nets (``net3454`` and
-``net7``), each driven by an ``INVx1`` (``rebuffer3454`` and ``rebuffer7``)
-through 16 to 18 fF of routed wire. The router's own reports missed them
-because ``scan_en`` is held by case analysis in both modes, and the timer
-leaves constant pins out of its slew check.
+Run 005 failed sign-off on 30 pins over the 320 ps slew limit at SS, in both
+modes. All of them were loads of two scan enable nets, each driven by an
+``INVx1`` through 16 to 18 fF of routed wire. The router's reports missed
+them because ``scan_en`` is held by case analysis in both modes, and the
+timer computes no slew on a constant net, so no repair stage saw them
+either.
 
-``eco.tcl`` reads the sign-off extraction of ``11_final`` (``SS.spef`` and
-``FF.spef``, folder ``ECO_PARASITICS``), lists the slew violators with the
-case analysis lifted, and resizes each driver to drive strength 3. Every
-other cell is locked during legalization, only the nets on the resized
-drivers are rerouted, and the fill is placed again. The stage then extracts
-``12_eco`` itself and stops if any slew violator is left.
+The cause is now repaired where the tree is built. ``repair_design`` runs
+with the case analysis on ``scan_en`` lifted in detailed placement, after
+the clock tree and on the global routes, so the routed wire is in view
+before detailed routing.
 
-.. list-table:: Sign-off at SS, before and after the ECO
-   :header-rows: 1
-
-   * - Figure
-     - ``11_final``
-     - ``12_eco``
-   * - Pins over the slew limit (func, shift)
-     - 30, 30
-     - 0, 0
-   * - Slew at ``rebuffer3582/A`` (ps)
-     - 386
-     - 179 (router, sign-off parasitics)
-   * - Worst slew in the design (ps)
-     - 386
-     - 302 (``rebuffer3346/A``, not on the scan enable tree)
-   * - Worst setup slack, func (ps)
-     - 45.4
-     - 45.4
-   * - Worst hold slack, func FF (ps)
-     - 7.3
-     - 7.3
-   * - Worst hold slack, shift FF (ps)
-     - 5.6
-     - 5.0
-
-Note that the stage depends on a sign-off run of ``11_final``. When the
-layout before it changes, sign-off must be run on ``11_final`` again before
-the ECO is repeated, because the parasitics are matched by net name.
+``eco.tcl`` stays as the scripted way to mend whatever the routed database
+still shows. It reads the final stage's extraction (or sign-off's
+``SS.spef`` of ``11_final`` from the folder ``ECO_PARASITICS``), lists the
+slew violators with the case analysis lifted, and resizes each driver of a
+slow net to drive strength 3. Every other cell is locked during
+legalization, only the nets on the resized drivers are rerouted, and the
+fill is placed again. With no violator it keeps the routed layout as it is.
+It writes what it changed to ``reports/12_eco_changes.rpt``, extracts
+``12_eco`` and stops if any slew violator is left. In run 006 it resized
+``rebuffer3454`` and ``rebuffer7`` (``INVx1`` to ``INVx3``), which took
+the worst slew on the scan enable tree from 386 ps to 179 ps. On the
+current build it finds no violator and changes nothing.
 
 Power grid
 ----------

@@ -355,6 +355,63 @@ The W channel carries exactly the data rate. A flag write costs one W beat
 (two core cycles), so a rank of ``C`` chunks takes ``8 + 2/C`` core cycles a
 chunk.
 
+Size
+----
+
+Synthesis gives 50,589 standard cells, 14,405 of them registers, and the 12
+macros. The specification's figure of about 50,000 placed cells was an
+estimate of the synthesized logic. Layout adds cells that synthesis cannot
+see, and the routed block holds 58,479 placed standard cells (sign-off's
+count, which leaves out macros, taps, end caps, fill and decaps). The table
+comes from ``make cell-classes`` on the routed database (run 007), which
+sorts every cell that synthesis did not make.
+
+.. list-table:: Placed standard cells by class, run 007
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Why they are there
+   * - Synthesized, kept
+     - 49,707
+     - the logic of the RTL
+   * - Setup and slew repair
+     - 2,394
+     - buffers and resized drivers that repair puts on long and heavily
+       loaded nets
+   * - Hold buffers
+     - 2,511
+     - input ports (1,046), core-to-divided crossings (685), SRAM inputs
+       (365), scan links (351 and 46 from the scan inputs), others 18
+   * - Port buffers
+     - 1,337
+     - one at every port that switches, which sign-off asks for
+   * - Clock tree buffers and pads
+     - 971
+     - four trees from the ``core_clk`` port, the divider drivers and the
+       balance pads
+   * - Scan enable tree
+     - 803
+     - ``scan_en`` reaches 14,391 scan flops and 168 clock gates, with a
+       fanout of at most 24 per driver
+   * - Logic rebuilt by repair
+     - 618
+     - replaces 882 synthesized cells on setup-critical cones
+   * - Tie cells, SRAM clock drivers, lockup latches, ``test_mode`` tree
+     - 138
+     - tie cells that repair splits off to shorten their wires, one clock
+       driver per macro, two latches where a chain changes tree
+
+The input-port class is set by the port contract. A port's data may change
+at the mean clock arrival, which hold times on the early clock, while the
+capturing register is timed on its late arrival, so every short input path
+must cover the 5% derate on the tree (about 20 ps at FF) and the 8 ps of
+hold uncertainty. The crossings carry the 12 to 25 ps by which the divided
+trees stay later than the core tree at FF in func, because the core tree
+cannot be padded past its insertion cap (``doc/clocks.rst``). Run 006 had
+7,832 hold buffers and 63,847 placed cells, before the changes recorded in
+``runs/007_hold_buffers.rst``.
+
 RTL freeze
 ----------
 
