@@ -112,29 +112,30 @@ and the mux. We therefore balance upwards only as far as the cap allows.
   core register reaches 360 ps (``core_insertion_aim`` in
   ``flow/settings.tcl``) as estimated after the tree. That register is
   measured again after every pad, because a pad moves the late arrivals
-  further than the mean. Routing has read the latest core register 18 ps
-  earlier than this estimate in every run so far (344.7 ps estimated against
-  326.9 ps routed in run 006, 368.5 against 350.8 in a trial), so the aim
-  leaves about 8 ps under the 350 ps cap.
+  further than the mean. Routing has read the latest core register 14 to
+  18 ps earlier than this estimate (344.7 ps estimated against 326.9 ps
+  routed in run 006, 368.5 against 350.8 in a trial, 359.3 against 345.6 in
+  run 007), so the aim leaves 4 to 8 ps under the 350 ps cap.
 - The half and quarter trees are then padded up to the mean that the core
   tree reached, where they are earlier.
 - Shift mode is then padded on the ``B1`` inputs alone, to the core mean in
   shift mode at FF, where shift-mode hold is decided.
 - Repairs keep off the pads and the divider drivers (``set_dont_touch``).
 
-On the current netlist the core tree measured 252 ps before padding, and
-the half and quarter trees 322 and 331 ps. Four pads brought the latest
-core register to 345 ps and the core mean to 305 ps, where padding stopped.
-The half tree stayed 15 ps and the quarter tree 24 ps above the core tree,
-since neither can be made faster than it is. Neither mode needed pads on
-the divided trees. The routed layout read the latest core register 20 ps
-earlier than the estimate after the tree (324.7 ps against 345.1 ps).
+In run 007 the core tree measured 252 ps before padding, and the half and
+quarter trees 332 and 341 ps, as estimated after the tree. Five pads brought
+the latest core register to 359.3 ps and the core mean to 318.4 ps, where
+padding stopped. The half tree stayed 11.5 ps and the quarter tree 20.4 ps
+above the core tree in func. In shift mode three pads on the half mux and
+two on the quarter mux brought both trees to within 2.2 ps of the core mean
+at FF. The routed layout read the latest core register 14 ps earlier than
+the estimate (345.6 ps against 359.3 ps).
 
 The management tree is short in func (about 100 ps), and nothing in func
 times it against ``core_clk``. In shift mode ``core_clk`` reaches it through
-the test mux, so 15 pads on ``B1`` bring its mean to within 2 ps of the core
-mean as estimated, and 8 ps after routing. The scan chains never cross
-between the management family and the core family, but the tree still
+the test mux, so 17 pads on ``B1`` bring its mean to within 0.4 ps of the
+core mean at FF as estimated, and 7 ps after routing. The scan chains never
+cross between the management family and the core family, but the tree still
 shares the scan clock with them.
 
 Port budgets and repair
@@ -227,8 +228,8 @@ latency to ``core_clk``, and passes only if the core insertion delay fails.
 Results
 -------
 
-Netlist of 50,601 cells, after routing and extraction. A pair figure is the
-worse of the two directions.
+Run 007 (commit 0869c42), after routing, the ECO stage and extraction. A
+pair figure is the worse of the two directions.
 
 .. list-table:: Routed layout, ps
    :header-rows: 1
@@ -239,55 +240,58 @@ worse of the two directions.
      - shift SS
      - shift FF
    * - Core insertion max
-     - 324.7
-     - 206.6
-     - 324.7
-     - 206.6
+     - 345.6
+     - 219.7
+     - 345.6
+     - 219.7
    * - Half insertion max
-     - 343.2
-     - 208.5
-     - 338.9
-     - 205.3
+     - 362.0
+     - 220.9
+     - 349.8
+     - 217.3
    * - Quarter insertion max
-     - 340.8
-     - 217.8
-     - 339.6
-     - 216.4
+     - 357.8
+     - 228.1
+     - 336.3
+     - 218.2
    * - Core skew
-     - 24.5
-     - 19.3
-     - 24.5
-     - 19.3
+     - 28.1
+     - 22.2
+     - 28.1
+     - 22.2
    * - Half skew
      - 15.7
-     - 12.8
+     - 12.7
      - 15.7
-     - 12.8
+     - 12.7
    * - Quarter skew
-     - 4.8
-     - 11.7
-     - 4.8
-     - 11.7
+     - 4.0
+     - 10.5
+     - 4.0
+     - 10.5
    * - Worst core-half pair
-     - 30.8
-     - 12.5
-     - 25.2
-     - 9.1
+     - 32.9
+     - 14.7
+     - 22.9
+     - 12.2
    * - Worst core-quarter pair
-     - 37.4
-     - 26.8
-     - 34.5
-     - 25.1
+     - 34.4
+     - 25.9
+     - 15.5
+     - 17.3
    * - Management mean less core mean
      - not timed
      - not timed
-     - 8.4
-     - -0.7
+     - 21.0
+     - 7.0
 
-The SLVT share is 2.4% of 62,888 cells. Every target is met. The worst
-figure is the quarter-to-core pair at SS (37.4 ps against 80 ps).
+The SLVT share is 3.6% of 58,479 cells. Every target is met. The core
+insertion delay keeps 4.4 ps under its cap, and the worst pair is the
+core-quarter pair in func at SS (34.4 ps against 80 ps). In shift mode the
+divided trees now sit within 5 ps of the core mean at FF, where run 006
+had them 17 and 24 ps later.
 
-.. list-table:: Slack by stage, ps (setup at SS, hold at FF, worst of both modes)
+.. list-table:: Slack by stage, run 007, ps (setup at SS, hold at FF, worst of both modes)
    :header-rows: 1
 
    * - Stage
@@ -296,29 +300,34 @@ figure is the quarter-to-core pair at SS (37.4 ps against 80 ps).
      - quarter_clk setup
      - Hold
    * - Tree built, before repair
-     - -5.5
-     - 246.6
-     - 262.5
-     - -51.7
+     - -60.9
+     - 234.2
+     - 257.7
+     - -50.4
    * - After repair
-     - 25.3
-     - 241.9
-     - 247.6
-     - 7.5
+     - 23.9
+     - 232.6
+     - 270.0
+     - 4.9
    * - Global route, after repair
-     - 19.0
-     - 240.8
-     - 271.7
-     - 10.3
+     - 36.6
+     - 229.7
+     - 292.5
+     - 6.1
    * - Routed and extracted
-     - 25.9
-     - 262.6
-     - 275.8
-     - 2.2
+     - 49.6
+     - 231.3
+     - 310.2
+     - -1.4
+   * - After the ECO stage
+     - 49.6
+     - 231.3
+     - 310.2
+     - 6.1
 
-These are the router's own figures with its extraction. The routed hold
-figure is the shift mode at FF on ``core_clk``. In func the worst hold is
-8.3 ps. Sign-off's own checks were not run on this layout.
+These are the router's own figures with its own extraction. Routing took
+the worst hold end from 6.1 ps to -1.4 ps in func at FF, and the ECO stage
+brought the 204 ends under the 6 ps margin back to it.
 
 Core skew and the macro clocks
 ------------------------------
@@ -375,11 +384,11 @@ shift mode at FF. Both are met, and neither change has been traced further.
 Open items
 ----------
 
-- The quarter tree is about 27 ps later than the core tree on average after
-  routing, and the core tree stops at its insertion aim, so the worst
-  cross-ratio pair keeps 43 ps of margin. A shorter quarter tree (it has
-  three buffer levels in front of its clock gates) would give more room.
-- Shift-mode hold at FF is 2.2 ps after routing, against the repair's
-  margin of 10 ps.
+- The divided trees stay 12 to 25 ps later than the core tree at FF in
+  func, because the core tree stops at its insertion cap (4.4 ps left).
+  The 685 hold buffers on core-to-divided crossings come from this. A
+  shorter divided tree would remove them. On the paths read in run 006 the
+  half tree had five buffer levels in front of a clock gate where the core
+  tree had three. A shorter divided tree was not tried.
 - The figures rest on the fakeram views, which have a typical corner only,
   and are estimates for the macro paths.

@@ -76,3 +76,12 @@ record check holds later runs to it.
      - 0
      - 0
      - 10,104
+   * - `007 <007_hold_buffers.rst>`_
+     - 0869c42
+     - clean checkout to GDS, full sign-off (PASS)
+     - +60.8 (sign-off, SS)
+     - 0
+     - +5.0 (FF, func)
+     - 0
+     - 0
+     - 9,664
