@@ -158,11 +158,16 @@ runs both again on the routed wires.
   with the case analysis on ``scan_en`` lifted, in the stage that builds the
   tree (detailed placement), after the clock tree and on the global routes.
   The ECO stage then finds no slew violator on the routed layout.
-- The hold margin of the repair is 4 ps on top of the SDC's 8 ps hold
-  uncertainty. In a trial layout with this margin the router's hold figures
-  after extraction (6.1 ps in shift, 6.3 ps in func, at FF) were within
-  0.3 ps of sign-off's (6.0 ps in both), so the 10 ps used before bought
-  buffers rather than safety, 1,100 of them on scan links alone.
+- The repair aims for 6 ps of hold slack on top of the SDC's 8 ps hold
+  uncertainty (``hold_margin``), and buffers only the ends that miss it
+  (``repair_setup_and_hold`` in ``tools/pnr_hooks.tcl``). At the two repair
+  stages a margin of 10 ps in place of 4 ps cost about 900 buffers, and
+  padding the narrow passes about 2,100 (``runs/007_hold_buffers.rst``).
+  Hold inside a block has read 4 to 6 ps worse in
+  flat timing at a top (``signoff help closing``), which is why 6 ps rather
+  than less is kept. The ECO stage holds the routed ends to the same 6 ps in
+  the router's extraction, which read the worst ends of run 007 about 1 ps
+  better than sign-off (5.0 ps in func, 5.3 ps in shift, at FF).
 
 Scan order
 ----------

@@ -248,5 +248,11 @@ in the router's extraction, which reads these ends about 1 ps better than
 sign-off's. Hold at FF therefore has about the margin it had in run 006,
 not more.
 
+After the run, the ECO stage was tried with a routed margin of 7 ps on
+the same database: 293 ends were under it, 197 cells changed, and
+sign-off's slack check alone (``--only slack``) then read 5.6 ps in func
+and 5.9 ps in shift at FF. That change has not been through a full
+sign-off and is not in the flow.
+
 Not checked: sign-off's DRC ran on 69 of the die's 345 windows. The SRAM
 views are typical only, so the macro paths are estimates.
