@@ -10,7 +10,7 @@ MACROS := fakeram_256x64 fakeram7_128x64 fakeram7_64x256 fakeram7_256x32
 LIB_FILES := $(foreach flavour,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
     $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))) \
     $(MACROS:%=$(LIB_DIR)/%.lib)
-# Both SDCs source the sign-off command's helper.
+# Both SDCs source the sign-off command's sdc.tcl.
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 # STAGE KEYS

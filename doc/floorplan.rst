@@ -71,7 +71,7 @@ file dates. Before a stage runs, ``scripts/stage_key.py`` writes its key
 beside its result (``build/pnr/9_global_route.key``):
 
 - the SHA-256 of every file that the stage reads, which are its script and
-  the scripts that it sources, the SDCs with the sign-off helper that they
+  the scripts that it sources, the SDCs with the sign-off command's ``sdc.tcl`` that they
   source, ``tools/tools.mk``, and the database or netlist of the stage
   before it,
 - the make variables that change the result (``TOOL_THREADS``, and
@@ -85,9 +85,10 @@ unchanged ends the chain there. ``PNR_CPUS`` is not keyed, because the
 cores do not change the result. A stage that fails removes its key, so it
 runs again next time even where it saved its database before stopping.
 Synthesis (``build/synth.key``), the two pictures and the GDS are keyed in
-the same way. Synthesis and the six placement stages gave identical files
-when run twice from the same inputs, and the later stages have not been
-checked for this.
+the same way. Run again from the same inputs, every stage gave an identical
+database, and a clean checkout in another folder built the same final
+database as a working build (run 007). The GDS differs from build to build
+only in the dates of its library and cell headers.
 
 Outline
 -------
