@@ -26,6 +26,7 @@ include tools/tools.mk
 include tb/bench.mk
 include flow/flow.mk
 include flow/guards.mk
+include flow/handoff.mk
 include tb/gate.mk
 include murphi/model.mk
 
@@ -89,7 +90,8 @@ ci: build-root
 # others or the command, but fails the target at the end.
 SIGNOFF_OUT := build/signoff/scad_wbe
 SIGNOFF_ARGS ?=
-OWN_CHECKS := clock-report clock-report-bad scan-shift scan-shift-bad xsim xsim-bad cell-classes cell-classes-bad
+OWN_CHECKS := clock-report clock-report-bad scan-shift scan-shift-bad xsim xsim-bad cell-classes cell-classes-bad \
+    handoff handoff-bad
 
 .PHONY: signoff
 signoff: build-root

@@ -85,7 +85,7 @@ def trace(index, instances, driven):
     net = f"scan_out[{index}]"
     flops = []
     inverters = 0
-    lockups = 0
+    lockups = []
     seen = set()
     while True:
         if net == f"scan_in[{index}]":
@@ -107,7 +107,7 @@ def trace(index, instances, driven):
             flops.append(name)
             net = pins.get("SI")
         elif kind.startswith("DLL") and pin == "Q":
-            lockups += 1
+            lockups.append(name)
             net = pins.get("D")
         elif kind.startswith(("BUF", "HB")):
             net = pins.get("A")
@@ -119,6 +119,7 @@ def trace(index, instances, driven):
         if net is None:
             raise NetlistError(f"chain {index}: {name} ({cell}) has an open input")
     flops.reverse()
+    lockups.reverse()
     return flops, (len(flops) + inverters) % 2, lockups
 
 
@@ -143,7 +144,7 @@ def main():
     chained = [name for flops, _, _ in chains for name in flops]
     print("chain  length  parity  lockups  first")
     for index, (flops, parity, lockups) in enumerate(chains):
-        print(f"{index:5d}  {len(flops):6d}  {parity:6d}  {lockups:7d}  {flops[0] if flops else '-'}")
+        print(f"{index:5d}  {len(flops):6d}  {parity:6d}  {len(lockups):7d}  {flops[0] if flops else '-'}")
     print(f"{len(chained)} of {scan_flops} scan flops in {len(chains)} chains")
     if len(set(chained)) != len(chained):
         print("scan chains: a flop sits in two chains", file=sys.stderr)

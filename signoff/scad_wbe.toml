@@ -133,3 +133,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models equal those that make handoff
+# builds from the final database.
+[[rebuilt]]
+committed = "views/scad_wbe.lef"
+built = "build/handoff/scad_wbe.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"

@@ -1,0 +1,296 @@
+Scad-WBE integration notes
+==========================
+
+``scad_wbe`` is a flat hard block in ASAP7 holding twelve SRAM macros. Chip
+integration can place, time, feed and test it from these notes. Every figure
+comes from run 007 (commit 0869c42), which ended in SIGNOFF PASS, and the
+report it was read from is named with it. Port behaviour and registers are
+specified in ``doc/interface.rst``.
+
+Outline and pins
+----------------
+
+The die is 148.122 x 220.050 um (32,594 um2) and the core 143.802 x 215.730
+um (31,022 um2), inset by 2.16 um on every side. Coordinates below are from
+the lower-left die corner. West and east pins are on M4 and M6, north and
+south pins on M5 and M7, and none is within 3 um of a corner. Signals are
+routed on M2 to M7 only, so M8 and M9 carry nothing but power. The pins
+are counted from the routed DEF of run 007.
+
+=====  ===============================  ===  ===  ===  ===  ===========================
+Side   Ports                            M4   M5   M6   M7   Position (um, pin centres)
+=====  ===============================  ===  ===  ===  ===  ===========================
+West   ``chk_*``                        195       111       y 3.1 to 216.9
+East   ``axi_*``                        389       268       y 3.1 to 128.7
+North  ``dsc_*``, ``xlt_*``, ``cpl_*``       196       139  x 66.6 to 145.0
+South  ``reg_*``                             50        33   x 44.1 to 70.0
+South  ``mgmt_clk``, ``core_clk``            2              x 72.06 and 74.08
+South  resets, test controls                 2         3    x 76.1 to 86.0
+South  ``scan_in``, ``scan_out``                       32   x 6.9 to 141.2
+=====  ===============================  ===  ===  ===  ===  ===========================
+
+The sides hold 306, 657, 335 and 122 pins, and with ``VDD`` and ``VSS`` the
+block has 1,422 ports. ``core_clk`` sits at the centre of the south edge.
+``div_rst_n`` and ``mgmt_rst_n`` are on M5, and ``test_mode``,
+``core_rst_n`` and ``scan_en`` on M7. The scan pins come in pairs
+(``scan_in[i]``, then ``scan_out[i]``) in index order from west to east.
+The east edge is the densest, at 0.26 um a pin.
+
+Clocks
+------
+
+Two ``core_clk`` flip-flops beside the ``core_clk`` pin divide the clock,
+and the divided clocks are defined on the bypass mux outputs
+``u_clocking.u_half_mux.u_cell/Y`` and ``u_clocking.u_quarter_mux.u_cell/Y``.
+Every ``quarter_clk`` rising edge is also a ``half_clk`` and a ``core_clk``
+rising edge.
+
+===============  ========  ===========  =====================
+Clock            Source    Period (ps)  Relation
+===============  ========  ===========  =====================
+``core_clk``     port      888.889      reference, 1.125 GHz
+``half_clk``     divider   1777.778     2:1 from ``core_clk``
+``quarter_clk``  divider   3555.556     4:1 from ``core_clk``
+``mgmt_clk``     port      5000         asynchronous to all
+===============  ========  ===========  =====================
+
+The West, East and North neighbours divide their own copies from the same
+root, and our port timing is stated against our own clocks, so their port
+registers must see each clock when ours do. The specification caps
+insertion from the ``core_clk`` port at 350 ps (core) and 420 ps (divided)
+at SS.
+
+.. table:: Insertion delay, max / mean of late arrival, ps (clock report, run 007)
+
+   ==========  =============  =============  =============  =============
+   Tree        func SS        func FF        shift SS       shift FF
+   ==========  =============  =============  =============  =============
+   core        345.6 / 329.8  219.7 / 207.8  345.6 / 329.8  219.7 / 207.8
+   half        362.0 / 352.9  220.9 / 215.7  349.8 / 340.7  217.3 / 212.1
+   quarter     357.8 / 355.7  228.1 / 220.2  336.3 / 334.2  218.2 / 210.2
+   management  \- / 106.8     \- / 67.7      \- / 348.8     \- / 213.3
+   ==========  =============  =============  =============  =============
+
+The management tree is measured from ``mgmt_clk`` in func and from
+``core_clk`` in shift. Skew is at most 28.1 ps within a tree and 34.4 ps on
+the worst core-to-divided pair (func SS), against 80 ps.
+
+Port delays count from the mean arrival at the registers of their clock,
+midway between early and late. This is the arrival a neighbour has to match.
+
+.. table:: Mean clock arrival at the registers, ps (sign-off report, run 007)
+
+   ======================  =====  =====  =====  ======================
+   Clock                   SS     TT     FF     Farthest port register
+   ======================  =====  =====  =====  ======================
+   ``core_clk``            305.3  232.3  194.0  11.6 (SS)
+   ``half_clk``            324.9  243.4  200.1  8.1 (SS)
+   ``quarter_clk``         329.0  248.2  205.2  8.7 (FF)
+   ``mgmt_clk``            98.1   74.8   62.7   0.6 (FF)
+   ``core_clk`` in shift   307.1  233.3  194.7  19.2 (SS)
+   ======================  =====  =====  =====  ======================
+
+In shift mode (``test_mode`` = 1) both bypass muxes pass ``core_clk`` to the
+half and quarter trees through a buffer that stands in for the divider, and
+a test mux passes it to the management tree. One 10 ns ``core_clk`` then
+clocks every register, and ``mgmt_clk`` is not used.
+
+Port timing
+-----------
+
+Each port delay refers to the register nearest the mean arrival of its clock
+(``-reference_pin``). The same budget applies to inputs and outputs, and
+the minimum of 0 lets port data change at the mean arrival. Every input is
+driven by ``BUFx4_ASAP7_75t_R`` and every output loads 4 fF, for a
+neighbour that drives through a mid-size buffer into a short channel.
+
+==========================  ======  ===============  ========  ===
+Ports                       Side    Clock            Max (ps)  Min
+==========================  ======  ===============  ========  ===
+``chk_*``                   West    ``core_clk``     400       0
+``axi_*``                   East    ``half_clk``     700       0
+``dsc_*, xlt_*, cpl_*``     North   ``quarter_clk``  1400      0
+``reg_*``                   South   ``mgmt_clk``     2500      0
+``div_rst_n``               South   ``core_clk``     400       0
+``scan_in*``                South   ``core_clk``     200       0
+all data ports in shift     all     ``core_clk``     2500      0
+==========================  ======  ===============  ========  ===
+
+Setup uncertainty is 3% of each period (26.7, 53.4, 106.7 and 150 ps) and
+hold uncertainty 8 ps, with 5% derates. In run 007 the worst output setup
+slack was 172.6 ps (SS) and the worst output hold slack 47.9 ps (FF).
+
+The two divider flops are clocked at the root of the core tree, ahead of the
+mean, so that the divided trees start from them. ``div_rst_n`` is timed
+against their early clock. Its path into
+``u_clocking.u_divider.u_quarter_flop`` is the block's worst setup path
+(60.8 ps at SS).
+
+========================================  =====  ================================================
+Exception                                 Mode   Reason
+========================================  =====  ================================================
+``core_rst_n`` max 1777.8 ps, hold cut    func   asserted asynchronously and released through
+                                                 two-flop synchronizers, and the port gates must
+                                                 see the release within two core cycles
+``mgmt_rst_n`` max 5000 ps, hold cut      func   the same on ``mgmt_clk``, within one period
+``scan_out*`` max 888.9 ps, no clock      func   nothing samples it, and a chain may end in
+                                                 either clock family
+crossings with ``mgmt_clk``, hold cut     func   four-phase handshake through ``wbe_sync``,
+                                                 with the words beside the strobe held, and
+                                                 888.9 ps at most both ways
+both resets max 10 ns, hold cut           shift  no clock, one shift period
+========================================  =====  ================================================
+
+The maxima ignore clock latency. Sign-off counted 15 exceptions over 214
+endpoints.
+
+Resets
+------
+
+==============  ============  =========================  ==============================
+Reset           Clock         Held low at least          Resets
+==============  ============  =========================  ==============================
+``div_rst_n``   ``core_clk``  8 core cycles, power-on    the two dividers only
+``core_rst_n``  ``core_clk``  8 core cycles (7.1 ns)     core, half and quarter domains
+``mgmt_rst_n``  ``mgmt_clk``  2 ``mgmt_clk`` cycles      the register port only
+==============  ============  =========================  ==============================
+
+- ``div_rst_n`` is synchronous to ``core_clk`` and has no synchronizer. It
+  is held low at power-on while ``core_rst_n`` is also low. The block is not
+  used while it is 0, so ``core_rst_n`` is released with it or later.
+- Every block that divides from the same root must release its dividers on
+  the same ``core_clk`` edge as ours. The divided clocks then rise first at
+  that edge everywhere, which the port budgets assume.
+- ``core_rst_n`` and ``mgmt_rst_n`` are asserted asynchronously, released
+  through synchronizers and never stop the dividers. Valid and ready outputs
+  fall as soon as ``core_rst_n`` falls, and the functional reset ends up to
+  8 core cycles after it rises.
+- ``core_rst_n`` is also the interface reset of the West, East and North
+  neighbours, and ``mgmt_rst_n`` that of the register port's host.
+
+Scan
+----
+
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 14,391
+scan flops, as traced by ``scripts/scan_chains.py`` in run 007. Synchronizer
+and divider flops are not scanned. No chain leaves its clock family, and the
+two ``DLLx1`` lockup latches sit where chain 15 changes tree.
+
+================  ======================  ==========  ======  =======
+Chains            Family                  Flops each  Parity  Lockups
+================  ======================  ==========  ======  =======
+0 to 3, 5 to 14   core, half, quarter     955         1       0
+15                core, half, quarter     955         1       2
+4                 ``mgmt_clk``            66          0       0
+================  ======================  ==========  ======  =======
+
+To shift, ``test_mode`` and ``scan_en`` are held at 1 and ``core_clk`` runs
+at 100 MHz. Each scan flop is an ``SDFH`` cell whose ``QN`` feeds the next
+``SI``, so every flop inverts. A bit driven on ``scan_in[i]`` appears on
+``scan_out[i]`` after as many rising edges as the chain has flops, inverted
+where the parity is 1. The lockup latches add no cycle. The scan shift
+simulation of the final netlist (run 007) passed 64 bits through every
+chain, with the three resets held low and ``mgmt_clk`` stopped.
+
+Power and supply
+----------------
+
+==========================================  ================
+Figure (sign-off report, run 007)           Value
+==========================================  ================
+Total, workload run, func, SS               71.05 mW
+Standard cells (clock, sequential, logic)   12.97 mW
+Macros                                      58.08 mW
+Leakage, included above                     2.06 mW
+Static IR drop, VDD                         0.99 %, 6.23 mV
+Static IR drop, VSS                         0.89 %, 5.59 mV
+==========================================  ================
+
+The workload is the bench run ``test=workload`` (3,646 ns, 259 nJ). The
+macros take what the fakeram Liberty views give at that activity (38.08 mW)
+plus the stated 2 mW for each ``fakeram_256x64`` and 1 mW for each other
+macro (20 mW), from ``[power]`` of the locked limits.
+
+The IR drop is static at 0.63 V with ideal supplies at the M9 pins. The
+drops of the chip grid and of the block add, so a chip that holds the
+specification's 2% per rail overall may lose at most 1.0% on VDD and 1.1%
+on VSS before our pins.
+
+The supply pins are the M9 straps, 13 for ``VDD`` and 13 for ``VSS``, each
+1.6 um wide and running the core height (y 2.151 to 217.899 um). Each VDD
+strap lies 1.2 um east of its VSS strap, and the pairs repeat every 10.8 um,
+from the first VSS strap at x 6.261 um to the last VDD strap ending at
+x 140.261 um. The block uses M9 for these straps alone, so a chip M9 mesh
+on the same pitch and offsets runs straight over the block and joins them.
+
+=======  =========================  ==========  ==========
+Layer    Use                        Width (um)  Pitch (um)
+=======  =========================  ==========  ==========
+M1, M2   rails                      0.018       0.27
+M5       straps                     0.12        5.4
+M6       straps                     0.288       5.4
+M7       straps                     0.544       10.8
+M8       mesh, centred on the core  1.6         10.8
+M9       mesh and supply pins       1.6         10.8
+=======  =========================  ==========  ==========
+
+Hand-off views
+--------------
+
+``make handoff`` writes these views of the final layout into
+``build/handoff/`` in about two and a half minutes. The LEF abstract and
+the Liberty views are also committed under ``views/`` (``make views``), so
+a chip build can read them without our flow, and sign-off checks that they
+equal the ones built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``scad_wbe.gds``
+     - GDS merged with the standard cells; the fakeram macros are empty
+       cells, since the kit has no layout for them
+   * - ``scad_wbe.lef``
+     - abstract: size, pins, blockages on M1 to M8 (M8 carries the block's
+       power straps), ``VDD`` and ``VSS`` pins on M9
+   * - ``scad_wbe_func_ss.lib``, ``_func_tt``, ``_func_ff``,
+       ``_shift_ss``, ``_shift_ff``
+     - timing models, each written in a session of its own corner, from the
+       mode's SDC without ``set_driving_cell``
+   * - ``scad_wbe.v``, ``scad_wbe_pg.v``
+     - scan-inserted netlist, without and with supply connections
+   * - ``scad_wbe_ss.spef``, ``scad_wbe_ff.spef``
+     - extraction of the final layout (ASAP7 has one set of RC rules, so
+       the two are the same)
+   * - ``scad_wbe_func.sdc``, ``scad_wbe_shift.sdc``
+     - constraints for a standard timer, with each port delay's reference
+       pin written out and every comment of the source SDC kept
+   * - ``scad_wbe_scan.txt``
+     - chains, their ports, lengths, trees, edge, lockup latches and the
+       shift-mode settings
+   * - ``scad_wbe_clock_report.rpt``
+     - insertion delay and skew by domain and cross-ratio pair, both modes,
+       SS and FF, against the limits
+
+The timing models leave out path exceptions with ``-through`` or ``-to``,
+which the model writer cannot express. The ``scan_out`` bound in func is
+one of them, so the models may be slightly tight there.
+
+Estimates and what was not run
+------------------------------
+
+- The SRAM timing views are typical only, so every path through a macro is
+  an estimate at every corner. The SDCs derate the macros by 10% each way.
+- Macro power, and the IR drop that rests on it, come from the stated
+  figures on top of the fakeram views and are estimates. The activity comes
+  from a run without cell delays, so glitch power is left out.
+- Sign-off's DRC ran on 69 of the die's 345 windows. The 50,191 markers in
+  14 rules that stock blocks also break were not judged. The kit has no
+  antenna rules.
+- One set of RC rules serves both the slow and the fast corner.
+- No flat timing run of a chip top has been made. Hold at FF keeps 5.0 ps in
+  func and 5.3 ps in shift, and hold inside a block has read 4 to 6 ps worse
+  in flat timing at a top.
+- Scan capture (``test_mode`` 1, ``scan_en`` 0) has no timing mode of its
+  own, and capture cycles and test patterns were not simulated.
