@@ -4,7 +4,8 @@ Scad-WBE integration notes
 ``scad_wbe`` is a flat hard block in ASAP7 holding twelve SRAM macros. Chip
 integration can place, time, feed and test it from these notes. Every figure
 comes from run 007 (commit 0869c42), which ended in SIGNOFF PASS, and the
-report it was read from is named with it. Port behaviour and registers are
+report it was read from is named with it. The release run 008 (v1.0,
+commit 5efd829) rebuilt an identical routed database. Port behaviour and registers are
 specified in ``doc/interface.rst``.
 
 Outline and pins

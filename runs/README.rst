@@ -85,3 +85,12 @@ record check holds later runs to it.
      - 0
      - 0
      - 9,664
+   * - `008 <008_release.rst>`_
+     - 5efd829 (v1.0)
+     - release: clean checkout to GDS and hand-off views, full sign-off with --release (PASS)
+     - +60.8 (sign-off, SS)
+     - 0
+     - +5.0 (FF, func)
+     - 0
+     - 0
+     - 9,664
