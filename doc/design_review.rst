@@ -193,3 +193,102 @@ Second review
        ports.
      - ``core_reset`` (descriptors written before the reset intact); the
        reset structure is also checked by sign-off's crossings check
+
+Release 1.1 review
+------------------
+
+Release 1.1 reopens the RTL for an erratum in ``STATUS.XLT_FAULT`` and for
+the fault and write error captures. The rules were worked through the same
+way, against the release 1.0 RTL. Tests marked new are added with this
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A rank looks up its next page, which faults, and ends before it
+       writes there. Release 1.0 sets ``XLT_FAULT`` at the fault response,
+       so software sees a fault that lost no data.
+     - medium
+     - ``XLT_FAULT`` is set by the drop of a write for a fault on its own
+       page, when the write takes its tracker entry.
+     - ``xlt_fault_drop`` (new, chained into the faults run: look-ahead faults on unused pages)
+   * - C2
+     - Software clears ``STATUS`` after the fault response and before the
+       writes into the page are dropped. Release 1.0 never sets the bit
+       again, so the loss is not reported.
+     - high
+     - As C1. The drop comes after the first beat of the chunk that holds
+       the write, so the clear is followed by the bit set at the drop.
+     - ``xlt_fault_drop`` (new, chained into the faults run: clear between response and drop)
+   * - C3
+     - The sticky bits name no page or rank, so software cannot tell which
+       mapping is missing after a fault, or which rank a SLVERR hit.
+     - medium
+     - ``FAULT_PAGE_LO``, ``FAULT_PAGE_HI`` and ``WRITE_ERROR_INFO`` hold the
+       first event since the bit was last clear. ``ID`` becomes
+       ``0x57424502``.
+     - ``capture`` (new, chained into the faults run: first fault and first error captured, the later
+       ones not); ``regs`` and ``mgmt_reset`` read ``ID``
+   * - C4
+     - A flag is suppressed because an earlier data write of its rank
+       faulted. Capturing it would put the flag page, which has a mapping,
+       over the page that faulted.
+     - medium
+     - A flag suppressed only for the rank's other writes is no fault event.
+       Only a flag whose own page faulted is.
+     - ``capture`` (new, chained into the faults run: flags only suppressed)
+   * - C5
+     - A flag's own page faults long before the rank's data writes retire.
+       The context's page registers move on, so the IOVA page is gone when
+       the flag is dropped.
+     - medium
+     - A fault response is handed to address generation with the IOVA page
+       in place of the host page, so the flag register keeps it until the
+       drop at no extra cost.
+     - ``capture`` (new, chained into the faults run: flags dropped for their own page)
+   * - C6
+     - Retirement order differs from response order across ranks, so the
+       code of the first response in error is not that of the first error
+       retired, and ``axi_bresp[0]`` was never read.
+     - medium
+     - The tracker keeps DECERR apart from SLVERR in each entry and returns
+       it with the retirement.
+     - ``capture`` (new, chained into the faults run: SLVERR and DECERR with completions held back)
+   * - C7
+     - Software clears ``WRITE_ERROR`` to re-arm the capture and reads the
+       fields to log them. Clearing the fields with VALID loses the last
+       record.
+     - low
+     - A clear sets VALID to 0 only. The fields keep their values until the
+       next capture.
+     - ``capture`` (new, chained into the faults run: re-arm with the fields kept)
+   * - C8
+     - A ``STATUS`` clear and a new event fall in one cycle. Dropping the
+       event leaves the bit set with a stale capture, or VALID set while the
+       fields belong to the cleared event.
+     - medium
+     - VALID is the ``STATUS`` bit itself. The bit stays set, as before, and
+       the capture takes the new event.
+     - ``capture`` (new, chained into the faults run: clear meeting an event)
+   * - C9
+     - A data write of one rank and a flag of another are dropped in one
+       cycle and the capture mixes their fields.
+     - low
+     - Both drops pass the one issue stage, which takes one record a
+       cycle, so they never meet. Each capture loads all its fields at once.
+     - by construction; ``capture`` (new run) checks whole records
+   * - C10
+     - A core reset leaves a capture from before the reset, which software
+       then reads as a fault of the new traffic.
+     - medium
+     - ``core_rst_n`` clears the captures and their fields. ``mgmt_rst_n``
+       leaves them.
+     - ``capture`` (new, chained into the faults run: core reset); the management reset is not
+       checked against the captures by any run

@@ -95,7 +95,8 @@ together with the block.
   progress produce no completion record.
 - The translation cache and the completion counts are emptied. The 128
   descriptors are kept.
-- The counters and sticky bits of the core register group are cleared.
+- The counters, sticky bits and captures of the core register group are
+  cleared, the captured fields included.
 - A request that arrives on any port in the first ``core_clk`` cycle after
   ``core_rst_n`` rises is handled normally: the port's ready may be low for a
   few cycles, but the transfer completes once ready is 1.
@@ -114,7 +115,8 @@ applied, so every domain sees even the shortest pulse, and releases it up to
   too, since it shares this reset.
 - The datapath keeps running. A pending invalidation request that has
   already reached the core domain completes.
-- The management sticky bits are cleared.
+- The management sticky bits are cleared. The core registers, the
+  captures included, keep their values.
 
 ``div_rst_n`` is driven low at power-on, for at least 8 ``core_clk`` cycles,
 while ``core_rst_n`` is also low. The block is not used while ``div_rst_n``
@@ -325,6 +327,14 @@ at its retirement with the fault bit set. An error response to the flag
 sets the record's write error bit. The flag page is translated even when the flag
 will be suppressed, so a fault on it still sets the fault bit.
 
+A flag whose own page faulted is dropped when it takes its tracker entry.
+That is a fault event (see Fault and error captures), and the block keeps the
+flag's IOVA page from the fault response until then. At the ports the drop
+comes after the responses of all the rank's data writes on B and before the
+rank's completion record is transferred on ``cpl_*``. A flag that is
+suppressed only because other writes of the rank were dropped or failed is
+not a fault event, and neither sets ``STATUS.XLT_FAULT`` nor is captured.
+
 Ordering
 ~~~~~~~~
 
@@ -444,9 +454,21 @@ keeps its position within the chunk while other contexts go on.
 A fault response is kept as the page's translation for that rank only: every
 write of the rank into that page is dropped, takes a tracker entry and
 completes with an error in order with the rank's other writes. Faults are not
-cached. ``STATUS.XLT_FAULT`` is set when a write is dropped, so a fault on a
-page that no write uses is not reported. A context that is freed discards the
-responses to its outstanding requests and sends them no more.
+cached. A context that is freed discards the responses to its outstanding
+requests and sends them no more.
+
+``STATUS.XLT_FAULT`` is set by the drop of a write for a fault on its own
+page, never by the fault response itself. A fault on a page that no write of
+the rank uses (a look-ahead page, for example) is therefore not reported. A
+data write is dropped when it takes its tracker entry, in the same issue
+order as the writes that go out on AW. At the ports this drop happens:
+
+- after the ``xlt_rsp`` transfer that carries the fault, and after the first
+  beat of the chunk that holds the write has been accepted at West;
+- before the rank's completion record is transferred on ``cpl_*``.
+
+A ``STATUS`` clear that is done between the fault response and the drop is
+therefore followed by ``XLT_FAULT`` being set again at the drop.
 
 Invalidation (``CONTROL.INVALIDATE``):
 
@@ -516,7 +538,8 @@ block lowers ``reg_ack``. The host raises the next request only after
      - ``ID``
      - RO
      - mgmt
-     - ``0x57424501``.
+     - ``0x57424502``. Bits ``[7:0]`` are the revision. Revision 2 and
+       later have the captures at ``0x28`` to ``0x30``.
    * - ``0x04``
      - ``CONFIG``
      - RO
@@ -569,6 +592,21 @@ block lowers ``reg_ack``. The host raises the next request only after
      - mgmt
      - ``[0]`` CORE_ACCESS_ERROR (sticky, write 1 to clear); ``[1]``
        CORE_IN_RESET (read only).
+   * - ``0x28``
+     - ``FAULT_PAGE_LO``
+     - RO
+     - core
+     - Bits ``[31:0]`` of the captured IOVA page (below).
+   * - ``0x2C``
+     - ``FAULT_PAGE_HI``
+     - RO
+     - core
+     - The rest of the fault capture (below).
+   * - ``0x30``
+     - ``WRITE_ERROR_INFO``
+     - RO
+     - core
+     - The write error capture (below).
 
 Reads of unmapped addresses return 0 and writes to them are ignored; both
 are acknowledged.
@@ -584,3 +622,85 @@ When a register write to ``STATUS`` clears a bit in the same cycle as the
 datapath sets it, the bit stays set. Counters and sticky bits are written by
 the datapath and read through the handshake, so a read returns a value that
 the register held at some time during the access.
+
+Fault and error captures
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sticky bits say that a rank lost writes. Two captures say which write:
+the fault capture holds the first fault event since ``STATUS.XLT_FAULT`` was
+last clear, and the write error capture holds the first write whose
+retirement set ``STATUS.WRITE_ERROR`` since that bit was last clear. Bits
+not listed read 0.
+
+.. list-table:: ``FAULT_PAGE_HI`` (0x2C)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[1:0]``
+     - page
+     - Bits ``[33:32]`` of the captured IOVA page.
+   * - ``[15:8]``
+     - rank
+     - Rank of the dropped write.
+   * - ``[16]``
+     - flag
+     - 1 when the dropped write was the rank's flag.
+   * - ``[31]``
+     - VALID
+     - A fault event has been captured since ``STATUS.XLT_FAULT`` was last
+       clear.
+
+.. list-table:: ``WRITE_ERROR_INFO`` (0x30)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[7:0]``
+     - rank
+     - Rank of the write.
+   * - ``[9:8]``
+     - response
+     - Its ``axi_bresp``: 2 (SLVERR) or 3 (DECERR).
+   * - ``[16]``
+     - flag
+     - 1 when the write was the rank's flag.
+   * - ``[31]``
+     - VALID
+     - A write error has been captured since ``STATUS.WRITE_ERROR`` was
+       last clear.
+
+A fault event is the drop of a data write or a flag for a fault on its own
+page, at the point given under Translation (data) and Flag. The captured page
+is the IOVA page of that write, ``P``, or bits ``[45:12]`` of the flag's
+IOVA for a flag. A write error event is the retirement of a write, data or
+flag, that received SLVERR or DECERR. A write retires once its response has
+arrived and every older write of its rank has retired, so within a rank the
+first error retired is the first error response of that rank on B. Every
+retirement comes before the rank's completion record. While ``cpl_ready``
+holds a record back, the retirements of every rank can wait.
+
+The captures follow these rules:
+
+- An event sets its ``STATUS`` bit. When VALID is 0 the capture also takes
+  the event's fields and VALID becomes 1. When VALID is 1 the capture is
+  unchanged.
+- VALID always reads equal to its ``STATUS`` bit (``XLT_FAULT`` for the
+  fault capture, ``WRITE_ERROR`` for the write error capture).
+- Writing 1 to the ``STATUS`` bit sets VALID to 0 and arms the capture
+  again. The page, rank, flag and response fields keep their values until
+  the next capture.
+- When the clear and a new event fall in one cycle, the ``STATUS`` bit stays
+  set and the capture takes the new event, with VALID 1.
+- Fault events are issued one at a time, in the order in which writes take
+  their tracker entries, so a data drop and a flag drop never fall in one
+  cycle. Write error events retire one at a time as well.
+- The order of the events of different ranks follows the free order of
+  their writes (see Ordering). When two ranks have events that the ports do
+  not order, either one may be captured, but the capture always holds all
+  fields of one event. Within a rank the first event in issue order is
+  captured.
+- ``core_rst_n`` clears both captures, every field included. ``mgmt_rst_n``
+  leaves them as they are.

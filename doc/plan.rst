@@ -322,6 +322,59 @@ Registers and the core domain: event pulses ``ev_chunk_in``,
 sticky sets ``set_desc_mismatch``, ``set_ctx_overflow``, ``set_xlt_fault``,
 ``set_write_error``; ``inval_start`` (pulse to translation) and
 ``inval_busy`` (from translation, which combines it with ``epoch_busy``).
+Host write drives ``set_xlt_fault`` and ``set_write_error`` together with
+the fields that the captures take in the same cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Meaning
+   * - ``set_xlt_fault``
+     - 1
+     - A data write or flag takes its tracker entry dropped for a fault on
+       its own page.
+   * - ``fault_page``
+     - 34
+     - Its IOVA page.
+   * - ``fault_rank``
+     - 8
+     - Its rank.
+   * - ``fault_flag``
+     - 1
+     - It is the flag.
+   * - ``set_write_error``
+     - 1
+     - A write that received SLVERR or DECERR retires.
+   * - ``error_rank``
+     - 8
+     - Its rank.
+   * - ``error_decerr``
+     - 1
+     - Its response was DECERR rather than SLVERR.
+   * - ``error_flag``
+     - 1
+     - It is the flag.
+
+The register group on ``core_clk`` then holds, besides the five counters:
+
+- ``STATUS`` bits 3 to 0, set by the datapath and cleared by writing 1.
+- The fault capture (``FAULT_PAGE_LO``, ``FAULT_PAGE_HI``): page, rank and
+  flag, 43 flops. Its VALID bit is ``STATUS.XLT_FAULT`` itself.
+- The write error capture (``WRITE_ERROR_INFO``): rank, response and flag,
+  11 flops. Its VALID bit is ``STATUS.WRITE_ERROR``.
+
+A capture loads when its sticky set arrives while its ``STATUS`` bit is
+clear or is being cleared in the same cycle. The fault page travels with the
+write for free: a fault response is returned to address generation with the
+IOVA page in place of the host page, so a dropped data write and a faulted
+flag carry their IOVA page in the address field of their command and flag
+register. The response code reaches the captures through the tracker and
+one more bit of the retirement FIFO. The tracker adds no flop per entry for
+it, because its two state flops per entry have a spare code: an entry
+answered with DECERR keeps its ready flop clear and sets its error flop, and
+an entry counts as ready when either flop is set.
 
 Latencies and sizing
 --------------------
