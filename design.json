@@ -51,7 +51,9 @@
       "tests/cases/contract.hex",
       "tests/cases/random_1.hex",
       "tests/cases/random_2.hex",
-      "tests/cases/test_mode.hex"
+      "tests/cases/test_mode.hex",
+      "tests/cases/xlt_fault_drop.hex",
+      "tests/cases/capture.hex"
     ],
     "seconds": 6,
     "timescale": "1ns/1ps",
@@ -60,7 +62,7 @@
       "+test=interleaved",
       "+test=strided",
       "+test=xlate",
-      "+test=faults",
+      "+test=faults+xlt_fault_drop+capture",
       "+test=core_reset",
       "+test=mgmt_reset",
       "+test=regs",

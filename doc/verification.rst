@@ -1,5 +1,274 @@
-Scad-WBE netlist simulation
-===========================
+Scad-WBE simulation runs
+========================
+
+Fault and error captures
+------------------------
+
+Release 1.1 (``ID`` reads ``0x57424502``, register map revision 2) sets
+``STATUS.XLT_FAULT`` when a write is dropped for a fault on its own page, as
+``doc/interface.rst`` has always said, and no longer at the fault response.
+It also adds two captures: ``FAULT_PAGE_LO`` and ``FAULT_PAGE_HI`` hold the
+first fault event since ``XLT_FAULT`` was last clear, and
+``WRITE_ERROR_INFO`` holds the first write error retired since
+``WRITE_ERROR`` was last clear. Two tests of ``tb/scad_wbe_tb.sv`` cover
+them, ``xlt_fault_drop`` and ``capture``. ``tb/README.rst`` describes the
+bench and the other runs.
+
+Sign-off takes at most twelve runs, and release 1.0 already had twelve. The
+bench therefore accepts a chain of tests in one run, and the faults run
+becomes ``+test=faults+xlt_fault_drop+capture`` in ``design.json`` and in
+``make sim``. Each test after the first starts after a core reset of 20
+cycles, with its own vector file and every knob of the bench at its power-on
+value, and the run passes only when all three do. The part of the run that
+was ``+test=faults`` is unchanged, and each test still runs alone by hand
+(``+test=capture``).
+
+The reference model lists the fault events of each rank (each data write
+dropped for its own page, then the flag when its own page faults) and its
+write error events (each write, data or flag, answered with SLVERR or
+DECERR), both in issue order. A flag on a faulting page is dropped for its
+own page even when an error has already suppressed it, and a flag that is
+only suppressed is no event. ``model/gen_vectors.py`` writes the first event
+of each kind into a record of type 6 after the rank's beat records, for the
+capture run only:
+
+.. list-table:: Capture record (type 6)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[251:236]``
+     - Number of the rank record it belongs to
+   * - ``[235]``
+     - The rank has a fault event
+   * - ``[234]``
+     - The first fault event is the flag
+   * - ``[233:200]``
+     - IOVA page of the first fault event
+   * - ``[199]``
+     - The rank has a write error
+   * - ``[198]``
+     - The first write error is the flag
+   * - ``[197:196]``
+     - Response of the first write error
+   * - ``[195:180]``
+     - Number of fault events
+   * - ``[179:164]``
+     - Number of write errors
+
+A capture can only be read once its event is known to have happened, and
+the interface bounds that only at the ports. A dropped data write has taken
+its entry once a later write of its rank has been seen on AW, and every
+event of a rank is over once its completion record has been transferred.
+The runs read the registers at such points only.
+
+``+test=xlt_fault_drop``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Faults on pages that no write uses. Rank 0x11 writes 16 chunks that end on
+  a page boundary, and the next page faults. Rank 0x12 writes 64-byte
+  elements 8 KB apart, and two of the pages between them fault. Write
+  responses take 1 us, and the bench checks that all three fault responses
+  have been transferred before either rank completes, because a freed
+  context discards its responses. ``XLT_FAULT`` must then read 0, and both
+  records carry no fault bit.
+- A clear between the fault response and the drop. Rank 0x13 writes 20
+  chunks, and chunks 16 to 19 lie on a faulting page. The sender holds
+  chunk 16 until the fault response for that page and the responses to
+  chunks 0 to 15 are in. ``XLT_FAULT`` must read 0 at that point. The bench
+  clears it all the same, sends the rest, and ``XLT_FAULT`` must read 1 at
+  the end.
+
+``+test=capture``
+~~~~~~~~~~~~~~~~~
+
+The ranks of each phase run one at a time unless noted, with short write
+responses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Ranks
+     - Checked
+   * - start
+     -
+     - After power-on, or after the core reset that starts the test in the
+       chained run, ``FAULT_PAGE_LO``, ``FAULT_PAGE_HI`` and
+       ``WRITE_ERROR_INFO`` read 0 and ``0x34`` reads 0. ``ID`` reads
+       ``0x57424502`` after power-on.
+   * - 0
+     - 0x31 faults on its second and third pages (page bits ``[33:32]`` =
+       2), 0x32 on its only page. 0x33 gets SLVERR on write 1 and DECERR on
+       write 3, 0x34 DECERR on write 0.
+     - The first fault of 0x31 and the SLVERR of 0x33 are held with VALID,
+       and none of the later events. Writes of all ones to the three
+       registers change nothing. A clear of ``XLT_FAULT`` sets only its
+       VALID to 0 and keeps every field and the other capture, and likewise
+       for ``WRITE_ERROR``.
+   * - 1
+     - 0x35 has its flag on a faulting page (page bits ``[33:32]`` = 3).
+       0x36 gets DECERR for its flag.
+     - Fault capture with the flag bit, error capture with the flag bit and
+       code 3.
+   * - 2
+     - 0x37 drops chunks 0 to 15 and its flag is suppressed. 0x38 gets
+       SLVERR and its flag is suppressed.
+     - Once the AW of chunk 16 has been seen, the capture holds the first
+       drop of 0x37. The bench clears ``XLT_FAULT`` while chunk 19 is held
+       back, and after both ranks ``XLT_FAULT`` and VALID stay 0 with the
+       fields of 0x37 kept. The error capture holds 0x38.
+   * - 3
+     - 0x3A gets SLVERR on a data write and its flag page faults.
+     - Both captures hold 0x3A, the fault capture with the flag bit, and
+       the record has both its fault and its write error bit. This follows our reading of the Flag
+       section, where a flag whose own page faulted is dropped even when an
+       error has already suppressed it.
+   * - 4 to 6
+     - Ten ranks in three groups, run together with ``cpl_ready`` held low
+       for 3 us: DECERR of 0x42 among three clean ranks, SLVERR of 0x46
+       among two, then SLVERR of 0x49 and DECERR of 0x4A together.
+     - The error capture holds 0x42 with code 3, then 0x46 with code 2,
+       then the whole record of either 0x49 or 0x4A.
+   * - 7
+     - 24 steps, each a rank dropped on its only page (which sets the bit
+       when it is clear) and a rank whose second chunk is dropped.
+     - A clear meeting a fault event (below).
+   * - 8
+     - 24 steps, each a rank with SLVERR and a rank with DECERR or SLVERR,
+       whose responses the East slave gives only when the bench allows.
+     - A clear meeting a write error (below).
+   * - 9
+     - 0x50 drops its write, 0x51 gets DECERR.
+     - Both captures survive a management reset of three ``mgmt_clk``
+       cycles. After a core reset, ``STATUS`` and the three registers read
+       0.
+   * - 10
+     - 0x52 and 0x53, as in phase 9.
+     - Both captures are armed after the core reset and hold the new
+       events.
+
+The cycle in which a clear meets an event cannot be seen at the ports. In
+each step of phases 7 and 8 the bench starts a ``STATUS`` clear on a chosen
+``mgmt_clk`` edge and times the event from that edge in core cycles, by
+releasing the held chunk or by allowing the write response. The offset grows
+by one core cycle a step, and the edge moves by up to three ``mgmt_clk``
+periods from step to step, so that the clear falls at both phases of
+``half_clk``. Every outcome must be either that of an event before the clear
+(bit 0, VALID 0, old fields kept) or that of an event with or after it (bit
+1, VALID 1, the new event), and the window must show both. The first offsets
+(``FAULT_SWEEP_FROM`` and ``ERROR_SWEEP_FROM`` in the bench) were set so
+that the change falls in the middle of the window. Another design with other
+latencies can move it out, and the run then fails with "does not reach
+across the clear".
+
+Results
+~~~~~~~
+
+We ran the twelve runs with ``make sim`` and with ``signoff run
+signoff/scad_wbe.toml --only design,bench`` on the release 1.1 RTL, each new
+test alone as well, and the new tests alone on the release 1.0 RTL (``git
+archive 5efd829 rtl``, built with ``BENCH_RTL`` pointing at it). The earlier
+tests changed only in the ``ID`` value that they expect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Runs
+     - Result
+   * - release 1.1
+     - all twelve (``make sim``, sign-off's bench check)
+     - pass
+   * - release 1.1
+     - ``xlt_fault_drop``, ``capture`` alone
+     - pass
+   * - release 1.0
+     - ``xlt_fault_drop``
+     - fail, 4 errors (``ID`` and the three below)
+   * - release 1.0
+     - ``capture``
+     - fail, from the ``ID`` read on
+
+On release 1.0 the run fails for both halves of the erratum::
+
+    BENCH FAIL 3096.370 ns xlt_fault_drop: XLT_FAULT after faults on pages that no write uses: register 0x0c reads 0x00000004, expected 0x00000000 under mask 0x0000010f
+    BENCH FAIL 3661.370 ns xlt_fault_drop: XLT_FAULT after the fault response and before any drop: register 0x0c reads 0x00000004, expected 0x00000000 under mask 0x00000004
+    BENCH FAIL 3836.370 ns xlt_fault_drop: XLT_FAULT after the writes into the faulting page are dropped: register 0x0c reads 0x00000000, expected 0x00000004 under mask 0x0000010f
+
+Sign-off's mutants fell nowhere in the captures, so we also ran the chained
+faults run on scratch copies of ``wbe_regs.sv``, each with one change. Every
+copy failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - First failure
+   * - No load in the cycle of a clear (fault and error captures)
+     - steps 11 and 12 of both sweeps
+   * - Fault capture loads at every event
+     - first of two faulting pages of rank 0x31
+   * - Error capture loads at every event
+     - SLVERR of rank 0x33 ahead of its DECERR
+   * - DECERR captured as SLVERR
+     - DECERR to a flag
+   * - Flag bit of the fault capture stuck at 0
+     - flag dropped for its own page
+   * - Fault page not cleared by a core reset
+     - fault capture at the start of ``capture``, after the core reset
+   * - Fault page cleared by a clear of ``XLT_FAULT``
+     - fault capture re-armed
+
+The sweeps of the passing capture run print where the outcome changes::
+
+    fault sweep from offset -8: bbbbbbbbbbbaaaaaaaaaaaaa (b: drop before the clear, a: with or after it)
+    error sweep from offset -3: bbbbbbbbbbbaaaaaaaaaaaaa (b: retirement before the clear, a: with or after it)
+
+The sign-off build draws another random stream, and there the error sweep
+changes one step later. A probe on a scratch copy of the bench counted the
+cycles in which the register group saw a ``STATUS`` clear and a set of the
+same bit together: 2 in the fault sweep and 2 in the error sweep. Before the
+edge was moved from step to step, the error sweep had none, because every
+clear fell on the other phase of ``half_clk``.
+
+Mutants and coverage were run with ``signoff run signoff/scad_wbe.toml -j 4
+--only mutants,coverage``. Both stay at their figures of release 1.0. The
+survivors are the four that ``tb/README.rst`` explains, and the coverage
+misses are the same places as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Mutants, all modules
+     - 29 of 30
+     - 29 of 30
+   * - Mutants, control logic
+     - 17 of 20
+     - 17 of 20
+   * - Lines
+     - 99.851% (1,338 of 1,340)
+     - 99.853% (1,359 of 1,361)
+   * - Branches
+     - 97.724% (601 of 615)
+     - 97.756% (610 of 624)
+
+Not checked:
+
+- The same-cycle meeting is seen only by the probe, not by the committed
+  run, which can only show that no outcome outside the two allowed ones
+  occurs.
+- A management or core reset with events in flight. Both resets in the
+  capture run fall while the datapath is idle.
+- A rank whose data write faulted and whose flag page faults as well, where
+  the flag drop is a second fault event of the rank.
+- The netlist runs below were not repeated on the release 1.1 netlist.
+
+Netlist simulation
+------------------
 
 The final netlist holds 14,391 scan flops in 16 chains, each running from
 ``scan_in[i]`` to ``scan_out[i]``. The scan flop (``SDFHx1``) has only an
@@ -38,7 +307,7 @@ modules for the fill, decap and tap cells. The macros use the models in
 A missing netlist stops every target.
 
 Scan shift
-----------
+~~~~~~~~~~
 
 ``scripts/scan_chains.py`` walks each chain back from ``scan_out[i]``
 through buffers, inverters, lockup latches and scan flops until it reaches
@@ -94,7 +363,7 @@ only when the bench reports chain 1 or 2::
     SCAN FAIL 9560.0 ns: chain 2 of 955 flops: scan_out is 0 after 956 shifts, expected 1
 
 Four-state reset
-----------------
+~~~~~~~~~~~~~~~~
 
 ``tb/reset_tb.sv`` runs the netlist in functional mode at 0.8889 ns and
 5 ns. It applies the power-on reset of ``doc/interface.rst``: ``div_rst_n``
@@ -152,7 +421,7 @@ reported::
     XSIM cpl_valid unknown in 4645 core cycles, from 9 to 4653 after the release
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - Both runs are at zero delay. Shift timing, hold across the lockup
   latches and skew between the trees are left to static timing in the shift
