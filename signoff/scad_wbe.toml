@@ -98,14 +98,14 @@ reason = "byte address bits and write data that no register holds"
 [[allow]]
 what = "unread_input"
 names = [
-  "axi_bresp[0]", "xlt_rsp_data[41]", "xlt_rsp_data[42]", "xlt_rsp_data[43]", "xlt_rsp_data[44]",
+  "xlt_rsp_data[41]", "xlt_rsp_data[42]", "xlt_rsp_data[43]", "xlt_rsp_data[44]",
   "xlt_rsp_data[45]", "xlt_rsp_data[46]", "xlt_rsp_data[47]", "xlt_rsp_data[48]",
   "xlt_rsp_data[49]", "xlt_rsp_data[50]", "xlt_rsp_data[51]", "xlt_rsp_data[52]",
   "xlt_rsp_data[53]", "xlt_rsp_data[54]", "xlt_rsp_data[55]", "xlt_rsp_data[56]",
   "xlt_rsp_data[57]", "xlt_rsp_data[58]", "xlt_rsp_data[59]", "xlt_rsp_data[60]",
   "xlt_rsp_data[61]", "xlt_rsp_data[62]", "xlt_rsp_data[63]"
 ]
-reason = "OKAY and EXOKAY are both success, and the translation response ignores its upper bits"
+reason = "the translation response ignores its upper bits"
 
 # CROSSINGS
 # The raw resets reach only their two-flop synchronizers and the AND gates
