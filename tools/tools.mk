@@ -82,6 +82,10 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR := build/eqcheck
 EQUIV_WALL := 1200
 
+# Points where two netlists, cut to the same registers, differ.
+ECO_POINTS := python3 tools/eqcheck_points.py --threads $(TOOL_THREADS) --wall $(EQUIV_WALL)
+ECO_POINTS_INPUTS := tools/eqcheck_points.py
+
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) | build-root
 	rm -rf $(EQUIV_DIR)
