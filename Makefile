@@ -25,6 +25,7 @@ FORCE:
 include tools/tools.mk
 include tb/bench.mk
 include flow/flow.mk
+include flow/func_eco.mk
 include flow/guards.mk
 include flow/handoff.mk
 include tb/gate.mk
@@ -85,17 +86,18 @@ ci: build-root
 	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --early $(PLACED_DEF) --out build/signoff/early
 
 # SIGN-OFF
-# Everything from the RTL to GDS, the project's own checks on the final
-# layout, then the sign-off command. A failing own check does not stop the
+# Everything from the RTL to GDS, through release 1.0's layout and the
+# functional ECO on it, the project's own checks on the final layout, then
+# the sign-off command. A failing own check does not stop the
 # others or the command, but fails the target at the end.
 SIGNOFF_OUT := build/signoff/scad_wbe
 SIGNOFF_ARGS ?=
 OWN_CHECKS := clock-report clock-report-bad scan-shift scan-shift-bad xsim xsim-bad cell-classes cell-classes-bad \
-    handoff handoff-bad
+    handoff handoff-bad frozen-except eco-bad
 
 .PHONY: signoff
 signoff: build-root
-	$(MAKE) route
+	$(MAKE) eco
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) $$check > build/$$check.log 2>&1; then \
@@ -110,5 +112,5 @@ signoff: build-root
 # README PICTURE
 # A small copy of the routed layout's picture, made with ImageMagick.
 .PHONY: picture
-picture: $(ROUTE_DIR)/routed.png
+picture: $(FINAL_DIR)/routed.png
 	convert $< -resize 360x -colors 64 PNG8:doc/images/layout.png

@@ -104,6 +104,13 @@ ECO_SPEFS := $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef,$(ROUTE_DIR)/11_fi
 $(ROUTE_DIR)/12_eco.odb: export ECO_PARASITICS := $(ECO_PARASITICS)
 $(eval $(call route_stage,12_eco,eco,$(ROUTE_DIR)/11_final.odb,$(ECO_SPEFS),'ECO_PARASITICS=$(ECO_PARASITICS)'))
 
+# FINAL LAYOUT
+# Release 1.1 is the functional ECO on release 1.0's routed database
+# (flow/func_eco.mk), so the GDS, the picture and the checks read its result.
+FINAL_DIR := build/eco
+FINAL_NAME := 13_func_eco
+FINAL_DB := $(FINAL_DIR)/$(FINAL_NAME).odb
+
 # GDS
 # The kit has no layout of the fakeram macros, so they stay empty cells.
 GDS_FILE ?= build/gds/scad_wbe.gds
@@ -115,26 +122,26 @@ GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 GDS_MERGE = $(PYTHON_EXE) scripts/merge_gds.py --top scad_wbe --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
     $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeram.*'
 
-$(GDS_FILE).key: FORCE $(ROUTE_DIR)/12_eco.odb
-	@$(STAGE_KEY) $@ --input scripts/merge_gds.py $(ROUTE_DIR)/12_eco.def --text "command=$(GDS_MERGE)"
+$(GDS_FILE).key: FORCE $(FINAL_DB)
+	@$(STAGE_KEY) $@ --input scripts/merge_gds.py $(FINAL_DIR)/$(FINAL_NAME).def --text "command=$(GDS_MERGE)"
 
 $(GDS_FILE): $(GDS_FILE).key
-	mkdir -p $(dir $@) $(ROUTE_DIR)/logs
-	$(GDS_MERGE) --def $(ROUTE_DIR)/12_eco.def --out $@ \
-	    > $(ROUTE_DIR)/logs/gds.log 2>&1 || { rm -f $<; tail -n 20 $(ROUTE_DIR)/logs/gds.log; exit 1; }
-	tail -n 1 $(ROUTE_DIR)/logs/gds.log
+	mkdir -p $(dir $@) $(FINAL_DIR)/logs
+	$(GDS_MERGE) --def $(FINAL_DIR)/$(FINAL_NAME).def --out $@ \
+	    > $(FINAL_DIR)/logs/gds.log 2>&1 || { rm -f $<; tail -n 20 $(FINAL_DIR)/logs/gds.log; exit 1; }
+	tail -n 1 $(FINAL_DIR)/logs/gds.log
 
-$(ROUTE_DIR)/routed.png.key: FORCE $(ROUTE_DIR)/12_eco.odb
-	@$(STAGE_KEY) $@ --input flow/picture.tcl $(ROUTE_DIR)/12_eco.def --text 'PLATFORM_DIR=$(PLATFORM_DIR)'
+$(FINAL_DIR)/routed.png.key: FORCE $(FINAL_DB)
+	@$(STAGE_KEY) $@ --input flow/picture.tcl $(FINAL_DIR)/$(FINAL_NAME).def --text 'PLATFORM_DIR=$(PLATFORM_DIR)'
 
-$(ROUTE_DIR)/routed.png: $(ROUTE_DIR)/routed.png.key
-	PICTURE_DEF=$(ROUTE_DIR)/12_eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	    taskset -c $(PNR_CPUS) $(OPENROAD) -exit flow/picture.tcl > $(ROUTE_DIR)/logs/routed_picture.log 2>&1 \
-	    || { rm -f $<; tail -n 20 $(ROUTE_DIR)/logs/routed_picture.log; exit 1; }
+$(FINAL_DIR)/routed.png: $(FINAL_DIR)/routed.png.key
+	PICTURE_DEF=$(FINAL_DIR)/$(FINAL_NAME).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    taskset -c $(PNR_CPUS) $(OPENROAD) -exit flow/picture.tcl > $(FINAL_DIR)/logs/routed_picture.log 2>&1 \
+	    || { rm -f $<; tail -n 20 $(FINAL_DIR)/logs/routed_picture.log; exit 1; }
 
 # CLOCK REPORT
 # Insertion delay, skew and SLVT share of a layout in both modes at SS and FF.
-CLOCK_REPORT_DB ?= $(ROUTE_DIR)/12_eco.odb
+CLOCK_REPORT_DB ?= $(FINAL_DB)
 CLOCK_REPORT = python3 scripts/clock_report.py --db $(CLOCK_REPORT_DB) \
     --out $(dir $(CLOCK_REPORT_DB))reports/$(1).rpt $(2) -- taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 
@@ -143,7 +150,7 @@ CLOCK_REPORT = python3 scripts/clock_report.py --db $(CLOCK_REPORT_DB) \
 CLOCK_REPORT_BAD := tests/cases/clock_report_late_root.sdc
 
 .PHONY: route clock-report clock-report-bad
-route: $(GDS_FILE) $(ROUTE_DIR)/routed.png
+route: $(ROUTE_DIR)/12_eco.odb
 	cat $(ROUTE_DIR)/reports/12_timing_summary.rpt
 
 clock-report: $(CLOCK_REPORT_DB)
@@ -162,13 +169,16 @@ clock-report-bad: $(CLOCK_REPORT_DB)
 # The cells that layout added to the synthesized netlist, by class, with each
 # hold buffer sorted by the worst hold path through it. Without an extraction
 # the placement estimates serve, as for a database before routing.
-CELL_CLASSES_DB ?= $(ROUTE_DIR)/12_eco.odb
-CELL_CLASSES_SPEF ?= $(ROUTE_DIR)/12_eco.spef
+CELL_CLASSES_DB ?= $(FINAL_DB)
+CELL_CLASSES_SPEF ?= $(FINAL_DIR)/$(FINAL_NAME).spef
 CELL_CLASSES_BAD := tests/cases/cell_classes_unknown.log
 
 .PHONY: cell-classes cell-classes-bad
+# The final layout is the ECO on release 1.0, so its cells are sorted against
+# the start's netlist, and the new netlist names the added registers.
 cell-classes: $(CELL_CLASSES_DB)
-	python3 scripts/cell_classes.py --db $(CELL_CLASSES_DB) --spef "$(CELL_CLASSES_SPEF)" --synth $(SYNTH_NETLIST) \
+	python3 scripts/cell_classes.py --db $(CELL_CLASSES_DB) --spef "$(CELL_CLASSES_SPEF)" \
+	    --synth $(START_SYNTH) --eco-synth $(SYNTH_NETLIST) \
 	    --out $(dir $(CELL_CLASSES_DB))reports/cell_classes.rpt -- taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 
 # A session log with a cell that no class takes must stop the report.

@@ -3,8 +3,8 @@
 # database and its extraction. ASAP7 has one set of RC rules, so the one
 # extraction serves every corner.
 HANDOFF_DIR := build/handoff
-HANDOFF_DB := $(ROUTE_DIR)/12_eco.odb
-HANDOFF_SPEF := $(ROUTE_DIR)/12_eco.spef
+HANDOFF_DB := $(FINAL_DB)
+HANDOFF_SPEF := $(FINAL_DIR)/$(FINAL_NAME).spef
 HANDOFF_MODELS := func_ss func_tt func_ff shift_ss shift_ff
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/scad_wbe,.gds .lef .v _pg.v _ss.spef _ff.spef \
     _func.sdc _shift.sdc _scan.txt _clock_report.rpt $(HANDOFF_MODELS:%=_%.lib))
@@ -31,8 +31,8 @@ $(HANDOFF_DIR)/scad_wbe_ss.spef $(HANDOFF_DIR)/scad_wbe_ff.spef: $(HANDOFF_SPEF)
 
 $(HANDOFF_DIR)/scad_wbe_clock_report.rpt: $(HANDOFF_DB)
 	mkdir -p $(dir $@)
-	test -s $(ROUTE_DIR)/reports/clock_report.rpt || $(MAKE) clock-report
-	cp $(ROUTE_DIR)/reports/clock_report.rpt $@
+	test -s $(FINAL_DIR)/reports/clock_report.rpt || $(MAKE) clock-report
+	cp $(FINAL_DIR)/reports/clock_report.rpt $@
 
 $(HANDOFF_DIR)/scad_wbe_scan.txt: $(HANDOFF_DIR)/scad_wbe.v scripts/scan_handoff.py scripts/scan_chains.py
 	python3 scripts/scan_handoff.py $< --chains $(SCAN_CHAINS) --out $@ > /dev/null

@@ -18,6 +18,9 @@ NAME_CLASSES = [
     ("scan lockup latches", re.compile(r"^scan_lockup_\d+_\d+$")),
     ("setup and slew repair", re.compile(r"^(rebuffer|split|wire|load_slew|max_cap|max_length|fanout)\d+$")),
     ("logic rebuilt by repair", re.compile(r"^remap\d+$")),
+    ("functional ECO: gates copied from the new netlist", re.compile(r"^eco_\d+$")),
+    ("functional ECO: isolation buffers", re.compile(r"^eco_isolation_\d+$")),
+    ("functional ECO: tie cells", re.compile(r"^eco_tie_\d+$")),
 ]
 PHYSICAL = [
     ("taps and end caps", re.compile(r"^TAPCELL_")),
@@ -67,7 +70,7 @@ def hold_class(start, start_domain, end, end_domain):
     raise ValueError(f"no hold class for {start} ({start_domain}) to {end} ({end_domain})")
 
 
-def classify(lines, synthesized):
+def classify(lines, synthesized, added_registers=frozenset()):
     cells = {}
     trees = {}
     holds = {}
@@ -110,6 +113,9 @@ def classify(lines, synthesized):
             continue
         if name in synthesized:
             counts["synthesized, kept"] += 1
+            continue
+        if name in added_registers:
+            counts["functional ECO: added registers"] += 1
             continue
         if name in holds:
             label, scene, slack = holds[name]
@@ -167,6 +173,7 @@ def main():
     parser.add_argument("--db")
     parser.add_argument("--spef", default="", help="extraction of the database; empty for placement estimates")
     parser.add_argument("--synth", required=True, help="synthesized netlist")
+    parser.add_argument("--eco-synth", help="netlist of a functional ECO, whose new registers keep their names")
     parser.add_argument("--out", required=True)
     parser.add_argument("--script", default="scripts/cell_classes.tcl")
     parser.add_argument("--log", help="sort the cells of this session log instead of running the router")
@@ -191,8 +198,12 @@ def main():
             print(f"cell classes: the router session failed (exit {status}), see {log_path}")
             return 1
     synthesized = synthesized_names(args.synth)
+    added_registers = frozenset()
+    if args.eco_synth:
+        added_registers = frozenset(name for name in synthesized_names(args.eco_synth) - synthesized
+                                    if not re.match(r"^_\d+_$", name))
     try:
-        counts, scenes, worst = classify(log_path.read_text().splitlines(), synthesized)
+        counts, scenes, worst = classify(log_path.read_text().splitlines(), synthesized, added_registers)
     except ValueError as error:
         print(f"cell classes: {error}")
         return 1

@@ -1,9 +1,9 @@
-include = "signoff/scad_wbe.limits.toml"
+include = ["signoff/scad_wbe.limits.toml", "signoff/scad_wbe.frozen.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/scad_wbe.v"
-def = "build/pnr/12_eco.def"
+def = "build/eco/13_func_eco.def"
 gds = "build/gds/scad_wbe.gds"
 
 [[mode]]
@@ -144,3 +144,11 @@ built = "build/handoff/scad_wbe.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/handoff/*.lib"
+
+# FUNCTIONAL ECO
+# Release 1.1 is patched into release 1.0's routed database. The frozen
+# section, with the start cells that the patch removed and the registers
+# that it added, is written by make frozen-except.
+[[rebuilt]]
+committed = "signoff/scad_wbe.frozen.toml"
+built = "build/eco/scad_wbe.frozen.toml"

@@ -1,6 +1,6 @@
 # GATE-LEVEL RUNS
 GATE_DIR := build/gate
-GATE_NETLIST ?= build/pnr/12_eco.v
+GATE_NETLIST ?= $(FINAL_DIR)/$(FINAL_NAME).v
 GATE_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CHAINS := 16
 SCAN_BAD := tests/cases/scan_bad_swap.sed

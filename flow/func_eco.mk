@@ -1,0 +1,101 @@
+# FUNCTIONAL ECO
+# Release 1.1 changes the RTL after release 1.0 was handed over. The routed
+# database of release 1.0 is rebuilt from its commit in a folder of its own,
+# and the cones of the new netlist that differ from the old one are patched
+# into it, so that the start cells keep their places and the tree its shape.
+RELEASE_1_0 := 5efd82996b0decd23710c0f5da1491e5223b5b03
+START_SRC := build/start/src
+START_DB := $(START_SRC)/build/pnr/12_eco.odb
+START_SYNTH := $(START_SRC)/build/synth/scad_wbe.v
+ECO_DIR := build/eco
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+
+# The start is rebuilt only where its own stage keys say so.
+.PHONY: start eco
+start: | build-root
+	@if [ "$$(cat $(START_SRC)/.commit 2>/dev/null)" != $(RELEASE_1_0) ]; then \
+	  echo "start: release 1.0 sources from $(RELEASE_1_0)"; \
+	  rm -rf $(START_SRC) && mkdir -p $(START_SRC)/build && \
+	  git archive $(RELEASE_1_0) | tar -x -C $(START_SRC) && echo $(RELEASE_1_0) > $(START_SRC)/.commit; \
+	fi
+	$(MAKE) -C $(START_SRC) --no-print-directory build/pnr/12_eco.odb PNR_CPUS=$(PNR_CPUS)
+	@echo "start: $$(sha256sum $(START_DB) | cut -c1-64)  $(START_DB)"
+
+# PATCH
+# The registers that only one netlist has are cut out of both, an equivalence
+# run lists every point whose logic differs, and the patch holds the new
+# netlist's gates behind those points.
+$(ECO_DIR)/patch.key: FORCE start $(SYNTH_NETLIST)
+	@mkdir -p $(ECO_DIR)
+	@$(STAGE_KEY) $@ --input scripts/eco_diff.py $(ECO_POINTS_INPUTS) $(START_SYNTH) $(SYNTH_NETLIST) \
+	    --text 'LIB_FILES=$(LIB_FILES)'
+
+$(ECO_PATCH): $(ECO_DIR)/patch.key
+	rm -rf $(ECO_DIR)/cut $(ECO_DIR)/points.txt
+	python3 scripts/eco_diff.py cut --old $(START_SYNTH) --new $(SYNTH_NETLIST) \
+	    $(addprefix --lib ,$(LIB_FILES)) --folder $(ECO_DIR)/cut || { rm -f $<; exit 1; }
+	$(ECO_POINTS) --cut $(ECO_DIR)/cut --folder $(ECO_DIR)/points --out $(ECO_DIR)/points.txt \
+	    $(LIB_FILES) || { rm -f $<; exit 1; }
+	python3 scripts/eco_diff.py patch --old $(START_SYNTH) --new $(SYNTH_NETLIST) \
+	    $(addprefix --lib ,$(LIB_FILES)) --points $(ECO_DIR)/points.txt \
+	    --out $(ECO_DIR)/patch.json --report $(ECO_DIR)/patch.rpt || { rm -f $<; exit 1; }
+
+# STAGE
+ECO_RUN = PNR_RESULTS=$(ECO_DIR) ECO_START=$(START_DB) ECO_PATCH=$(ECO_PATCH) PNR_SDC=$(PNR_SDC) \
+    PNR_SHIFT_SDC=$(SHIFT_SDC) taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
+
+$(ECO_DIR)/13_func_eco.key: FORCE start $(ECO_PATCH)
+	@$(STAGE_KEY) $@ --input flow/func_eco.tcl $(ECO_PATCH) $(START_DB) $(ROUTE_SETTINGS) $(FLOW_INPUTS) \
+	    --text $(FLOW_TEXTS)
+
+$(ECO_DIR)/13_func_eco.odb: $(ECO_DIR)/13_func_eco.key
+	mkdir -p $(ECO_DIR)/logs
+	$(ECO_RUN) flow/func_eco.tcl > $(ECO_DIR)/logs/13_func_eco.log 2>&1 \
+	    || { rm -f $<; tail -n 30 $(ECO_DIR)/logs/13_func_eco.log; exit 1; }
+
+eco: $(GDS_FILE) $(FINAL_DIR)/routed.png
+	cat $(ECO_DIR)/patch.rpt | head -n 5
+	cat $(ECO_DIR)/reports/13_timing_summary.rpt
+
+# FROZEN EXCEPTIONS
+# Sign-off holds the layout to its start. The start cells that the patch
+# removed and the registers that it added are its exceptions, written from
+# the stage's change list into the section that sign-off includes.
+FROZEN_SECTION := signoff/scad_wbe.frozen.toml
+FROZEN_BUILT := $(ECO_DIR)/scad_wbe.frozen.toml
+
+.PHONY: frozen-except eco-bad
+frozen-except: $(ECO_DIR)/13_func_eco.odb
+	python3 scripts/frozen_except.py --changes $(ECO_DIR)/reports/13_changes.rpt --patch $(ECO_DIR)/patch.json \
+	    --start $(START_SRC)/build/pnr/12_eco.def --out $(FROZEN_BUILT)
+	cmp -s $(FROZEN_BUILT) $(FROZEN_SECTION) || echo "frozen-except: $(FROZEN_SECTION) differs from $(FROZEN_BUILT)"
+
+# BAD CASES
+# A point that the new netlist lacks stops the patch, two equal netlists stop
+# the listing of points, and a resized start cell stops the exceptions.
+ECO_BAD_DIR := $(ECO_DIR)/bad
+eco-bad: $(ECO_PATCH)
+	rm -rf $(ECO_BAD_DIR)
+	mkdir -p $(ECO_BAD_DIR)
+	if python3 scripts/eco_diff.py patch --old $(START_SYNTH) --new $(SYNTH_NETLIST) $(addprefix --lib ,$(LIB_FILES)) \
+	    --points tests/cases/eco_points_unknown.txt --out $(ECO_BAD_DIR)/patch.json > $(ECO_BAD_DIR)/patch.log 2>&1; then \
+	  echo "eco-bad: a point that names nothing was patched"; exit 1; \
+	fi
+	grep -q 'point u_regs.no_such_register.* names nothing' $(ECO_BAD_DIR)/patch.log \
+	    || { cat $(ECO_BAD_DIR)/patch.log; echo "eco-bad: the patch stopped for another reason"; exit 1; }
+	mkdir -p $(ECO_BAD_DIR)/same
+	cp $(ECO_DIR)/cut/old.v $(ECO_BAD_DIR)/same/old.v
+	cp $(ECO_DIR)/cut/old.v $(ECO_BAD_DIR)/same/new.v
+	if $(ECO_POINTS) --cut $(ECO_BAD_DIR)/same --folder $(ECO_BAD_DIR)/points --out $(ECO_BAD_DIR)/points.txt \
+	    $(LIB_FILES) > $(ECO_BAD_DIR)/points.log 2>&1; then \
+	  echo "eco-bad: two equal netlists gave points to patch"; exit 1; \
+	fi
+	grep -q 'nothing to patch' $(ECO_BAD_DIR)/points.log \
+	    || { cat $(ECO_BAD_DIR)/points.log; echo "eco-bad: the listing stopped for another reason"; exit 1; }
+	if python3 scripts/frozen_except.py --changes tests/cases/eco_changes_resized.rpt --patch $(ECO_DIR)/patch.json \
+	    --start start.def --out $(ECO_BAD_DIR)/frozen.toml > $(ECO_BAD_DIR)/frozen.log 2>&1; then \
+	  echo "eco-bad: a resized start cell was taken as an exception"; exit 1; \
+	fi
+	grep -q 'a start cell was resized' $(ECO_BAD_DIR)/frozen.log \
+	    || { cat $(ECO_BAD_DIR)/frozen.log; echo "eco-bad: the exceptions stopped for another reason"; exit 1; }
+	echo "eco-bad: unknown point, equal netlists and resized start cell each stopped as expected"
