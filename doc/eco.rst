@@ -119,3 +119,7 @@ Pitfalls met
   kept the added clock wire to a few um.
 - The router marks tree nets dont_touch, so a join lifts that for the one
   connection.
+- A scan link can pass through inverters that repair put there. A trace
+  that followed buffers alone cut the chains short (395 flops for 955) and
+  picked the wrong chains as the shortest, so the trace now follows
+  inverters too and stops unless every scan element is in a chain.

@@ -549,7 +549,7 @@ proc scan_source {iterm} {
       error "func eco: scan net [$net getName] has no driver"
     }
     set inst [$driver getInst]
-    if {![buffer_like $inst]} {
+    if {![regexp {^(BUFx|HB[0-9]|INVx|CKINV)} [[$inst getMaster] getName]]} {
       return [list inst [$inst getName] $net]
     }
     set net [[$inst findITerm A] getNet]
@@ -570,6 +570,7 @@ proc scan_chains {} {
     }
   }
   set chains {}
+  set chained 0
   for {set index 0} {$index < $scan_chains} {incr index} {
     set chain {}
     set key "port:scan_in\[$index\]"
@@ -579,6 +580,11 @@ proc scan_chains {} {
       set key inst:$name
     }
     lappend chains $chain
+    incr chained [llength $chain]
+  }
+  # Every scan flop and lockup must sit in a chain, or the trace went wrong.
+  if {$chained != [dict size $next]} {
+    error "func eco: $chained of [dict size $next] scan elements traced into chains"
   }
   return $chains
 }
