@@ -472,6 +472,13 @@ The RTL is frozen from commit 7a54a26 on. Every later change to ``rtl/``
 needs a reason from a report, a review finding or a failing test, named in
 its commit.
 
+Release 1.1 reopened it for two reasons, named in commit 5954bb3: the
+``STATUS.XLT_FAULT`` erratum of release 1.0 (set at the fault response, not
+at the drop of a write) and the fault and write error captures that the
+register map lacked (review rows C1 to C10). It is frozen again from that
+commit, and the change went into release 1.0's routed database as a
+functional ECO (``doc/eco.rst``), so the outline below still holds.
+
 The outline is fixed with it. From the measured areas of the frozen netlist
 (7,879 um2 of standard cells at the floorplan stage and 8,247 um2 of
 macros), 52% starting utilization and a height 1.5 times the width give a
