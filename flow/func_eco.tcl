@@ -48,6 +48,22 @@ proc join_net {iterm net} {
   $net setDoNotTouch $held
 }
 
+# Names read from a netlist keep their brackets escaped in the database, as
+# in u_hostwr.issue\[52\]$_DFF_P_. Registers added by the patch are named the
+# same way, so that the DEF, the netlist and the extraction agree.
+proc db_name {name} {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
+proc find_inst {name} {
+  global block
+  set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  return $inst
+}
+
 proc sinks {net} {
   set result {}
   foreach iterm [$net getITerms] {
@@ -91,7 +107,7 @@ proc mapped_net {bit} {
     set source [dict get $sources $bit]
     switch [dict get $source kind] {
       inst {
-        set inst [$block findInst [dict get $source inst]]
+        set inst [find_inst [dict get $source inst]]
         if {$inst eq "NULL"} {
           error "func eco: start cell [dict get $source inst] not found"
         }
@@ -178,7 +194,7 @@ foreach register [dict get $patch registers_added] {
   } elseif {!$skip} {
     error "func eco: added register $name ($master_name) has no scan twin"
   }
-  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] [db_name $name]]
   lappend new_insts $inst
   lappend added_registers [list $inst $register]
   dict for {pin bit} [dict get $register pins] {
@@ -195,7 +211,7 @@ foreach item [dict get $patch changed] {
   if {$name eq "port"} {
     error "func eco: output port [dict get $item pin] changes, which the patch does not take"
   }
-  set inst [$block findInst $name]
+  set inst [find_inst $name]
   if {$inst eq "NULL"} {
     error "func eco: start cell $name not found"
   }
@@ -212,7 +228,7 @@ foreach item [dict get $patch changed] {
 # A removed scan flop leaves its chain: its successor takes its scan input.
 set removed [dict create]
 foreach name [dict get $patch registers_removed] {
-  set inst [$block findInst $name]
+  set inst [find_inst $name]
   if {$inst eq "NULL"} {
     error "func eco: removed register $name not in the start"
   }
@@ -235,7 +251,7 @@ foreach name [dict get $patch registers_removed] {
       lappend touched_nets [[$iterm getNet] getName]
     }
   }
-  dict set removed $name [dict get $start_master $name]
+  dict set removed [$inst getName] [dict get $start_master [$inst getName]]
   odb::dbInst_destroy $inst
 }
 
@@ -413,7 +429,7 @@ foreach item $added_registers {
   set leaf_distance [dict create]
   set leaf_register [dict create]
   foreach sibling_name [dict get $register clock_siblings] {
-    set sibling [$block findInst $sibling_name]
+    set sibling [find_inst $sibling_name]
     if {$sibling eq "NULL"} continue
     # Divider and synchronizer flops sit off the ordinary leaves.
     if {[$inst findITerm SE] ne "NULL" && ![string match SDFH* [[$sibling getMaster] getName]]} continue
@@ -617,9 +633,11 @@ proc clock_tree_root {inst} {
   error "func eco: clock path of [$inst getName] does not end"
 }
 
-# Each added flop goes into the shortest chain that holds a flop of its own
-# tree, after the nearest such flop, so that no lockup is needed and the
-# chain lengths stay within one of each other.
+# Each added flop goes after the nearest flop of its own tree, so that no
+# lockup is needed, in a chain no more than chain_length_slack longer than
+# the shortest chain that holds such a flop. The chains stay balanced and
+# the new scan links short.
+set chain_length_slack 8
 set chains [scan_chains]
 puts "func eco: [llength $chains] chains, [lmap chain $chains {llength $chain}] elements"
 set scan_joins {}
@@ -627,40 +645,40 @@ foreach item $added_registers {
   lassign $item inst register
   if {[$inst findITerm SI] eq "NULL"} continue
   set root [clock_tree_root $inst]
-  set best_chain -1
-  set by_length {}
+  set members {}
+  set shortest {}
   for {set index 0} {$index < [llength $chains]} {incr index} {
-    lappend by_length [list $index [llength [lindex $chains $index]]]
-  }
-  foreach entry [lsort -integer -index 1 $by_length] {
-    set index [lindex $entry 0]
+    set position 0
+    set found 0
     foreach name [lindex $chains $index] {
       set member [$block findInst $name]
       if {[string match SDFH* [[$member getMaster] getName]] && [clock_tree_root $member] eq $root} {
-        set best_chain $index
-        break
+        lappend members [list $index $position $member]
+        set found 1
       }
+      incr position
     }
-    if {$best_chain >= 0} break
+    if {$found && ($shortest eq {} || [llength [lindex $chains $index]] < $shortest)} {
+      set shortest [llength [lindex $chains $index]]
+    }
   }
-  if {$best_chain < 0} {
+  if {$shortest eq {}} {
     error "func eco: no chain holds a flop of the tree $root of [$inst getName]"
   }
-  set chain [lindex $chains $best_chain]
+  set best_chain -1
   set best {}
   set best_distance {}
-  set position 0
-  foreach name $chain {
-    set member [$block findInst $name]
-    if {[string match SDFH* [[$member getMaster] getName]] && [clock_tree_root $member] eq $root} {
-      set span [distance $inst $member]
-      if {$best eq {} || $span < $best_distance} {
-        set best $position
-        set best_distance $span
-      }
+  foreach entry $members {
+    lassign $entry index position member
+    if {[llength [lindex $chains $index]] > $shortest + $chain_length_slack} continue
+    set span [distance $inst $member]
+    if {$best eq {} || $span < $best_distance} {
+      set best_chain $index
+      set best $position
+      set best_distance $span
     }
-    incr position
   }
+  set chain [lindex $chains $best_chain]
   # The scan output port keeps its net, so a flop that would follow the
   # chain's last goes in ahead of it.
   if {$best == [llength $chain] - 1 && $best > 0} {

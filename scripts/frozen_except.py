@@ -19,7 +19,12 @@ REASON = (
 
 
 def quoted(names):
-    return "[\n" + "".join(f'  "{name}",\n' for name in names) + "]"
+    """TOML literal strings, since layout names hold backslashes before brackets."""
+    return "[\n" + "".join(f"  '{name}',\n" for name in names) + "]"
+
+
+def plain(name):
+    return name.replace("\\[", "[").replace("\\]", "]")
 
 
 def main():
@@ -45,14 +50,15 @@ def main():
         else:
             sys.exit(f"frozen_except: unread line: {line}")
     patch = json.loads(args.patch.read_text())
-    registers = [item["name"] for item in patch["registers_added"]]
-    missing = [name for name in registers if name not in added]
+    by_plain = {plain(name): name for name in added}
+    missing = [item["name"] for item in patch["registers_added"] if item["name"] not in by_plain]
     if missing:
         sys.exit(f"frozen_except: added registers not in the change list: {missing[:3]}")
+    registers = [by_plain[item["name"]] for item in patch["registers_added"]]
     if not removed and not registers:
         sys.exit("frozen_except: the change list holds no change")
     for name in removed + registers:
-        if '"' in name or "\\" in name:
+        if "'" in name:
             sys.exit(f"frozen_except: no TOML string for {name}")
 
     text = HEADER + "[frozen]\n"
