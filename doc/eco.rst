@@ -55,8 +55,9 @@ that it is given are those of the patch, that is registers and kit cells of
 the RTL and the gates of the new netlist.
 
 1. Fill is removed. The copied gates are created under ``eco_`` names, the
-   added registers as scan flops under their RTL names, and the changed
-   register inputs are reconnected.
+   added registers as scan flops under their RTL names, with brackets
+   escaped as the netlist reader stores them, and the changed register
+   inputs are reconnected.
 2. A removed scan flop hands its scan input to its successor. Start cells
    whose every output has lost its loads are removed, repeatedly.
 3. A start net that feeds new gates does so through a buffer of its own
@@ -70,10 +71,11 @@ the RTL and the gates of the new netlist.
    least one. The cones settle again between
    their registers' new places, and the placer legalizes the new cells with
    every start cell locked.
-5. An added scan flop takes its sibling's scan enable and joins the
-   shortest chain that holds a flop of its own tree, after the nearest such
-   flop, so no lockup latch is needed. A flop that would follow a chain's
-   last goes in ahead of it, so that the scan output keeps its net.
+5. An added scan flop takes its sibling's scan enable and goes after the
+   nearest flop of its own tree, so no lockup latch is needed, in a chain
+   no more than 8 longer than the shortest chain that holds such a flop.
+   A flop that would follow a chain's last goes in ahead of it, so that the
+   scan output keeps its net.
 6. The nets whose pins changed and the nets of new cells lose their wires,
    and global routing fills them in incrementally.
 7. Repair runs with every start cell and start net marked dont_touch, so
@@ -122,4 +124,9 @@ Pitfalls met
 - A scan link can pass through inverters that repair put there. A trace
   that followed buffers alone cut the chains short (395 flops for 955) and
   picked the wrong chains as the shortest, so the trace now follows
-  inverters too and stops unless every scan element is in a chain.
+  inverters too and stops unless every scan element is in a chain. Taking
+  the nearest flop in the shortest chain alone then made scan links of up
+  to 100 um.
+- Added registers named with plain brackets made the DEF and the netlist
+  disagree. Sign-off's extraction then missed the parasitics of the 322
+  nets on them, which the router's own timing had not shown.

@@ -2,21 +2,71 @@ Scad-WBE integration notes
 ==========================
 
 ``scad_wbe`` is a flat hard block in ASAP7 holding twelve SRAM macros. Chip
-integration can place, time, feed and test it from these notes. Every figure
-comes from run 007 (commit 0869c42), which ended in SIGNOFF PASS, and the
-report it was read from is named with it. The release run 008 (v1.0,
-commit 5efd829) rebuilt an identical routed database. Port behaviour and registers are
+integration can place, time, feed and test it from these notes. Figures
+that release 1.1 changed come from run 009 (commit 7c0afda, SIGNOFF PASS).
+The others come from run 007 (release 1.0, commit 0869c42), whose database
+the release run 008 of commit 5efd829 rebuilt identically. Each figure
+names its run and report. Port behaviour and registers are
 specified in ``doc/interface.rst``.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the register map and the point at which
+``STATUS.XLT_FAULT`` is set (``doc/interface.rst``). No port, pin, clock,
+reset, macro or supply changes. The change was made as an ECO on release
+1.0's routed database (``doc/eco.rst``): the outline, the pins and their
+order, the LEF abstract, the straps, the places of all start cells and the
+cells of the clock tree are release 1.0's, and sign-off's frozen check
+holds the layout to them.
+
+.. list-table:: Register changes
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Release 1.1
+   * - ``0x00``
+     - ``ID``
+     - reads ``0x57424502``; the low byte is the revision
+   * - ``0x0C``
+     - ``STATUS``
+     - ``XLT_FAULT`` is set when a write is dropped for a fault on its own
+       page, not when the fault response arrives
+   * - ``0x28``
+     - ``FAULT_PAGE_LO``
+     - new: IOVA page bits [31:0] of the first fault event
+   * - ``0x2C``
+     - ``FAULT_PAGE_HI``
+     - new: page bits [33:32], rank, flag bit and VALID of that event
+   * - ``0x30``
+     - ``WRITE_ERROR_INFO``
+     - new: rank, response code, flag bit and VALID of the first write error
+
+Release 1.0 differs from its specification in one point. It sets
+``STATUS.XLT_FAULT`` when a fault response arrives, so a look-ahead page
+that faults and is never written sets the bit, and a ``STATUS`` clear
+between the response and the drop of the writes loses the event. The
+completion record's fault bit is right in both releases. Software that
+must run on release 1.0 can read ``ID`` and take the completion records
+as the record of faults there.
+
+Integration must reload the Liberty models (every arc may have moved by a
+few ps), the netlists, the SPEF, the GDS, the scan description and the
+clock report. The LEF abstract is byte-identical to release 1.0's, and
+the SDCs, port budgets and pin map are unchanged. The scan chains are
+4 to 13 flops longer (up to 968 flops), so a shift takes 13 more cycles.
 
 Outline and pins
 ----------------
 
 The die is 148.122 x 220.050 um (32,594 um2) and the core 143.802 x 215.730
-um (31,022 um2), inset by 2.16 um on every side. Coordinates below are from
+um (31,022 um2), inset by 2.16 um on every side, in both releases. Coordinates below are from
 the lower-left die corner. West and east pins are on M4 and M6, north and
 south pins on M5 and M7, and none is within 3 um of a corner. Signals are
 routed on M2 to M7 only, so M8 and M9 carry nothing but power. The pins
-are counted from the routed DEF of run 007.
+are counted from the routed DEF of run 007, and release 1.1 has the same
+pins.
 
 =====  ===============================  ===  ===  ===  ===  ===========================
 Side   Ports                            M4   M5   M6   M7   Position (um, pin centres)
@@ -61,35 +111,40 @@ registers must see each clock when ours do. The specification caps
 insertion from the ``core_clk`` port at 350 ps (core) and 420 ps (divided)
 at SS.
 
-.. table:: Insertion delay, max / mean of late arrival, ps (clock report, run 007)
+.. table:: Insertion delay, max / mean of late arrival, ps (clock report, run 009)
 
    ==========  =============  =============  =============  =============
    Tree        func SS        func FF        shift SS       shift FF
    ==========  =============  =============  =============  =============
-   core        345.6 / 329.8  219.7 / 207.8  345.6 / 329.8  219.7 / 207.8
-   half        362.0 / 352.9  220.9 / 215.7  349.8 / 340.7  217.3 / 212.1
-   quarter     357.8 / 355.7  228.1 / 220.2  336.3 / 334.2  218.2 / 210.2
-   management  \- / 106.8     \- / 67.7      \- / 348.8     \- / 213.3
+   core        346.7 / 330.8  220.3 / 208.4  346.7 / 330.8  220.3 / 208.4
+   half        362.9 / 354.0  221.3 / 216.4  350.2 / 341.4  217.5 / 212.6
+   quarter     359.2 / 356.7  230.1 / 220.8  337.7 / 335.2  220.2 / 210.9
+   management  \- / 107.0     \- / 67.9      \- / 349.1     \- / 213.5
    ==========  =============  =============  =============  =============
 
 The management tree is measured from ``mgmt_clk`` in func and from
-``core_clk`` in shift. Skew is at most 28.1 ps within a tree and 34.4 ps on
-the worst core-to-divided pair (func SS), against 80 ps.
+``core_clk`` in shift. Skew is at most 28.1 ps within a tree and 34.7 ps on
+the worst core-to-divided pair (func SS), against 80 ps. Release 1.0 had
+345.6 ps of core insertion and 34.4 ps on that pair.
 
 Port delays count from the mean arrival at the registers of their clock,
 midway between early and late. This is the arrival a neighbour has to match.
 
-.. table:: Mean clock arrival at the registers, ps (sign-off report, run 007)
+.. table:: Mean clock arrival at the registers, ps (sign-off report, run 009)
 
    ======================  =====  =====  =====  ======================
    Clock                   SS     TT     FF     Farthest port register
    ======================  =====  =====  =====  ======================
-   ``core_clk``            305.3  232.3  194.0  11.6 (SS)
-   ``half_clk``            324.9  243.4  200.1  8.1 (SS)
-   ``quarter_clk``         329.0  248.2  205.2  8.7 (FF)
-   ``mgmt_clk``            98.1   74.8   62.7   0.6 (FF)
-   ``core_clk`` in shift   307.1  233.3  194.7  19.2 (SS)
+   ``core_clk``            307.6  234.0  195.5  11.3 (SS)
+   ``half_clk``            326.2  244.4  200.9  7.9 (SS)
+   ``quarter_clk``         330.9  249.7  206.5  10.1 (FF)
+   ``mgmt_clk``            98.4   75.0   62.8   0.6 (SS)
+   ``core_clk`` in shift   309.2  234.9  196.0  17.8 (SS)
    ======================  =====  =====  =====  ======================
+
+Release 1.0 had 305.3, 324.9, 329.0, 98.1 and 307.1 ps at SS, so a
+neighbour balanced to release 1.0 sees release 1.1's port registers 0.3 to
+2.3 ps later.
 
 In shift mode (``test_mode`` = 1) both bypass muxes pass ``core_clk`` to the
 half and quarter trees through a buffer that stands in for the divider, and
@@ -120,6 +175,8 @@ all data ports in shift     all     ``core_clk``     2500      0
 Setup uncertainty is 3% of each period (26.7, 53.4, 106.7 and 150 ps) and
 hold uncertainty 8 ps, with 5% derates. In run 007 the worst output setup
 slack was 172.6 ps (SS) and the worst output hold slack 47.9 ps (FF).
+Release 1.1 changed no output's logic; these two figures were not read
+again.
 
 The two divider flops are clocked at the root of the core tree, ahead of the
 mean, so that the divided trees start from them. ``div_rst_n`` is timed
@@ -172,16 +229,25 @@ Reset           Clock         Held low at least          Resets
 Scan
 ----
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 14,391
-scan flops, as traced by ``scripts/scan_chains.py`` in run 007. Synchronizer
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 14,482
+scan flops, as traced by ``scripts/scan_chains.py`` in run 009. Synchronizer
 and divider flops are not scanned. No chain leaves its clock family, and the
-two ``DLLx1`` lockup latches sit where chain 15 changes tree.
+two ``DLLx1`` lockup latches sit where chain 15 changes tree. Release 1.1
+added 92 flops to 14 chains, each after a flop of its own tree, and removed
+one, so the lengths and parities differ from release 1.0's (955 flops and
+parity 1 on every chain but chain 4).
 
 ================  ======================  ==========  ======  =======
-Chains            Family                  Flops each  Parity  Lockups
+Chains            Tree                    Flops each  Parity  Lockups
 ================  ======================  ==========  ======  =======
-0 to 3, 5 to 14   core, half, quarter     955         1       0
-15                core, half, quarter     955         1       2
+0, 10, 11, 12,    core                    955         1       0
+14
+1                 core                    961         1       0
+2                 core                    960         0       0
+3, 5, 6, 7        core                    964         0       0
+9                 core                    962         0       0
+8, 13             half                    971         1       0
+15                core, half, quarter     960         0       2
 4                 ``mgmt_clk``            66          0       0
 ================  ======================  ==========  ======  =======
 
@@ -190,24 +256,24 @@ at 100 MHz. Each scan flop is an ``SDFH`` cell whose ``QN`` feeds the next
 ``SI``, so every flop inverts. A bit driven on ``scan_in[i]`` appears on
 ``scan_out[i]`` after as many rising edges as the chain has flops, inverted
 where the parity is 1. The lockup latches add no cycle. The scan shift
-simulation of the final netlist (run 007) passed 64 bits through every
+simulation of the final netlist (run 009) passed 64 bits through every
 chain, with the three resets held low and ``mgmt_clk`` stopped.
 
 Power and supply
 ----------------
 
 ==========================================  ================
-Figure (sign-off report, run 007)           Value
+Figure (sign-off report, run 009)           Value
 ==========================================  ================
-Total, workload run, func, SS               71.05 mW
-Standard cells (clock, sequential, logic)   12.97 mW
+Total, workload run, func, SS               71.25 mW
+Standard cells (clock, sequential, logic)   13.17 mW
 Macros                                      58.08 mW
-Leakage, included above                     2.06 mW
+Leakage, included above                     2.09 mW
 Static IR drop, VDD                         0.99 %, 6.23 mV
 Static IR drop, VSS                         0.89 %, 5.59 mV
 ==========================================  ================
 
-The workload is the bench run ``test=workload`` (3,646 ns, 259 nJ). The
+The workload is the bench run ``test=workload`` (3,646 ns, 260 nJ). The
 macros take what the fakeram Liberty views give at that activity (38.08 mW)
 plus the stated 2 mW for each ``fakeram_256x64`` and 1 mW for each other
 macro (20 mW), from ``[power]`` of the locked limits.
@@ -290,8 +356,8 @@ Estimates and what was not run
   14 rules that stock blocks also break were not judged. The kit has no
   antenna rules.
 - One set of RC rules serves both the slow and the fast corner.
-- No flat timing run of a chip top has been made. Hold at FF keeps 5.0 ps in
-  func and 5.3 ps in shift, and hold inside a block has read 4 to 6 ps worse
+- No flat timing run of a chip top has been made. Hold at FF keeps 5.1 ps in
+  func and in shift, and hold inside a block has read 4 to 6 ps worse
   in flat timing at a top.
 - Scan capture (``test_mode`` 1, ``scan_en`` 0) has no timing mode of its
   own, and capture cycles and test patterns were not simulated.

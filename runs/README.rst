@@ -94,3 +94,12 @@ record check holds later runs to it.
      - 0
      - 0
      - 9,664
+   * - `009 <009_func_eco.rst>`_
+     - 7c0afda
+     - release 1.1: start rebuilt from 5efd829, functional ECO, GDS and hand-off views, full sign-off with --record (PASS)
+     - +42.7 (sign-off, SS)
+     - 0
+     - +5.1 (FF, func and shift)
+     - 0
+     - 0
+     - 10,004
