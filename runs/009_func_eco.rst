@@ -107,8 +107,9 @@ isolation buffers and the rerouted nets around the new ``tr_host`` cone.
 The worst hold end is a start path too. Every new path has more slack than
 these.
 
-The ECO stage took 3.5 minutes on 4 cores, after the start (10 s to check,
-8 minutes to build from nothing) and the patch (about 40 s).
+The ECO stage took 2.4 to 3.5 minutes on 4 threads, after the start
+(10 s to check, 8 minutes to build from nothing in run 010) and the patch
+(about 40 s).
 
 Own checks and sign-off
 -----------------------

@@ -103,3 +103,12 @@ record check holds later runs to it.
      - 0
      - 0
      - 10,004
+   * - `010 <010_release.rst>`_
+     - aacfc8e (v1.1)
+     - release: clean checkout, release 1.0 rebuilt, functional ECO, GDS and hand-off views, full sign-off with --release (PASS)
+     - +42.7 (sign-off, SS)
+     - 0
+     - +5.1 (FF, func and shift)
+     - 0
+     - 0
+     - 10,004
