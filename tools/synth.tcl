@@ -1,5 +1,5 @@
 # ARGUMENTS
-set options [dict create out build/synth threads 8 flavours RVT,LVT tracker {} units 0]
+set options [dict create out build/synth rtl rtl threads 8 flavours RVT,LVT tracker {} units 0]
 foreach word $argv {
   lassign [split $word =] key value
   if {![dict exists $options $key]} {
@@ -39,7 +39,7 @@ set_register_policy keep
 set_keep_registers
 
 # SOURCES
-set sources [lsort [glob rtl/*.sv]]
+set sources [lsort [glob [dict get $options rtl]/*.sv]]
 set parameters {}
 if {[dict get $options tracker] ne ""} {
   lappend parameters -parameter TRACKER_ENTRIES=[dict get $options tracker]

@@ -40,22 +40,26 @@ SYNTH_FLAVOURS := RVT,LVT
 TRACKER_ENTRIES ?=
 
 # The key stays outside the synthesis folder, which every run clears, and a
-# failed run removes it so that the next one starts again.
-SYNTH_KEY := $(SYNTH_DIR).key
+# failed run removes it so that the next one starts again. The rules serve
+# the tree's RTL and the patched copy of the functional ECO alike:
+# $(call synth_rules,FOLDER,RTL FOLDER,PREREQUISITE).
+define synth_rules
+$(1).key: FORCE $(3) | build-root
+	@$$(STAGE_KEY) $$@ --input $$(sort $$(wildcard $(2)/*.sv)) constraints/func.sdc $$(SDC_HELPER) tools/synth.tcl \
+	    tools/tools.mk --text 'SYNTH_FLAVOURS=$$(SYNTH_FLAVOURS)' 'TRACKER_ENTRIES=$$(TRACKER_ENTRIES)' \
+	    'SYNTH_THREADS=$$(SYNTH_THREADS)' 'LIB_DIR=$$(LIB_DIR)'
 
-$(SYNTH_KEY): FORCE | build-root
-	@$(STAGE_KEY) $@ --input $(RTL_FILES) constraints/func.sdc $(SDC_HELPER) tools/synth.tcl tools/tools.mk \
-	    --text 'SYNTH_FLAVOURS=$(SYNTH_FLAVOURS)' 'TRACKER_ENTRIES=$(TRACKER_ENTRIES)' \
-	    'SYNTH_THREADS=$(SYNTH_THREADS)' 'LIB_DIR=$(LIB_DIR)'
+$(1)/scad_wbe.v: $(1).key
+	rm -rf $(1)
+	mkdir -p $(1)
+	$$(SYNTH) --run-record $(1)/run.json tools/synth.tcl out=$(1) rtl=$(2) \
+	    threads=$$(SYNTH_THREADS) flavours=$$(SYNTH_FLAVOURS) tracker=$$(TRACKER_ENTRIES) \
+	    > $(1)/synth.log 2>&1 || { rm -f $$<; tail -n 30 $(1)/synth.log; exit 1; }
+	grep -h 'FLOW-04[0-2]' $(1)/synth.log
+	cat $(1)/summary.rpt
+endef
 
-$(SYNTH_NETLIST): $(SYNTH_KEY)
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl out=$(SYNTH_DIR) \
-	    threads=$(SYNTH_THREADS) flavours=$(SYNTH_FLAVOURS) tracker=$(TRACKER_ENTRIES) \
-	    > $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $<; tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
-	cat $(SYNTH_DIR)/summary.rpt
+$(eval $(call synth_rules,$(SYNTH_DIR),rtl,))
 
 # Cell counts at each accepted tracker size, and by unit with the units kept
 # apart. Neither netlist goes on to layout.
