@@ -69,14 +69,18 @@ check-clocks-bad: check-clocks
 	done
 
 # CONTINUOUS INTEGRATION
-# Sign-off checks on the sources alone, with coverage since RTL freeze.
-CI_CHECKS := lock,design,bench,mutants,coverage
+# Sign-off checks on the sources alone. Release 1.0's RTL is frozen, so
+# mutants and coverage run on the patched copy of the functional ECO only.
+CI_CHECKS := lock,design,bench
+CI_ECO_CHECKS := lock,design,bench,mutants,coverage
 PLACED_DEF := $(PNR_DIR)/6_detail_place.def
 PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
 
 ci: build-root
 	$(MAKE) tools-check
 	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --only $(CI_CHECKS) --out build/signoff/ci
+	$(MAKE) eco-src
+	signoff run signoff/scad_wbe_eco.toml -j $(TOOL_THREADS) --only $(CI_ECO_CHECKS) --out build/signoff/ci_eco
 	$(MAKE) synth
 	$(MAKE) check-clocks-bad
 	$(MAKE) place
@@ -86,11 +90,13 @@ ci: build-root
 	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --early $(PLACED_DEF) --out build/signoff/early
 
 # SIGN-OFF
-# Everything from the RTL to GDS, through release 1.0's layout and the
-# functional ECO on it, the project's own checks on the final layout, then
-# the sign-off command. A failing own check does not stop the
-# others or the command, but fails the target at the end.
-SIGNOFF_OUT := build/signoff/scad_wbe
+# Everything from the RTL to GDS: release 1.0's layout, the functional ECO
+# on it, the project's own checks on the final layout, then the sign-off
+# command on the ECO's configuration. Release 1.0's own configuration was
+# signed off by run 008. A failing own check does not stop the others or the
+# command, but fails the target at the end.
+SIGNOFF_CONFIG := signoff/scad_wbe_eco.toml
+SIGNOFF_OUT := build/signoff/scad_wbe_eco
 SIGNOFF_ARGS ?=
 OWN_CHECKS := clock-report clock-report-bad scan-shift scan-shift-bad xsim xsim-bad cell-classes cell-classes-bad \
     handoff handoff-bad frozen-except eco-bad
@@ -106,7 +112,7 @@ signoff: build-root
 	    echo "$$check: FAIL, see build/$$check.log"; failed="$$failed $$check"; \
 	  fi; \
 	done; \
-	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
 # README PICTURE

@@ -51,9 +51,7 @@
       "tests/cases/contract.hex",
       "tests/cases/random_1.hex",
       "tests/cases/random_2.hex",
-      "tests/cases/test_mode.hex",
-      "tests/cases/xlt_fault_drop.hex",
-      "tests/cases/capture.hex"
+      "tests/cases/test_mode.hex"
     ],
     "seconds": 6,
     "timescale": "1ns/1ps",
@@ -62,7 +60,7 @@
       "+test=interleaved",
       "+test=strided",
       "+test=xlate",
-      "+test=faults+xlt_fault_drop+capture",
+      "+test=faults",
       "+test=core_reset",
       "+test=mgmt_reset",
       "+test=regs",

@@ -178,7 +178,7 @@ CELL_CLASSES_BAD := tests/cases/cell_classes_unknown.log
 # the start's netlist, and the new netlist names the added registers.
 cell-classes: $(CELL_CLASSES_DB)
 	python3 scripts/cell_classes.py --db $(CELL_CLASSES_DB) --spef "$(CELL_CLASSES_SPEF)" \
-	    --synth $(START_SYNTH) --eco-synth $(SYNTH_NETLIST) \
+	    --synth $(START_SYNTH) --eco-synth $(NEW_SYNTH) \
 	    --out $(dir $(CELL_CLASSES_DB))reports/cell_classes.rpt -- taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 
 # A session log with a cell that no class takes must stop the report.

@@ -1,42 +1,63 @@
 # FUNCTIONAL ECO
-# Release 1.1 changes the RTL after release 1.0 was handed over. The routed
-# database of release 1.0 is rebuilt from its commit in a folder of its own,
-# and the cones of the new netlist that differ from the old one are patched
-# into it, so that the start cells keep their places and the tree its shape.
-RELEASE_1_0 := 5efd82996b0decd23710c0f5da1491e5223b5b03
-START_SRC := build/start/src
-START_DB := $(START_SRC)/build/pnr/12_eco.odb
-START_SYNTH := $(START_SRC)/build/synth/scad_wbe.v
+# Release 1.0's sources stay as they are, and the regular flow rebuilds its
+# routed database. The change of release 1.1 is a set of patches in eco/,
+# applied to a copy of the sources in the build folder and synthesized there.
+# The cones of the new netlist that differ from the start's are patched into
+# the start database, so that the start cells keep their places and the tree
+# its shape.
+START_DB := $(ROUTE_DIR)/12_eco.odb
+START_DEF := $(ROUTE_DIR)/12_eco.def
+START_SYNTH := $(SYNTH_NETLIST)
 ECO_DIR := build/eco
 ECO_PATCH := $(ECO_DIR)/patch.tcl
 
-# The start is rebuilt only where its own stage keys say so.
-.PHONY: start eco
-start: | build-root
-	@if [ "$$(cat $(START_SRC)/.commit 2>/dev/null)" != $(RELEASE_1_0) ]; then \
-	  echo "start: release 1.0 sources from $(RELEASE_1_0)"; \
-	  rm -rf $(START_SRC) && mkdir -p $(START_SRC)/build && \
-	  git archive $(RELEASE_1_0) | tar -x -C $(START_SRC) && echo $(RELEASE_1_0) > $(START_SRC)/.commit; \
-	fi
-	$(MAKE) -C $(START_SRC) --no-print-directory build/pnr/12_eco.odb PNR_CPUS=$(PNR_CPUS)
+# PATCHED COPY
+# The copy holds what the patches touch: RTL, testbench, model, vectors and
+# the design description, whose paths name the copy.
+ECO_SRC := build/eco_src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model design.json $(wildcard tests/cases/*.hex)
+ECO_SYNTH_DIR := build/eco_synth
+NEW_SYNTH := $(ECO_SYNTH_DIR)/scad_wbe.v
+
+.PHONY: start eco eco-src
+$(ECO_SRC).key: FORCE | build-root
+	@$(STAGE_KEY) $@ --input $(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f -not -path "*/__pycache__/*"))
+
+$(ECO_SRC)/.done: $(ECO_SRC).key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests/cases
+	cp -r rtl tb model design.json $(ECO_SRC)
+	cp tests/cases/*.hex $(ECO_SRC)/tests/cases
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { rm -f $<; exit 1; }; \
+	done
+	touch $@
+
+eco-src: $(ECO_SRC)/.done
+
+$(eval $(call synth_rules,$(ECO_SYNTH_DIR),$(ECO_SRC)/rtl,$(ECO_SRC)/.done))
+
+# The start is release 1.0's routed database, built by the regular flow.
+start: $(START_DB)
 	@echo "start: $$(sha256sum $(START_DB) | cut -c1-64)  $(START_DB)"
 
 # PATCH
 # The registers that only one netlist has are cut out of both, an equivalence
 # run lists every point whose logic differs, and the patch holds the new
 # netlist's gates behind those points.
-$(ECO_DIR)/patch.key: FORCE start $(SYNTH_NETLIST)
+$(ECO_DIR)/patch.key: FORCE $(START_DB) $(NEW_SYNTH)
 	@mkdir -p $(ECO_DIR)
-	@$(STAGE_KEY) $@ --input scripts/eco_diff.py $(ECO_POINTS_INPUTS) $(START_SYNTH) $(SYNTH_NETLIST) \
+	@$(STAGE_KEY) $@ --input scripts/eco_diff.py $(ECO_POINTS_INPUTS) $(START_SYNTH) $(NEW_SYNTH) \
 	    --text 'LIB_FILES=$(LIB_FILES)'
 
 $(ECO_PATCH): $(ECO_DIR)/patch.key
 	rm -rf $(ECO_DIR)/cut $(ECO_DIR)/points.txt
-	python3 scripts/eco_diff.py cut --old $(START_SYNTH) --new $(SYNTH_NETLIST) \
+	python3 scripts/eco_diff.py cut --old $(START_SYNTH) --new $(NEW_SYNTH) \
 	    $(addprefix --lib ,$(LIB_FILES)) --folder $(ECO_DIR)/cut || { rm -f $<; exit 1; }
 	$(ECO_POINTS) --cut $(ECO_DIR)/cut --folder $(ECO_DIR)/points --out $(ECO_DIR)/points.txt \
 	    $(LIB_FILES) || { rm -f $<; exit 1; }
-	python3 scripts/eco_diff.py patch --old $(START_SYNTH) --new $(SYNTH_NETLIST) \
+	python3 scripts/eco_diff.py patch --old $(START_SYNTH) --new $(NEW_SYNTH) \
 	    $(addprefix --lib ,$(LIB_FILES)) --points $(ECO_DIR)/points.txt \
 	    --out $(ECO_DIR)/patch.json --report $(ECO_DIR)/patch.rpt || { rm -f $<; exit 1; }
 
@@ -44,7 +65,7 @@ $(ECO_PATCH): $(ECO_DIR)/patch.key
 ECO_RUN = PNR_RESULTS=$(ECO_DIR) ECO_START=$(START_DB) ECO_PATCH=$(ECO_PATCH) PNR_SDC=$(PNR_SDC) \
     PNR_SHIFT_SDC=$(SHIFT_SDC) taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 
-$(ECO_DIR)/13_func_eco.key: FORCE start $(ECO_PATCH)
+$(ECO_DIR)/13_func_eco.key: FORCE $(START_DB) $(ECO_PATCH)
 	@$(STAGE_KEY) $@ --input flow/func_eco.tcl $(ECO_PATCH) $(START_DB) $(ROUTE_SETTINGS) $(FLOW_INPUTS) \
 	    --text $(FLOW_TEXTS)
 
@@ -61,13 +82,13 @@ eco: $(GDS_FILE) $(FINAL_DIR)/routed.png
 # Sign-off holds the layout to its start. The start cells that the patch
 # removed and the registers that it added are its exceptions, written from
 # the stage's change list into the section that sign-off includes.
-FROZEN_SECTION := signoff/scad_wbe.frozen.toml
-FROZEN_BUILT := $(ECO_DIR)/scad_wbe.frozen.toml
+FROZEN_SECTION := signoff/scad_wbe_eco.frozen.toml
+FROZEN_BUILT := $(ECO_DIR)/scad_wbe_eco.frozen.toml
 
 .PHONY: frozen-except eco-bad
 frozen-except: $(ECO_DIR)/13_func_eco.odb
 	python3 scripts/frozen_except.py --changes $(ECO_DIR)/reports/13_changes.rpt --patch $(ECO_DIR)/patch.json \
-	    --start $(START_SRC)/build/pnr/12_eco.def --out $(FROZEN_BUILT)
+	    --start $(START_DEF) --out $(FROZEN_BUILT)
 	cmp -s $(FROZEN_BUILT) $(FROZEN_SECTION) || echo "frozen-except: $(FROZEN_SECTION) differs from $(FROZEN_BUILT)"
 
 # BAD CASES
@@ -77,7 +98,7 @@ ECO_BAD_DIR := $(ECO_DIR)/bad
 eco-bad: $(ECO_PATCH)
 	rm -rf $(ECO_BAD_DIR)
 	mkdir -p $(ECO_BAD_DIR)
-	if python3 scripts/eco_diff.py patch --old $(START_SYNTH) --new $(SYNTH_NETLIST) $(addprefix --lib ,$(LIB_FILES)) \
+	if python3 scripts/eco_diff.py patch --old $(START_SYNTH) --new $(NEW_SYNTH) $(addprefix --lib ,$(LIB_FILES)) \
 	    --points tests/cases/eco_points_unknown.txt --out $(ECO_BAD_DIR)/patch.json > $(ECO_BAD_DIR)/patch.log 2>&1; then \
 	  echo "eco-bad: a point that names nothing was patched"; exit 1; \
 	fi

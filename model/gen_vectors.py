@@ -20,10 +20,7 @@ OP = 2
 BEAT = 3
 FAULT = 4
 PHASE = 5
-CAPTURE = 6
 END = 15
-
-SWEEP_STEPS = 24
 
 
 @dataclass
@@ -45,7 +42,6 @@ class Scenario:
         self.faults = set()
         self.next_op = 0
         self.descriptors = {}
-        self.captures = False
 
     def phase(self, **settings):
         phase = Phase(len(self.phases), **settings)
@@ -91,8 +87,6 @@ class Scenario:
                 out.append(record(DSC, phase.number << 240 | index << 128 | descriptor.encode()))
             for operation, outcome in zip(phase.operations, outcomes):
                 out.extend(operation_lines(operation, outcome))
-                if self.captures:
-                    out.append(capture_line(operation, outcome))
         out.append(record(END, 0))
         return out
 
@@ -123,18 +117,6 @@ def operation_lines(operation, outcome):
                     | beat.strobe)
             lines.append(record(BEAT, word))
     return lines
-
-
-def capture_line(operation, outcome):
-    word = (operation.op << 236 | len(outcome.fault_events) << 180
-            | len(outcome.error_events) << 164)
-    if outcome.fault_events:
-        event = outcome.fault_events[0]
-        word |= 1 << 235 | int(event.flag) << 234 | event.page << 200
-    if outcome.error_events:
-        event = outcome.error_events[0]
-        word |= 1 << 199 | int(event.flag) << 198 | event.code << 196
-    return record(CAPTURE, word)
 
 
 def unit(base, size, flag, value):
@@ -455,122 +437,8 @@ def random_mix(seed):
     return scenario
 
 
-def xlt_fault_drop():
-    scenario = Scenario("xlt_fault_drop")
-    flag = 0xBF000 << 12
-
-    # look-ahead pages that fault and that no write uses, one after a rank
-    # that ends on a page boundary and two between the pages of a strided rank
-    unused = scenario.phase()
-    scenario.faults |= {0xB8001, 0xB9001, 0xB9003}
-    scenario.describe(unused, 0, unit(0xB8000 << 12, 3, flag, 0xD001))
-    scenario.describe(unused, 1, Descriptor(0xB9000 << 12, flag + 0x40, 0x2000, 4, 0xD002))
-    scenario.add(unused, 0x11, 0, 16)
-    scenario.add(unused, 0x12, 1, 2)
-
-    # the bench holds chunk 16 back, so the writes into the faulting page are
-    # dropped long after its response
-    late = scenario.phase()
-    scenario.faults.add(0xBA001)
-    scenario.describe(late, 2, unit(0xBA000 << 12, 2, flag + 0x80, 0xD003))
-    scenario.add(late, 0x13, 2, 20)
-    return scenario
-
-
-def capture():
-    scenario = Scenario("capture")
-    scenario.captures = True
-    flag = 0x2_4000_0000 << 12
-
-    # first fault and first error of a run of ranks
-    first = scenario.phase(max_active=1, in_order=True)
-    scenario.faults |= {0x2_8000_0001, 0x2_8000_0002, 0x1_4000_0020}
-    scenario.describe(first, 0, unit(0x2_8000_0000 << 12, 2, flag, 0xE001))
-    scenario.describe(first, 1, unit(0x1_4000_0020 << 12, 0, flag + 0x08, 0xE002))
-    scenario.describe(first, 2, unit(0x1_4000_0030 << 12, 4, flag + 0x10, 0xE003))
-    scenario.describe(first, 3, unit(0x1_4000_0040 << 12, 1, flag + 0x18, 0xE004))
-    scenario.add(first, 0x31, 0, 40)
-    scenario.add(first, 0x32, 1, 2)
-    scenario.add(first, 0x33, 2, 6, errors={1: SLVERR, 3: DECERR})
-    scenario.add(first, 0x34, 3, 2, errors={0: DECERR})
-
-    # a flag dropped for its own page, an error response to a flag
-    flags = scenario.phase(max_active=1, in_order=True)
-    scenario.faults.add(0x3_C000_0010)
-    scenario.describe(flags, 4, unit(0x1_4000_0050 << 12, 3, (0x3_C000_0010 << 12) + 0x7F8, 0xE005))
-    scenario.describe(flags, 5, unit(0x1_4000_0060 << 12, 2, flag + 0x20, 0xE006))
-    scenario.add(flags, 0x35, 4, 3)
-    scenario.add(flags, 0x36, 5, 2, flag_error=DECERR)
-
-    # flags suppressed by a fault and by an error, with the capture re-armed
-    # between the drop and the flag
-    suppressed = scenario.phase(max_active=1, in_order=True)
-    scenario.faults.add(0x0_9000_0000)
-    scenario.describe(suppressed, 6, unit(0x0_9000_0000 << 12, 2, flag + 0x28, 0xE007))
-    scenario.describe(suppressed, 7, unit(0x1_4000_0070 << 12, 3, flag + 0x30, 0xE008))
-    scenario.add(suppressed, 0x37, 6, 20)
-    scenario.add(suppressed, 0x38, 7, 3, errors={2: SLVERR})
-
-    # an error response and a faulting flag page in one rank
-    both = scenario.phase(max_active=1, in_order=True)
-    scenario.faults.add(0x2_0000_0400)
-    scenario.describe(both, 8, unit(0x1_4000_0080 << 12, 4, (0x2_0000_0400 << 12) + 0x100, 0xE009))
-    scenario.add(both, 0x3A, 8, 2, errors={0: SLVERR})
-
-    # errors retired while the completion port is held
-    held = [(0x41, 4, {}), (0x42, 4, {2: DECERR}), (0x43, 2, {}), (0x44, 3, {}),
-            (0x46, 3, {1: SLVERR}), (0x47, 2, {}), (0x48, 4, {}),
-            (0x49, 2, {0: SLVERR}), (0x4A, 3, {1: DECERR}), (0x4B, 2, {})]
-    groups = [held[0:4], held[4:7], held[7:10]]
-    index = 10
-    for group in groups:
-        phase = scenario.phase()
-        for rank, chunks, errors in group:
-            base = (0x1_5000_0000 + 0x10 * (rank - 0x40)) << 12
-            scenario.describe(phase, index, unit(base, rank % 7, flag + 8 * index, 0xE000 + rank))
-            scenario.add(phase, rank, index, chunks, errors=errors)
-            index += 1
-
-    # clear meeting a fault event: each step is a rank dropped on its only
-    # page, then a rank whose second chunk is dropped at a chosen cycle
-    sweep = scenario.phase(max_active=1, in_order=True)
-    for step in range(SWEEP_STEPS):
-        page = 0x0_A800_0000 + 0x10 * step
-        scenario.faults.add(page)
-        scenario.describe(sweep, index, unit(page << 12, 3, flag + 8 * index, 0xE100 + step))
-        scenario.add(sweep, 0x80 + step, index, 1)
-        index += 1
-        page = 0x1_0800_0000 + 0x10 * step
-        scenario.faults.add(page + 1)
-        scenario.describe(sweep, index, unit((page << 12) + 0xF00, 3, flag + 8 * index, 0xE200 + step))
-        scenario.add(sweep, 0xA0 + step, index, 2)
-        index += 1
-
-    # clear meeting an error event, one response each
-    sweep = scenario.phase(max_active=1, in_order=True)
-    scenario.describe(sweep, index, unit(0x1_1000_0000 << 12, 6, flag + 8 * index, 0xE300))
-    for step in range(SWEEP_STEPS):
-        scenario.add(sweep, 0xC0 + step, index, 1, errors={0: SLVERR})
-        scenario.add(sweep, 0xE0 + step, index, 1, errors={0: (DECERR, SLVERR)[step % 2]})
-    index += 1
-
-    # captures across a management reset and a core reset
-    for number in range(2):
-        phase = scenario.phase(max_active=1, in_order=True)
-        page = 0x3_2000_0000 + 0x10 * number
-        scenario.faults.add(page)
-        scenario.describe(phase, index, unit(page << 12, 3, flag + 8 * index, 0xE400 + number))
-        scenario.add(phase, 0x50 + 2 * number, index, 1)
-        index += 1
-        scenario.describe(phase, index, unit((page + 8) << 12, 3, flag + 8 * index, 0xE500 + number))
-        scenario.add(phase, 0x51 + 2 * number, index, 2, errors={1: DECERR})
-        index += 1
-    return scenario
-
-
 SCENARIOS = [workload, interleaved, strided, xlate, faults, core_reset, mgmt_reset,
-             regs, contract, lambda: random_mix(1), lambda: random_mix(2), test_mode,
-             xlt_fault_drop, capture]
+             regs, contract, lambda: random_mix(1), lambda: random_mix(2), test_mode]
 
 
 def main():
@@ -583,7 +451,7 @@ def main():
         scenario = build()
         lines = scenario.lines()
         (out / (scenario.name + ".hex")).write_text("\n".join(lines) + "\n")
-        print("%-14s %5d lines" % (scenario.name, len(lines)))
+        print("%-12s %5d lines" % (scenario.name, len(lines)))
 
 
 if __name__ == "__main__":

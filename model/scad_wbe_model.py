@@ -145,15 +145,6 @@ class Operation:
     flexible: bool = False                      # host page of any allowed generation
     exempt: bool = False                        # breaks the reorder contract on purpose
     mismatch: tuple = None                      # (chunk index, other descriptor index)
-    flag_error: int = OKAY                      # response to the flag write
-
-
-@dataclass
-class Event:
-    rank: int
-    flag: bool
-    page: int = 0
-    code: int = OKAY
 
 
 @dataclass
@@ -165,8 +156,6 @@ class Outcome:
     flag_sent: bool
     entered: list
     lookups: set
-    fault_events: list
-    error_events: list
 
 
 def element_runs(descriptor, chunk):
@@ -199,7 +188,6 @@ def predict(operation, fault_pages):
     writes = []
     fault = False
     entered = []
-    fault_events = []
     ordinal = 0
     for chunk in range(operation.chunks):
         for iova, length, offset, small in element_runs(descriptor, chunk):
@@ -208,7 +196,6 @@ def predict(operation, fault_pages):
                 entered.append(page)
             if page in fault_pages:
                 fault = True
-                fault_events.append(Event(operation.rank, False, page))
                 continue
             host = (host_page(page, operation.gen) << 12) | (iova & 0xFFF)
             if small:
@@ -225,25 +212,17 @@ def predict(operation, fault_pages):
             ordinal += 1
     error = any(write.bresp >= SLVERR for write in writes)
 
-    # A flag on a faulting page is dropped for its own page even when the
-    # rank's data writes have already failed. Otherwise a failed rank only
-    # suppresses its flag, which is no event.
     flag_page = descriptor.flag >> 12
     flag_sent = False
-    if flag_page in fault_pages:
-        fault = True
-        fault_events.append(Event(operation.rank, True, flag_page))
-    elif not fault and not error:
-        host = (host_page(flag_page, operation.gen) << 12) | (descriptor.flag & 0xFFF)
-        lane = descriptor.flag % BEAT_BYTES
-        beat = Beat(0xFF << lane, value=descriptor.value)
-        write = Write(operation.op, descriptor.flag, host, 0, True, [beat])
-        write.bresp = operation.flag_error
-        writes.append(write)
-        flag_sent = True
-        error = write.bresp >= SLVERR
-    error_events = [Event(operation.rank, write.flag, write.page, write.bresp)
-                    for write in writes if write.bresp >= SLVERR]
+    if not fault and not error:
+        if flag_page in fault_pages:
+            fault = True
+        else:
+            host = (host_page(flag_page, operation.gen) << 12) | (descriptor.flag & 0xFFF)
+            lane = descriptor.flag % BEAT_BYTES
+            beat = Beat(0xFF << lane, value=descriptor.value)
+            writes.append(Write(operation.op, descriptor.flag, host, 0, True, [beat]))
+            flag_sent = True
 
     record = (operation.rank
               | operation.dsc << 8
@@ -251,50 +230,7 @@ def predict(operation, fault_pages):
               | int(fault) << 32
               | int(error) << 33)
     lookups = set(entered) | {page + 1 for page in entered} | {flag_page}
-    return Outcome(writes, record, fault, error, flag_sent, entered, lookups,
-                   fault_events, error_events)
-
-
-# STATUS AND CAPTURES
-
-class Capture:
-    """A STATUS sticky bit and the capture of its first event."""
-
-    def __init__(self):
-        self.reset()
-
-    def reset(self):
-        self.valid = False
-        self.event = None
-
-    def step(self, events=(), clear=False):
-        """One core cycle: a W1C of the bit and the events that set it."""
-        if clear:
-            self.valid = False
-        for event in events:
-            if not self.valid:
-                self.event = event
-            self.valid = True
-
-
-def fault_registers(capture):
-    """FAULT_PAGE_LO and FAULT_PAGE_HI."""
-    event = capture.event or Event(0, False)
-    low = event.page & MASK32
-    high = ((event.page >> 32) & 3
-            | event.rank << 8
-            | int(event.flag) << 16
-            | int(capture.valid) << 31)
-    return low, high
-
-
-def error_register(capture):
-    """WRITE_ERROR_INFO."""
-    event = capture.event or Event(0, False)
-    return (event.rank
-            | (event.code & 3) << 8
-            | int(event.flag) << 16
-            | int(capture.valid) << 31)
+    return Outcome(writes, record, fault, error, flag_sent, entered, lookups)
 
 
 def memory_image(operation, outcome):

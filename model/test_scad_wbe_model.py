@@ -1,8 +1,7 @@
 import unittest
 
-from scad_wbe_model import (DECERR, SLVERR, Capture, Descriptor, Event, Operation, cache_set,
-                            chunk_byte, error_register, fault_registers, host_page,
-                            memory_image, predict)
+from scad_wbe_model import (SLVERR, Descriptor, Operation, cache_set, chunk_byte,
+                            host_page, memory_image, predict)
 
 
 def descriptors():
@@ -66,74 +65,6 @@ class ModelTest(unittest.TestCase):
         outcome = predict(Operation(1, 5, 6, 2, descriptor), {0x8000})
         self.assertEqual(outcome.record >> 32, 1)
         self.assertFalse(any(write.flag for write in outcome.writes))
-
-    def test_unused_page_fault(self):
-        descriptor = Descriptor(0x7000 << 12, 0x8000 << 12, 32, 3, 0x77)
-        outcome = predict(Operation(1, 5, 6, 16, descriptor), {0x7001})
-        self.assertIn(0x7001, outcome.lookups)
-        self.assertEqual(outcome.fault_events, [])
-        self.assertTrue(outcome.flag_sent)
-        self.assertEqual(outcome.record >> 32, 0)
-
-    def test_fault_events(self):
-        descriptor = Descriptor(0x7000 << 12, 0x8000 << 12, 16, 2, 0x77)
-        outcome = predict(Operation(1, 5, 6, 40, descriptor), {0x7001, 0x7002})
-        pages = [event.page for event in outcome.fault_events]
-        self.assertEqual(pages, [0x7001] * 16 + [0x7002] * 8)
-        self.assertFalse(any(event.flag for event in outcome.fault_events))
-        self.assertFalse(outcome.flag_sent)
-
-    def test_flag_events(self):
-        descriptor = Descriptor(0x7000 << 12, (0x2C0008 << 12) + 0x18, 16, 2, 0x77)
-        outcome = predict(Operation(1, 5, 6, 2, descriptor), {0x2C0008})
-        self.assertEqual(outcome.fault_events, [Event(5, True, 0x2C0008)])
-        self.assertEqual(outcome.record >> 32, 1)
-
-        # an error suppresses the flag, and its own fault still drops it
-        operation = Operation(1, 5, 6, 2, descriptor, errors={0: SLVERR})
-        outcome = predict(operation, {0x2C0008})
-        self.assertEqual(outcome.fault_events, [Event(5, True, 0x2C0008)])
-        self.assertEqual(outcome.record >> 32, 3)
-
-        # suppressed only, no event
-        outcome = predict(operation, set())
-        self.assertEqual(outcome.fault_events, [])
-        self.assertFalse(outcome.flag_sent)
-
-        outcome = predict(Operation(1, 5, 6, 2, descriptor, flag_error=DECERR), set())
-        self.assertEqual(outcome.error_events, [Event(5, True, 0x2C0008, DECERR)])
-        self.assertEqual(outcome.record >> 32, 2)
-
-    def test_error_events(self):
-        descriptor = Descriptor(0x7000 << 12, 0x8000 << 12, 16, 2, 0x77)
-        operation = Operation(1, 5, 6, 4, descriptor, errors={1: SLVERR, 3: DECERR})
-        outcome = predict(operation, set())
-        self.assertEqual([event.code for event in outcome.error_events], [SLVERR, DECERR])
-        self.assertFalse(outcome.flag_sent)
-
-    def test_capture_rules(self):
-        first = Event(0x31, False, 0x3_0000_1234)
-        later = Event(0x32, True, 0x1_0000_0001)
-        capture = Capture()
-        self.assertEqual(fault_registers(capture), (0, 0))
-        capture.step([first])
-        capture.step([later])
-        self.assertEqual(fault_registers(capture), (0x0000_1234, 0x8000_3103))
-
-        # a clear keeps the fields
-        capture.step(clear=True)
-        self.assertEqual(fault_registers(capture), (0x0000_1234, 0x0000_3103))
-
-        # a clear and an event in one cycle
-        capture.step([first])
-        capture.step([later], clear=True)
-        self.assertEqual(fault_registers(capture), (0x0000_0001, 0x8001_3201))
-
-        capture.reset()
-        self.assertEqual(fault_registers(capture), (0, 0))
-
-        capture.step([Event(0x36, True, 0x55, DECERR)])
-        self.assertEqual(error_register(capture), 0x8001_0336)
 
     def test_aligned_buffers_spread(self):
         pages = [0x200000 + 0x200 * n for n in range(8)]

@@ -208,13 +208,7 @@ module scad_wbe #(
   logic         set_desc_mismatch;
   logic         set_ctx_overflow;
   logic         set_xlt_fault;
-  logic [33:0]  fault_page;
-  logic [7:0]   fault_rank;
-  logic         fault_flag;
   logic         set_write_error;
-  logic [7:0]   error_rank;
-  logic         error_decerr;
-  logic         error_flag;
   logic         inval_start;
   logic         inval_busy;
 
@@ -391,7 +385,8 @@ module scad_wbe #(
     .epoch_busy       (epoch_busy),
     .front_epoch_busy (front_epoch_busy),
     .ev_xlt_lookup    (ev_xlt_lookup),
-    .ev_xlt_miss      (ev_xlt_miss)
+    .ev_xlt_miss      (ev_xlt_miss),
+    .set_xlt_fault    (set_xlt_fault)
   );
 
   // HOST WRITE
@@ -435,14 +430,7 @@ module scad_wbe #(
     .ret_chunk_end   (ret_chunk_end),
     .epoch_busy      (epoch_busy),
     .ev_burst_out    (ev_burst_out),
-    .set_xlt_fault   (set_xlt_fault),
-    .fault_page      (fault_page),
-    .fault_rank      (fault_rank),
-    .fault_flag      (fault_flag),
     .set_write_error (set_write_error),
-    .error_rank      (error_rank),
-    .error_decerr    (error_decerr),
-    .error_flag      (error_flag),
     .axi_awvalid     (awvalid),
     .axi_awready     (axi_awready),
     .axi_awid        (axi_awid),
@@ -547,13 +535,7 @@ module scad_wbe #(
     .set_desc_mismatch (set_desc_mismatch),
     .set_ctx_overflow  (set_ctx_overflow),
     .set_xlt_fault     (set_xlt_fault),
-    .fault_page        (fault_page),
-    .fault_rank        (fault_rank),
-    .fault_flag        (fault_flag),
     .set_write_error   (set_write_error),
-    .error_rank        (error_rank),
-    .error_decerr      (error_decerr),
-    .error_flag        (error_flag),
     .inval_start       (inval_start),
     .inval_busy        (inval_busy)
   );

@@ -39,14 +39,7 @@ module wbe_hostwr #(
 
   output logic [1:0]   epoch_busy,
   output logic         ev_burst_out,
-  output logic         set_xlt_fault,
-  output logic [33:0]  fault_page,
-  output logic [7:0]   fault_rank,
-  output logic         fault_flag,
   output logic         set_write_error,
-  output logic [7:0]   error_rank,
-  output logic         error_decerr,
-  output logic         error_flag,
 
   output logic         axi_awvalid,
   input  logic         axi_awready,
@@ -97,7 +90,6 @@ module wbe_hostwr #(
   } beat_t;
 
   typedef struct packed {
-    logic       decerr;
     logic [2:0] ctx;
     logic [7:0] rank;
     logic [6:0] dsc;
@@ -262,9 +254,6 @@ module wbe_hostwr #(
   assign ret_flag = retire.flag;
   assign ret_chunk_end = retire.chunk_end;
   assign set_write_error = retire_fire && retire.error;
-  assign error_rank = retire.rank;
-  assign error_decerr = retire.decerr;
-  assign error_flag = retire.flag;
 
   // CONTEXT ACCOUNTING
   logic [7:0]  flag_valid;
@@ -453,14 +442,6 @@ module wbe_hostwr #(
   // RECORD AND BEAT
   assign rec_push = flag_go || rec_go;
   assign beat_push = (flag_go && !suppress) || (beat_go && !cmd.fault);
-
-  // FAULT EVENT
-  // Only a write dropped for its own page has fault set in its record. The
-  // address field of such a record holds the IOVA page.
-  assign set_xlt_fault = rec_push && rec_in.fault;
-  assign fault_page = rec_in.addr[45:12];
-  assign fault_rank = rec_in.rank;
-  assign fault_flag = rec_in.flag;
 
   always_comb begin
     if (flag_sel) begin
@@ -725,7 +706,6 @@ module wbe_hostwr #(
   logic       b_valid;
   logic [7:0] b_id;
   logic       b_error;
-  logic       b_decerr;
 
   always_ff @(posedge half_clk) begin
     if (rst) begin
@@ -740,7 +720,6 @@ module wbe_hostwr #(
   always_ff @(posedge half_clk) begin
     b_id <= axi_bid;
     b_error <= (axi_bresp == 2'd2) || (axi_bresp == 2'd3);
-    b_decerr <= (axi_bresp == 2'd3);
   end
 
   // TRACKER
@@ -774,7 +753,6 @@ module wbe_hostwr #(
     .resp_valid      (b_valid),
     .resp_id         (b_id),
     .resp_error      (b_error),
-    .resp_decerr     (b_decerr),
     .ret_ready       (tracker_ret_room),
     .ret_valid       (tracker_ret_valid),
     .ret_ctx         (tracker_ret.ctx),
@@ -782,7 +760,6 @@ module wbe_hostwr #(
     .ret_dsc         (tracker_ret.dsc),
     .ret_fault       (tracker_ret.fault),
     .ret_error       (tracker_ret.error),
-    .ret_decerr      (tracker_ret.decerr),
     .ret_flag        (tracker_ret.flag),
     .ret_chunk_end   (tracker_ret.chunk_end),
     .ret_epoch       (tracker_ret.epoch)

@@ -27,18 +27,12 @@ module wbe_regs #(
   input  logic        set_desc_mismatch,
   input  logic        set_ctx_overflow,
   input  logic        set_xlt_fault,
-  input  logic [33:0] fault_page,
-  input  logic [7:0]  fault_rank,
-  input  logic        fault_flag,
   input  logic        set_write_error,
-  input  logic [7:0]  error_rank,
-  input  logic        error_decerr,
-  input  logic        error_flag,
   output logic        inval_start,
   input  logic        inval_busy
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5742_4502;
+  localparam logic [31:0] ID_VALUE = 32'h5742_4501;
   localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'd64, 8'd8, 8'(TRACKER_ENTRIES)};
 
   localparam logic [13:0] ADDR_ID          = 14'h00;
@@ -51,9 +45,6 @@ module wbe_regs #(
   localparam logic [13:0] ADDR_LOOKUPS     = 14'h07;
   localparam logic [13:0] ADDR_MISSES      = 14'h08;
   localparam logic [13:0] ADDR_MGMT_STATUS = 14'h09;
-  localparam logic [13:0] ADDR_FAULT_LO    = 14'h0A;
-  localparam logic [13:0] ADDR_FAULT_HI    = 14'h0B;
-  localparam logic [13:0] ADDR_ERROR_INFO  = 14'h0C;
 
   // MGMT PORT REGISTERS
   logic        req_in;
@@ -123,8 +114,7 @@ module wbe_regs #(
   logic   is_mgmt;
   logic [31:0] mgmt_value;
 
-  assign is_core = ((addr_in >= ADDR_CONTROL) && (addr_in <= ADDR_MISSES))
-                   || ((addr_in >= ADDR_FAULT_LO) && (addr_in <= ADDR_ERROR_INFO));
+  assign is_core = (addr_in >= ADDR_CONTROL) && (addr_in <= ADDR_MISSES);
   assign is_mgmt = !is_core;
 
   always_comb begin
@@ -256,43 +246,6 @@ module wbe_regs #(
     end
   end
 
-  // CAPTURES
-  // VALID of each capture is its STATUS bit. A capture loads while that bit
-  // is clear or being cleared, so a clear that meets an event keeps the event.
-  logic [33:0] first_fault_page;
-  logic [7:0]  first_fault_rank;
-  logic        first_fault_flag;
-  logic [7:0]  first_error_rank;
-  logic [1:0]  first_error_response;
-  logic        first_error_flag;
-  logic        fault_load;
-  logic        error_load;
-
-  assign fault_load = set_xlt_fault && (!status[2] || status_clear[2]);
-  assign error_load = set_write_error && (!status[3] || status_clear[3]);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      first_fault_page <= 34'd0;
-      first_fault_rank <= 8'd0;
-      first_fault_flag <= 1'b0;
-      first_error_rank <= 8'd0;
-      first_error_response <= 2'd0;
-      first_error_flag <= 1'b0;
-    end else begin
-      if (fault_load) begin
-        first_fault_page <= fault_page;
-        first_fault_rank <= fault_rank;
-        first_fault_flag <= fault_flag;
-      end
-      if (error_load) begin
-        first_error_rank <= error_rank;
-        first_error_response <= {1'b1, error_decerr};
-        first_error_flag <= error_flag;
-      end
-    end
-  end
-
   always_comb begin
     case (hold_index)
       ADDR_STATUS[3:0]:      core_value = {23'd0, inval_busy, 4'd0, status};
@@ -301,9 +254,6 @@ module wbe_regs #(
       ADDR_COMPLETIONS[3:0]: core_value = completions;
       ADDR_LOOKUPS[3:0]:     core_value = lookups;
       ADDR_MISSES[3:0]:      core_value = misses;
-      ADDR_FAULT_LO[3:0]:    core_value = first_fault_page[31:0];
-      ADDR_FAULT_HI[3:0]:    core_value = {status[2], 14'd0, first_fault_flag, first_fault_rank, 6'd0, first_fault_page[33:32]};
-      ADDR_ERROR_INFO[3:0]:  core_value = {status[3], 14'd0, first_error_flag, 6'd0, first_error_response, first_error_rank};
       default:               core_value = 32'd0;
     endcase
   end

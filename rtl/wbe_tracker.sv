@@ -20,7 +20,6 @@ module wbe_tracker #(
   input  logic       resp_valid,
   input  logic [7:0] resp_id,
   input  logic       resp_error,
-  input  logic       resp_decerr,
 
   input  logic       ret_ready,      // room for a retirement picked in this cycle
   output logic       ret_valid,
@@ -29,7 +28,6 @@ module wbe_tracker #(
   output logic [6:0] ret_dsc,
   output logic       ret_fault,
   output logic       ret_error,
-  output logic       ret_decerr,
   output logic       ret_flag,
   output logic       ret_chunk_end,
   output logic       ret_epoch
@@ -49,7 +47,6 @@ module wbe_tracker #(
   // ENTRY STATE
   logic [SLOTS-1:0] ready;     // answered, or dropped
   logic [SLOTS-1:0] error;
-  logic [SLOTS-1:0] decerr;
   info_t            info     [SLOTS];
   logic [IW-1:0]    next     [SLOTS];  // next write of the same context
   logic [IW-1:0]    next_axi [SLOTS];  // next AXI write of the same context
@@ -248,7 +245,6 @@ module wbe_tracker #(
   assign ret_dsc = dsc[ret_ctx];
   assign ret_fault = info[ret_index].fault;
   assign ret_error = error[ret_index];
-  assign ret_decerr = decerr[ret_index];
   assign ret_flag = info[ret_index].flag;
   assign ret_chunk_end = info[ret_index].chunk_end;
   assign ret_epoch = info[ret_index].epoch;
@@ -274,7 +270,6 @@ module wbe_tracker #(
     logic          axi_link_clk;
     logic          ready_value;
     logic          error_value;
-    logic          decerr_value;
     info_t         info_value;
     logic [IW-1:0] next_value;
     logic [IW-1:0] next_axi_value;
@@ -284,11 +279,9 @@ module wbe_tracker #(
       if (alloc_select[e]) begin
         ready_value <= alloc_dropped;
         error_value <= 1'b0;
-        decerr_value <= 1'b0;
       end else if (resp_select[e]) begin
         ready_value <= 1'b1;
         error_value <= resp_error;
-        decerr_value <= resp_decerr;
       end
     end
 
@@ -330,7 +323,6 @@ module wbe_tracker #(
 
     assign ready[e] = ready_value;
     assign error[e] = error_value;
-    assign decerr[e] = decerr_value;
     assign info[e] = info_value;
     assign next[e] = next_value;
     assign next_axi[e] = next_axi_value;
@@ -339,7 +331,6 @@ module wbe_tracker #(
   for (genvar e = ENTRIES; e < SLOTS; e++) begin : g_unused
     assign ready[e] = 1'b0;
     assign error[e] = 1'b0;
-    assign decerr[e] = 1'b0;
     assign info[e] = '0;
     assign next[e] = '0;
     assign next_axi[e] = '0;

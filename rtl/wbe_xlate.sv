@@ -33,7 +33,8 @@ module wbe_xlate (
 
   // EVENTS
   output logic         ev_xlt_lookup,
-  output logic         ev_xlt_miss
+  output logic         ev_xlt_miss,
+  output logic         set_xlt_fault
 );
 
   localparam logic [1:0] ENTRY_FREE    = 2'd0;
@@ -471,9 +472,6 @@ module wbe_xlate (
   end
 
   // RESULTS
-  // A fault result carries the IOVA page in place of the host page. No write
-  // goes out with it, and a dropped write or flag then holds its own page for
-  // the fault capture.
   logic fault_result;
 
   assign fault_result = rsp_go && rsp_known && !rsp_stale && rsp_fault;
@@ -500,7 +498,7 @@ module wbe_xlate (
     end else if (fault_result) begin
       tr_ctx <= entry_ctx[rsp_tag];
       tr_page <= entry_page[rsp_tag];
-      tr_host <= {2'd0, entry_page[rsp_tag]};
+      tr_host <= rsp_host;
       tr_fault <= 1'b1;
     end
   end
@@ -540,9 +538,11 @@ module wbe_xlate (
     if (rst) begin
       ev_xlt_lookup <= 1'b0;
       ev_xlt_miss <= 1'b0;
+      set_xlt_fault <= 1'b0;
     end else begin
       ev_xlt_lookup <= s2_valid;
       ev_xlt_miss <= xreq_fire;
+      set_xlt_fault <= fault_result;
     end
   end
 

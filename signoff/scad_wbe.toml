@@ -1,9 +1,9 @@
-include = ["signoff/scad_wbe.limits.toml", "signoff/scad_wbe.frozen.toml"]
+include = "signoff/scad_wbe.limits.toml"
 design = "design.json"
 
 [files]
 synth = "build/synth/scad_wbe.v"
-def = "build/eco/13_func_eco.def"
+def = "build/pnr/12_eco.def"
 gds = "build/gds/scad_wbe.gds"
 
 [[mode]]
@@ -98,14 +98,14 @@ reason = "byte address bits and write data that no register holds"
 [[allow]]
 what = "unread_input"
 names = [
-  "xlt_rsp_data[41]", "xlt_rsp_data[42]", "xlt_rsp_data[43]", "xlt_rsp_data[44]",
+  "axi_bresp[0]", "xlt_rsp_data[41]", "xlt_rsp_data[42]", "xlt_rsp_data[43]", "xlt_rsp_data[44]",
   "xlt_rsp_data[45]", "xlt_rsp_data[46]", "xlt_rsp_data[47]", "xlt_rsp_data[48]",
   "xlt_rsp_data[49]", "xlt_rsp_data[50]", "xlt_rsp_data[51]", "xlt_rsp_data[52]",
   "xlt_rsp_data[53]", "xlt_rsp_data[54]", "xlt_rsp_data[55]", "xlt_rsp_data[56]",
   "xlt_rsp_data[57]", "xlt_rsp_data[58]", "xlt_rsp_data[59]", "xlt_rsp_data[60]",
   "xlt_rsp_data[61]", "xlt_rsp_data[62]", "xlt_rsp_data[63]"
 ]
-reason = "the translation response ignores its upper bits"
+reason = "OKAY and EXOKAY are both success, and the translation response ignores its upper bits"
 
 # CROSSINGS
 # The raw resets reach only their two-flop synchronizers and the AND gates
@@ -144,11 +144,3 @@ built = "build/handoff/scad_wbe.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/handoff/*.lib"
-
-# FUNCTIONAL ECO
-# Release 1.1 is patched into release 1.0's routed database. The frozen
-# section, with the start cells that the patch removed and the registers
-# that it added, is written by make frozen-except.
-[[rebuilt]]
-committed = "signoff/scad_wbe.frozen.toml"
-built = "build/eco/scad_wbe.frozen.toml"

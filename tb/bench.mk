@@ -3,8 +3,7 @@ BENCH_TOP       := scad_wbe_tb
 BENCH_DIR       := build/tb
 BENCH_FILES     := tb/scad_wbe_tb.sv
 BENCH_PERIOD_NS := 0.8889
-BENCH_RUNS      := test=workload test=interleaved test=strided test=xlate \
-                   test=faults+xlt_fault_drop+capture \
+BENCH_RUNS      := test=workload test=interleaved test=strided test=xlate test=faults \
                    test=core_reset test=mgmt_reset test=regs test=contract \
                    test=random,seed=1 test=random,seed=2 test=test_mode
 

@@ -3,6 +3,9 @@ GATE_DIR := build/gate
 GATE_NETLIST ?= $(FINAL_DIR)/$(FINAL_NAME).v
 GATE_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CHAINS := 16
+# The netlist that ships is the functional ECO's, so the benches come from
+# the patched copy of the sources, which reads its ID and captures.
+GATE_TB := $(ECO_SRC)/tb
 SCAN_BAD := tests/cases/scan_bad_swap.sed
 XSIM_BAD := tests/cases/xsim_bad_cpl_valid.sed
 
@@ -27,11 +30,11 @@ gate-cells: | build-root
 GATE_CHAINS_FROM ?= $(GATE_NETLIST)
 SCAN_LOG ?= $(GATE_DIR)/scan_shift.log
 
-scan-shift: gate-cells
+scan-shift: gate-cells eco-src
 	@test -f $(GATE_NETLIST) || { echo "scan-shift: no netlist at $(GATE_NETLIST)"; exit 1; }
 	python3 scripts/scan_chains.py $(GATE_CHAINS_FROM) --cells $(GATE_CELL_DIR) --chains $(SCAN_CHAINS) \
 	    --out $(GATE_DIR)/scan_chains.hex
-	{ echo tb/scan_shift_tb.sv; echo $(GATE_NETLIST); cat $(GATE_DIR)/cells.f; } > $(GATE_DIR)/scan_shift.f
+	{ echo $(GATE_TB)/scan_shift_tb.sv; echo $(GATE_NETLIST); cat $(GATE_DIR)/cells.f; } > $(GATE_DIR)/scan_shift.f
 	@$(SIM_FOUR_STATE) -f $(GATE_DIR)/scan_shift.f --top scan_shift_tb \
 	    +chains=$(GATE_DIR)/scan_chains.hex > $(SCAN_LOG) 2>&1; \
 	status=$$?; \
@@ -55,9 +58,9 @@ scan-shift-bad: gate-cells
 # FOUR-STATE RESET
 XSIM_LOG ?= $(GATE_DIR)/xsim.log
 
-xsim: gate-cells
+xsim: gate-cells eco-src
 	@test -f $(GATE_NETLIST) || { echo "xsim: no netlist at $(GATE_NETLIST)"; exit 1; }
-	{ echo tb/reset_tb.sv; echo $(GATE_NETLIST); cat $(GATE_DIR)/cells.f; } > $(GATE_DIR)/xsim.f
+	{ echo $(GATE_TB)/reset_tb.sv; echo $(GATE_NETLIST); cat $(GATE_DIR)/cells.f; } > $(GATE_DIR)/xsim.f
 	@$(SIM_FOUR_STATE) -f $(GATE_DIR)/xsim.f --top reset_tb > $(XSIM_LOG) 2>&1; \
 	status=$$?; \
 	grep '^XSIM' $(XSIM_LOG) || tail -n 20 $(XSIM_LOG); \

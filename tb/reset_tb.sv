@@ -12,9 +12,6 @@ module reset_tb;
   localparam logic [15:0]  REG_ID     = 16'h00;
   localparam logic [15:0]  REG_CONFIG = 16'h04;
   localparam logic [15:0]  REG_STATUS = 16'h0C;
-  localparam logic [15:0]  REG_FAULT_PAGE_LO    = 16'h28;
-  localparam logic [15:0]  REG_FAULT_PAGE_HI    = 16'h2C;
-  localparam logic [15:0]  REG_WRITE_ERROR_INFO = 16'h30;
   localparam logic [7:0]   RANK       = 8'd5;
   localparam logic [6:0]   DESCRIPTOR = 7'd3;
   localparam logic [33:0]  BASE_PAGE  = 34'h12345;
@@ -359,11 +356,8 @@ module reset_tb;
     repeat (IDLE) @(posedge core_clk);
 
     // register reads, then ready neighbours
-    expect_reg(REG_ID, 32'hFFFFFFFF, 32'h57424502);
+    expect_reg(REG_ID, 32'hFFFFFFFF, 32'h57424501);
     expect_reg(REG_CONFIG, 32'h00FFFF00, 32'h00400800);
-    expect_reg(REG_FAULT_PAGE_LO, 32'hFFFFFFFF, 32'h0);
-    expect_reg(REG_FAULT_PAGE_HI, 32'hFFFFFFFF, 32'h0);
-    expect_reg(REG_WRITE_ERROR_INFO, 32'hFFFFFFFF, 32'h0);
     neighbours_ready = 1;
 
     // one descriptor, then one rank of one chunk with its flag
