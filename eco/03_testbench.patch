@@ -1,33 +1,6 @@
-diff --git a/tb/reset_tb.sv b/tb/reset_tb.sv
---- a/tb/reset_tb.sv
-+++ b/tb/reset_tb.sv
-@@ -12,6 +12,9 @@ module reset_tb;
-   localparam logic [15:0]  REG_ID     = 16'h00;
-   localparam logic [15:0]  REG_CONFIG = 16'h04;
-   localparam logic [15:0]  REG_STATUS = 16'h0C;
-+  localparam logic [15:0]  REG_FAULT_PAGE_LO    = 16'h28;
-+  localparam logic [15:0]  REG_FAULT_PAGE_HI    = 16'h2C;
-+  localparam logic [15:0]  REG_WRITE_ERROR_INFO = 16'h30;
-   localparam logic [7:0]   RANK       = 8'd5;
-   localparam logic [6:0]   DESCRIPTOR = 7'd3;
-   localparam logic [33:0]  BASE_PAGE  = 34'h12345;
-@@ -356,8 +359,11 @@ module reset_tb;
-     repeat (IDLE) @(posedge core_clk);
- 
-     // register reads, then ready neighbours
--    expect_reg(REG_ID, 32'hFFFFFFFF, 32'h57424501);
-+    expect_reg(REG_ID, 32'hFFFFFFFF, 32'h57424502);
-     expect_reg(REG_CONFIG, 32'h00FFFF00, 32'h00400800);
-+    expect_reg(REG_FAULT_PAGE_LO, 32'hFFFFFFFF, 32'h0);
-+    expect_reg(REG_FAULT_PAGE_HI, 32'hFFFFFFFF, 32'h0);
-+    expect_reg(REG_WRITE_ERROR_INFO, 32'hFFFFFFFF, 32'h0);
-     neighbours_ready = 1;
- 
-     // one descriptor, then one rank of one chunk with its flag
-diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
 --- a/tb/scad_wbe_tb.sv
 +++ b/tb/scad_wbe_tb.sv
-@@ -4,6 +4,8 @@ module scad_wbe_tb;
+@@ -4,6 +4,8 @@
    localparam int  MAX_OPS    = 256;
    localparam int  MAX_PHASES = 16;
    localparam real DRIVE      = 0.1;   // ns after an edge at which the bench drives
@@ -36,7 +9,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
  
    localparam logic [15:0] REG_ID          = 16'h00;
    localparam logic [15:0] REG_CONFIG      = 16'h04;
-@@ -15,6 +17,10 @@ module scad_wbe_tb;
+@@ -15,6 +17,10 @@
    localparam logic [15:0] REG_LOOKUPS     = 16'h1C;
    localparam logic [15:0] REG_MISSES      = 16'h20;
    localparam logic [15:0] REG_MGMT_STATUS = 16'h24;
@@ -47,11 +20,20 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
  
    // CLOCKS AND RESETS
    real         period_ns;
-@@ -164,6 +170,13 @@ module scad_wbe_tb;
+@@ -89,6 +95,7 @@
+ 
+   // RUN STATE
+   string  test_name;
++  string  cases_dir;   // folder of the vector files
+   int     seed;
+   int     errors       = 0;
+   bit     checks_on    = 0;
+@@ -164,6 +171,14 @@
    int           op_lines       [MAX_OPS];
    int           op_writes      [MAX_OPS];
  
 +  bit           op_fault_valid [MAX_OPS];   // first fault event of the op
++  int           op_fault_count [MAX_OPS];
 +  bit           op_fault_flag  [MAX_OPS];
 +  logic [33:0]  op_fault_page  [MAX_OPS];
 +  bit           op_error_valid [MAX_OPS];   // first write error of the op
@@ -61,7 +43,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
    int           op_next_line   [MAX_OPS];   // next AW line of the op
    int           op_aw_seen     [MAX_OPS];
    int           op_b_seen      [MAX_OPS];
-@@ -233,6 +246,15 @@ module scad_wbe_tb;
+@@ -233,6 +248,16 @@
            phase_chunks[phase_count]     = int'(line[159:128]);
            phase_count++;
          end
@@ -70,6 +52,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
 +          op_fault_valid[op] = line[235];
 +          op_fault_flag[op]  = line[234];
 +          op_fault_page[op]  = line[233:200];
++          op_fault_count[op] = int'(line[195:180]);
 +          op_error_valid[op] = line[199];
 +          op_error_flag[op]  = line[198];
 +          op_error_code[op]  = int'(line[197:196]);
@@ -77,7 +60,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
          15: ended = 1;
          default: begin
            fail($sformatf("vector line %0d of %s has type %0d", i, file, kind));
-@@ -271,6 +293,7 @@ module scad_wbe_tb;
+@@ -271,6 +296,7 @@
    bit  in_order      = 0;
    int  idle_percent  = 0;
    bit  sender_pause  = 0;
@@ -85,7 +68,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
    int  awready_percent = 100;
    int  wready_percent  = 100;
    bit  slave_hold    = 0;
-@@ -278,6 +301,8 @@ module scad_wbe_tb;
+@@ -278,6 +304,8 @@
    bit  stalled       = 0;
    real b_latency_min = 200.0;
    real b_latency_max = 200.0;
@@ -94,7 +77,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
    real xlt_latency_min = 80.0;
    real xlt_latency_max = 80.0;
    bit  xlt_random_order = 0;
-@@ -292,6 +317,36 @@ module scad_wbe_tb;
+@@ -292,6 +320,36 @@
    int  gen           = 0;        // translation generation given to new requests
    int  gen_low       = 0;        // oldest generation a flexible write may use
  
@@ -131,7 +114,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
    // WEST SENDER
    int  pending_ops[$];
    int  active_ops[$];
-@@ -345,6 +400,7 @@ module scad_wbe_tb;
+@@ -345,6 +403,7 @@
        op = active_ops[i];
        last = lowest_unsent[op] + 7;
        if (last > op_chunks[op] - 1) last = op_chunks[op] - 1;
@@ -139,7 +122,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
        for (int index = lowest_unsent[op]; index <= last; index++) begin
          if (!chunk_sent.exists(chunk_key(op, index))) begin
            candidates_op.push_back(op);
-@@ -608,12 +664,14 @@ module scad_wbe_tb;
+@@ -608,12 +667,14 @@
      for (int i = 0; i < responses.size(); i++) begin
        if (!seen_id[responses[i].id]) begin
          seen_id[responses[i].id] = 1;
@@ -155,7 +138,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
    endfunction
  
    function automatic void response_done();
-@@ -722,6 +780,8 @@ module scad_wbe_tb;
+@@ -722,6 +783,8 @@
  
    request_t requests[$];
    longint   xlt_requests = 0;
@@ -164,7 +147,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
    bit       xlt_rsp_next = 0;
    int       rsp_pick;
  
-@@ -740,6 +800,8 @@ module scad_wbe_tb;
+@@ -740,6 +803,8 @@
      end else begin
        if (rsp_fire) begin
          if (verbose) $display("%0.3f XRSP 0x%016h", $realtime, xlt_rsp_data);
@@ -173,7 +156,55 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
          requests.delete(rsp_pick);
          xlt_rsp_next = 0;
        end
-@@ -1243,7 +1305,7 @@ module scad_wbe_tb;
+@@ -995,6 +1060,20 @@
+     end
+   end
+ 
++  // last mgmt_clk edge and register request
++  real mgmt_rise_ns = 0.0;
++  real request_raised_ns = 0.0;
++
++  always @(posedge mgmt_clk) mgmt_rise_ns = $realtime;
++  always @(posedge reg_req) request_raised_ns = $realtime;
++
++  // A mgmt_clk edge follows within the first core cycle after a release now.
++  function automatic bit mgmt_edge_ahead();
++    real gap;
++    gap = mgmt_rise_ns + 5.0 - $realtime;
++    return gap > 0.2 && gap < period_ns - 0.2;
++  endfunction
++
+   // mgmt_clk starts off the core grid, since the two are asynchronous
+   initial begin
+     #1.37;
+@@ -1175,7 +1254,11 @@
+   // Core reset of the block and of its West, East and North neighbours. How
+   // far a rank in progress got depends on timing, so such ranks are checked
+   // up to the reset and then dropped, and must give no record.
+-  task automatic core_reset(int cycles);
++  // With near_mgmt_edge set, the release waits for a quarter_clk edge that is
++  // followed by a mgmt_clk edge within the first core cycle, so that a
++  // register request raised at that edge arrives in the first cycle.
++  task automatic core_reset(int cycles, bit near_mgmt_edge = 0);
++    int edges;
+     @(posedge core_clk);
+     #0.3;
+     core_rst_n = 0;
+@@ -1216,7 +1299,12 @@
+     #0.05;
+     check_core_outputs_low("just after core_rst_n fell");
+     repeat (cycles) @(posedge core_clk);
+-    do @(posedge core_clk); while (!quarter_edge);
++    edges = 0;
++    do begin
++      @(posedge core_clk);
++      if (quarter_edge) edges++;
++    end while (!quarter_edge || (near_mgmt_edge && edges < 100 && !mgmt_edge_ahead()));
++    if (near_mgmt_edge && edges >= 100) fail("no quarter_clk edge close ahead of a mgmt_clk edge");
+     #0.05;
+     chunks_accepted = 0;
+     aw_transfers = 0;
+@@ -1243,7 +1331,7 @@
    task automatic read_config();
      logic [31:0] data;
      reg_read(REG_ID, data);
@@ -182,7 +213,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
      reg_read(REG_CONFIG, data);
      if (data[15:8] != 8 || data[23:16] != 64 || data[7:0] < 32 || data[7:0] > 96)
        fail($sformatf("CONFIG reads 0x%08h", data));
-@@ -1466,7 +1528,7 @@ module scad_wbe_tb;
+@@ -1466,7 +1554,7 @@
      repeat (4) @(posedge reg_clk);
      #1.6;
      mgmt_rst_n = 1;
@@ -191,7 +222,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
    endtask
  
    task automatic run_mgmt_reset();
-@@ -1500,9 +1562,9 @@ module scad_wbe_tb;
+@@ -1500,9 +1588,9 @@
      b_latency_max = 100.0;
  
      // map
@@ -203,7 +234,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
      expect_reg(REG_CONTROL, 32'h1, 32'h0, "CONTROL");
      expect_reg(16'h40, 32'hFFFFFFFF, 32'h0, "unmapped 0x40");
      reg_write_word(16'h40, 32'hFFFFFFFF);
-@@ -1535,7 +1597,7 @@ module scad_wbe_tb;
+@@ -1535,7 +1623,7 @@
      expect_reg(REG_MGMT_STATUS, 32'h3, 32'h2, "CORE_ACCESS_ERROR cleared");
      reg_write_word(REG_CONTROL, 32'h1);
      expect_reg(REG_MGMT_STATUS, 32'h3, 32'h3, "CORE_ACCESS_ERROR after a write");
@@ -212,7 +243,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
      core_reset(2);
      wait_cycles(16);
      expect_reg(REG_STATUS, 32'h10F, 32'h0, "STATUS after core reset");
-@@ -1645,7 +1707,398 @@ module scad_wbe_tb;
+@@ -1645,7 +1733,661 @@
      wait_phase(2, 40000.0);
    endtask
  
@@ -608,11 +639,274 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
 +    expect_error_capture(phase_op(10, 8'h53), 1, "error capture after the core reset");
 +  endtask
 +
++  // CAPTURES ACROSS RESETS
++  task automatic wait_aw(int op, int count, string what);
++    int waited;
++    waited = 0;
++    while (op_aw_seen[op] < count && waited < 5000) begin
++      @(posedge core_clk);
++      waited++;
++    end
++    if (op_aw_seen[op] < count)
++      fail($sformatf("%s: %0d of %0d writes of rank %0d on AW", what, op_aw_seen[op], count, op_rank[op]));
++  endtask
++
++  task automatic wait_beats(int op, int count, string what);
++    int waited;
++    waited = 0;
++    while (op_beats_seen[op] < count && waited < 5000) begin
++      @(posedge core_clk);
++      waited++;
++    end
++    if (op_beats_seen[op] < count)
++      fail($sformatf("%s: %0d of %0d W beats of rank %0d", what, op_beats_seen[op], count, op_rank[op]));
++  endtask
++
++  task automatic wait_status(input logic [31:0] bits, input string what);
++    logic [31:0] status;
++    int          polls;
++    polls = 0;
++    do begin
++      reg_read(REG_STATUS, status);
++      polls++;
++    end while ((status & bits) != bits && polls < 100);
++    if ((status & bits) != bits) fail($sformatf("%s: STATUS reads 0x%08h", what, status));
++  endtask
++
++  // Returns at the first half_clk edge at which the East slave drives a
++  // response with the given bresp or, with transferred set, at which a
++  // response of the op has been transferred.
++  task automatic wait_response(int op, int bresp, bit transferred, string what);
++    int waited;
++    int seen;
++    bit found;
++    seen = op_b_seen[op];
++    waited = 0;
++    found = 0;
++    while (!found && waited < 2000) begin
++      @(posedge half_ref);
++      #(DRIVE + 0.05);
++      waited++;
++      if (transferred) found = op_b_seen[op] > seen;
++      else found = axi_bvalid && axi_bresp == 2'(bresp);
++    end
++    if (!found) fail($sformatf("%s: no response of rank %0d on B", what, op_rank[op]));
++  endtask
++
++  // The request goes up at the mgmt_clk edge that core_reset places in the
++  // first core cycle after the release. Whether such an access completes
++  // normally or with the error of an access in reset is left open, so only
++  // the acknowledge and the read value are checked. A core register reads 0
++  // after a core reset either way.
++  task automatic core_reset_and_read(input logic [15:0] address, input string what);
++    logic [31:0] data;
++    real         released;
++    core_reset(20, 1);
++    released = $realtime;
++    reg_read(address, data);
++    if (request_raised_ns - released > period_ns)
++      fail($sformatf("%s: request raised %0.3f ns after the core reset ended", what, request_raised_ns - released));
++    if (data != 32'h0)
++      fail($sformatf("%s: register 0x%02h reads 0x%08h in the first cycle after the core reset", what, address, data));
++  endtask
++
++  task automatic expect_captures_cleared(string what);
++    wait_cycles(200);
++    expect_reg(REG_STATUS, 32'h10F, 32'h0, {"STATUS ", what});
++    expect_fault_capture(-1, 0, {"fault capture ", what});
++    expect_error_capture(-1, 0, {"error capture ", what});
++  endtask
++
++  // Each core reset falls with an event of a rank in progress not yet read:
++  // writes dropped for their page, an error response waiting on B, one
++  // transferred a core cycle earlier, and one already retired. Both captures
++  // must then read 0 and take the next events.
++  task automatic run_capture_core_reset();
++    int op;
++    b_latency_min = 20.0;
++    b_latency_max = 60.0;
++
++    // dropped writes
++    op = phase_op(0, 8'h61);
++    send_below = 18;
++    start_phase(0);
++    wait_aw(op, 2, "write after the drops of rank 0x61");
++    expect_reg(REG_STATUS, 32'h4, 32'h4, "XLT_FAULT after the drops of rank 0x61");
++    core_reset_and_read(REG_FAULT_PAGE_HI, "FAULT_PAGE_HI after a core reset with drops unread");
++    send_below = 1 << 30;
++    expect_captures_cleared("after a core reset with drops unread");
++    run_phase(1, 5000.0);
++    expect_fault_capture(phase_op(1, 8'h62), 1, "fault capture of rank 0x62 after the core reset");
++
++    // SLVERR waiting on B
++    op = phase_op(2, 8'h63);
++    b_latency_min = 0.0;
++    b_latency_max = 0.0;
++    b_gate = 1;
++    b_credits = 0;
++    start_phase(2);
++    wait_beats(op, 8, "writes 0 and 1 of rank 0x63");
++    b_credits = 2;
++    wait_response(op, 2, 0, "SLVERR of rank 0x63");
++    core_reset_and_read(REG_WRITE_ERROR_INFO, "WRITE_ERROR_INFO after a core reset with SLVERR on B");
++    if (op_b_seen[op] != 1)
++      fail($sformatf("%0d responses of rank 0x63 transferred, expected 1 before the reset", op_b_seen[op]));
++    expect_captures_cleared("after a core reset with SLVERR on B");
++
++    // DECERR transferred just before the reset
++    op = phase_op(3, 8'h64);
++    b_credits = 0;
++    start_phase(3);
++    wait_beats(op, 4, "write 0 of rank 0x64");
++    b_credits = 1;
++    wait_response(op, 3, 1, "DECERR of rank 0x64");
++    core_reset_and_read(REG_WRITE_ERROR_INFO, "WRITE_ERROR_INFO after a core reset just after DECERR");
++    b_gate = 0;
++    b_latency_min = 20.0;
++    b_latency_max = 60.0;
++    expect_captures_cleared("after a core reset just after DECERR");
++
++    // SLVERR retired, rank still in progress
++    op = phase_op(4, 8'h65);
++    send_below = 4;
++    start_phase(4);
++    wait_status(32'h8, "WRITE_ERROR after the SLVERR of rank 0x65");
++    if (op_done[op]) fail("rank 0x65 completed before the core reset");
++    core_reset_and_read(REG_WRITE_ERROR_INFO, "WRITE_ERROR_INFO after a core reset with SLVERR retired");
++    send_below = 1 << 30;
++    expect_captures_cleared("after a core reset with SLVERR retired");
++    run_phase(5, 5000.0);
++    expect_reg(REG_STATUS, 32'h10F, 32'h8, "STATUS after rank 0x66");
++    expect_error_capture(phase_op(5, 8'h66), 1, "error capture of rank 0x66 after the core reset");
++    expect_fault_capture(-1, 0, "fault capture after rank 0x66");
++  endtask
++
++  // A core read in flight is abandoned by the mgmt reset, and the rank's
++  // drops and its error response fall while the reset is held. The first
++  // read after the release goes up at the first mgmt_clk edge.
++  task automatic events_in_mgmt_reset(int phase, int fault_op, int error_op);
++    int          op;
++    int          waited;
++    logic [31:0] data;
++    logic [63:0] expected;
++    bit          abandoned;
++    real         released;
++    for (op = 0; op < op_count; op++) if (op_phase[op] == phase) break;
++    send_below = 4;
++    b_gate = 1;
++    b_credits = 0;
++    start_phase(phase);
++    wait_beats(op, 16, $sformatf("chunks 0 to 3 of rank %0d", op_rank[op]));
++
++    // abandoned read
++    fork
++      reg_access(0, REG_FAULT_PAGE_HI, '0, data, abandoned);
++    join_none
++    repeat (3) @(posedge mgmt_clk);
++    #1.1;
++    mgmt_rst_n = 0;
++    reg_req = 0;
++    while (reg_busy) @(posedge mgmt_clk);
++
++    // events in the reset
++    send_below = 1 << 30;
++    b_credits = 1000;
++    waited = 0;
++    while ((op_aw_seen[op] < 5 || op_b_seen[op] < 2) && waited < 5000) begin
++      @(posedge core_clk);
++      waited++;
++    end
++    if (op_aw_seen[op] < 5 || op_b_seen[op] < 2)
++      fail($sformatf("rank %0d: %0d writes on AW and %0d responses during the mgmt reset", op_rank[op],
++                     op_aw_seen[op], op_b_seen[op]));
++    wait_cycles(40);
++    @(posedge mgmt_clk);
++    #4.6;
++    mgmt_rst_n = 1;
++    released = $realtime;
++
++    // first access
++    expected = fault_capture(fault_op, 1);
++    reg_read(REG_FAULT_PAGE_HI, data);
++    if (request_raised_ns - released > 5.0)
++      fail($sformatf("request raised %0.3f ns after the mgmt reset ended", request_raised_ns - released));
++    if (data != expected[63:32])
++      fail($sformatf("first access after the mgmt reset: FAULT_PAGE_HI reads 0x%08h, expected 0x%08h", data, expected[63:32]));
++    expect_reg(REG_FAULT_PAGE_LO, 32'hFFFFFFFF, expected[31:0], "FAULT_PAGE_LO after the mgmt reset");
++    expect_error_capture(error_op, 1, "error capture after the mgmt reset");
++    b_gate = 0;
++    wait_phase(phase, 10000.0);
++    expect_reg(REG_STATUS, 32'h10F, 32'h00C, $sformatf("STATUS after rank %0d", op_rank[op]));
++    expect_fault_capture(fault_op, 1, $sformatf("fault capture after rank %0d", op_rank[op]));
++    expect_error_capture(error_op, 1, $sformatf("error capture after rank %0d", op_rank[op]));
++    expect_reg(REG_MGMT_STATUS, 32'h3, 32'h0, "MGMT_STATUS after the mgmt reset");
++  endtask
++
++  task automatic run_capture_mgmt_reset();
++    b_latency_min = 20.0;
++    b_latency_max = 60.0;
++    run_phase(0, 5000.0);
++    expect_fault_capture(phase_op(0, 8'h71), 1, "fault capture of rank 0x71");
++    expect_error_capture(phase_op(0, 8'h72), 1, "error capture of rank 0x72");
++
++    // captures held, then armed
++    events_in_mgmt_reset(1, phase_op(0, 8'h71), phase_op(0, 8'h72));
++    reg_write_word(REG_STATUS, 32'hC);
++    events_in_mgmt_reset(2, phase_op(2, 8'h74), phase_op(2, 8'h74));
++  endtask
++
++  // FAULT_PAGE_HI and FAULT_PAGE_LO holding the drop of the op's flag, at
++  // the flag page of the op's descriptor
++  function automatic logic [63:0] flag_capture(int op);
++    logic [127:0] word;
++    logic [33:0]  page;
++    word = '0;
++    for (int i = 0; i < dsc_count; i++)
++      if (dsc_slot[i] == op_dsc[op] && dsc_phase[i] <= op_phase[op]) word = dsc_word[i];
++    page = word[88:55];
++    return {1'b1, 14'b0, 1'b1, 8'(op_rank[op]), 6'b0, page[33:32], page[31:0]};
++  endfunction
++
++  // A rank whose data writes and flag both fault. The responses are held
++  // back so that the flag, which waits for them, is dropped after the clear.
++  task automatic run_flag_fault();
++    int          op;
++    logic [63:0] value;
++    b_latency_min = 20.0;
++    b_latency_max = 60.0;
++
++    // first event kept
++    op = phase_op(0, 8'h91);
++    run_phase(0, 5000.0);
++    expect_reg(REG_STATUS, 32'h10F, 32'h004, "STATUS after rank 0x91");
++    expect_fault_capture(op, 1, "first data drop of rank 0x91 ahead of its flag");
++
++    // clear between the data drops and the flag
++    reg_write_word(REG_STATUS, 32'h4);
++    op = phase_op(1, 8'h92);
++    if (op_fault_count[op] < 2) fail("the model gives rank 0x92 no fault event after its first");
++    b_gate = 1;
++    b_credits = 0;
++    start_phase(1);
++    wait_aw(op, 2, "write after the drops of rank 0x92");
++    expect_reg(REG_STATUS, 32'h4, 32'h4, "XLT_FAULT after the data drops of rank 0x92");
++    expect_fault_capture(op, 1, "first data drop of rank 0x92");
++    reg_write_word(REG_STATUS, 32'h4);
++    expect_fault_capture(op, 0, "fault capture re-armed ahead of the flag of rank 0x92");
++    b_gate = 0;
++    wait_phase(1, 5000.0);
++    expect_reg(REG_STATUS, 32'h10F, 32'h004, "STATUS after the flag of rank 0x92");
++    read_fault_capture(value);
++    if (value != flag_capture(op))
++      fail($sformatf("flag of rank 0x92 dropped after the clear: FAULT_PAGE_HI, LO read 0x%08h 0x%08h, expected 0x%08h 0x%08h",
++                     value[63:32], value[31:0], flag_capture(op) >> 32, flag_capture(op) & 64'hFFFFFFFF));
++  endtask
++
 +  task automatic check_idle();
      wait_cycles(400);
      for (int op = 0; op < op_count; op++)
        if (!op_done[op] && !op_killed[op]) fail($sformatf("op %0d rank %0d never completed", op, op_rank[op]));
-@@ -1653,6 +2106,10 @@ module scad_wbe_tb;
+@@ -1653,6 +2395,10 @@
        fail($sformatf("%0d bursts without data and %0d beats without a burst at the end", bursts.size(), early_beats.size()));
      if (responses.size() != 0) fail($sformatf("%0d writes without a response at the end", responses.size()));
      if (requests.size() != 0) fail($sformatf("%0d translation requests unanswered at the end", requests.size()));
@@ -623,7 +917,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
      if (errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL with %0d errors", errors);
      $finish;
-@@ -1668,7 +2125,10 @@ module scad_wbe_tb;
+@@ -1668,7 +2414,10 @@
  
    // Every variable starts from a known value, since gate-level runs fill
    // uninitialised ones at random.
@@ -635,13 +929,14 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
      for (int op = 0; op < MAX_OPS; op++) begin
        op_next_line[op]  = 0;
        op_aw_seen[op]    = 0;
-@@ -1679,7 +2139,22 @@ module scad_wbe_tb;
+@@ -1679,7 +2428,23 @@
        op_killed[op]     = 0;
        lowest_unsent[op] = 0;
        op_mismatch[op]   = 0;
 +      op_fault_valid[op] = 0;
 +      op_fault_flag[op]  = 0;
 +      op_fault_page[op]  = '0;
++      op_fault_count[op] = 0;
 +      op_error_valid[op] = 0;
 +      op_error_flag[op]  = 0;
 +      op_error_code[op]  = 0;
@@ -658,7 +953,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
      for (int rank = 0; rank < 256; rank++) begin
        rank_busy[rank]    = 0;
        rank_op[rank]      = -1;
-@@ -1687,19 +2162,15 @@ module scad_wbe_tb;
+@@ -1687,19 +2452,15 @@
        mon_lowest[rank]   = 0;
        mon_epoch[rank]    = 0;
        mon_dsc[rank]      = 0;
@@ -678,7 +973,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
      requests.delete();
      east_prev  = '0;
      north_prev = '0;
-@@ -1713,21 +2184,13 @@ module scad_wbe_tb;
+@@ -1713,21 +2474,13 @@
      xreq_last = '0;
    endfunction
  
@@ -698,8 +993,8 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
 -    read_config();
 -    case (test_name)
 +  function automatic string vector_file(string name);
-+    if (name == "random") return $sformatf("tests/cases/random_%0d.hex", seed);
-+    return {"tests/cases/", name, ".hex"};
++    if (name == "random") return $sformatf("%s/random_%0d.hex", cases_dir, seed);
++    return {cases_dir, "/", name, ".hex"};
 +  endfunction
 +
 +  task automatic run_test(string name);
@@ -707,13 +1002,16 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
        "workload":    run_workload();
        "interleaved": run_interleaved();
        "strided":     run_strided();
-@@ -1739,8 +2202,46 @@ module scad_wbe_tb;
+@@ -1739,8 +2492,50 @@
        "contract":    run_contract();
        "random":      run_random();
        "test_mode":   run_test_mode();
 -      default:       fail({"unknown test ", test_name});
 +      "xlt_fault_drop": run_xlt_fault_drop();
 +      "capture":     run_capture();
++      "capture_core_reset": run_capture_core_reset();
++      "capture_mgmt_reset": run_capture_mgmt_reset();
++      "flag_fault":  run_flag_fault();
 +      default:       fail({"unknown test ", name});
      endcase
 +  endtask
@@ -728,6 +1026,7 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
 +    clear_state();
 +    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
 +    if (!$value$plusargs("seed=%d", seed)) seed = 1;
++    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
 +    verbose = $test$plusargs("verbose");
 +    test_mode = test_name == "test_mode";
 +    void'($urandom(seed));
@@ -755,3 +1054,28 @@ diff --git a/tb/scad_wbe_tb.sv b/tb/scad_wbe_tb.sv
      finish_run();
    end
  
+--- a/tb/reset_tb.sv
++++ b/tb/reset_tb.sv
+@@ -12,6 +12,9 @@
+   localparam logic [15:0]  REG_ID     = 16'h00;
+   localparam logic [15:0]  REG_CONFIG = 16'h04;
+   localparam logic [15:0]  REG_STATUS = 16'h0C;
++  localparam logic [15:0]  REG_FAULT_PAGE_LO    = 16'h28;
++  localparam logic [15:0]  REG_FAULT_PAGE_HI    = 16'h2C;
++  localparam logic [15:0]  REG_WRITE_ERROR_INFO = 16'h30;
+   localparam logic [7:0]   RANK       = 8'd5;
+   localparam logic [6:0]   DESCRIPTOR = 7'd3;
+   localparam logic [33:0]  BASE_PAGE  = 34'h12345;
+@@ -356,8 +359,11 @@
+     repeat (IDLE) @(posedge core_clk);
+ 
+     // register reads, then ready neighbours
+-    expect_reg(REG_ID, 32'hFFFFFFFF, 32'h57424501);
++    expect_reg(REG_ID, 32'hFFFFFFFF, 32'h57424502);
+     expect_reg(REG_CONFIG, 32'h00FFFF00, 32'h00400800);
++    expect_reg(REG_FAULT_PAGE_LO, 32'hFFFFFFFF, 32'h0);
++    expect_reg(REG_FAULT_PAGE_HI, 32'hFFFFFFFF, 32'h0);
++    expect_reg(REG_WRITE_ERROR_INFO, 32'hFFFFFFFF, 32'h0);
+     neighbours_ready = 1;
+ 
+     // one descriptor, then one rank of one chunk with its flag

@@ -9,7 +9,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -36,22 +36,24 @@
+@@ -36,42 +36,47 @@
    "bench": {
      "top": "scad_wbe_tb",
      "files": [
@@ -43,20 +43,38 @@
 +      "build/eco_src/tests/cases/random_2.hex",
 +      "build/eco_src/tests/cases/test_mode.hex",
 +      "build/eco_src/tests/cases/xlt_fault_drop.hex",
-+      "build/eco_src/tests/cases/capture.hex"
++      "build/eco_src/tests/cases/capture.hex",
++      "build/eco_src/tests/cases/capture_core_reset.hex",
++      "build/eco_src/tests/cases/capture_mgmt_reset.hex",
++      "build/eco_src/tests/cases/flag_fault.hex"
      ],
      "seconds": 6,
      "timescale": "1ns/1ps",
-@@ -60,7 +62,7 @@
-       "+test=interleaved",
-       "+test=strided",
-       "+test=xlate",
+     "plusargs": [
+-      "+test=workload",
+-      "+test=interleaved",
+-      "+test=strided",
+-      "+test=xlate",
 -      "+test=faults",
-+      "+test=faults+xlt_fault_drop+capture",
-       "+test=core_reset",
-       "+test=mgmt_reset",
-       "+test=regs",
-@@ -71,7 +73,7 @@
+-      "+test=core_reset",
+-      "+test=mgmt_reset",
+-      "+test=regs",
+-      "+test=contract",
+-      "+test=random +seed=1",
+-      "+test=random +seed=2",
+-      "+test=test_mode"
++      "+test=workload +cases=build/eco_src/tests/cases",
++      "+test=interleaved +cases=build/eco_src/tests/cases",
++      "+test=strided +cases=build/eco_src/tests/cases",
++      "+test=xlate +cases=build/eco_src/tests/cases",
++      "+test=faults+xlt_fault_drop+capture+flag_fault +cases=build/eco_src/tests/cases",
++      "+test=core_reset+capture_core_reset +cases=build/eco_src/tests/cases",
++      "+test=mgmt_reset+capture_mgmt_reset +cases=build/eco_src/tests/cases",
++      "+test=regs +cases=build/eco_src/tests/cases",
++      "+test=contract +cases=build/eco_src/tests/cases",
++      "+test=random +seed=1 +cases=build/eco_src/tests/cases",
++      "+test=random +seed=2 +cases=build/eco_src/tests/cases",
++      "+test=test_mode +cases=build/eco_src/tests/cases"
      ]
    },
    "spec": "doc/interface.rst",
