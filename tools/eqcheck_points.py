@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lists the points where two cut netlists differ, register by register, with eqcheck."""
+"""Lists the points where two netlists differ, register by register, with eqcheck."""
 
 import argparse
 import json
@@ -18,7 +18,11 @@ def quoted(names):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--cut", required=True, type=Path, help="folder with old.v and new.v")
+    parser.add_argument("--cut", type=Path, help="folder with old.v and new.v")
+    parser.add_argument("--old", type=Path, help="first netlist, in place of --cut")
+    parser.add_argument("--new", type=Path, help="second netlist, in place of --cut")
+    parser.add_argument("--prove", action="store_true",
+                        help="pass only when the two are proven equal, and list the points that differ")
     parser.add_argument("--folder", required=True, type=Path, help="work folder, emptied first")
     parser.add_argument("--out", required=True, type=Path, help="points, one a line")
     parser.add_argument("--threads", type=int, default=4)
@@ -26,12 +30,21 @@ def main():
     parser.add_argument("libs", nargs="+", type=Path)
     args = parser.parse_args()
 
+    if args.cut:
+        inputs = {"old.v": args.cut / "old.v", "new.v": args.cut / "new.v"}
+    elif args.old and args.new:
+        inputs = {"old.v": args.old, "new.v": args.new}
+    else:
+        sys.exit("eqcheck_points: give --cut, or --old and --new")
+    if args.prove:
+        args.out.unlink(missing_ok=True)
+
     # The checker refuses inputs in its own folder and paths through links.
     folder = args.folder.resolve()
     shutil.rmtree(folder, ignore_errors=True)
     (folder / "in").mkdir(parents=True)
-    for name in ("old.v", "new.v"):
-        shutil.copy(args.cut / name, folder / "in" / name)
+    for name, path in inputs.items():
+        shutil.copy(path, folder / "in" / name)
 
     # Registers are paired by name, and one sweep lists every point that
     # differs, where the default stops at the first few.
@@ -53,14 +66,32 @@ def main():
         "report_json: 'report.json'",
     ]
     (folder / "job.yaml").write_text("\n".join(job) + "\n")
-    with open(folder / "check.log", "w") as log:
-        status = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder, stdout=log,
-                                stderr=subprocess.STDOUT).returncode
+    try:
+        with open(folder / "check.log", "w") as log:
+            status = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder, stdout=log,
+                                    stderr=subprocess.STDOUT).returncode
+    except OSError as error:
+        sys.exit(f"eqcheck_points: the checker did not start: {error}")
 
     report_file = folder / "report.json"
     if not report_file.exists():
         sys.exit(f"eqcheck_points: no report (exit {status}), see {folder}/check.log")
     report = json.loads(report_file.read_text())
+    if status == 0 and args.prove:
+        # A pass must cover both designs whole: nothing dropped or let off.
+        comparison = report.get("comparison") or {}
+        counted = report.get("counted") or {}
+        compared = comparison.get("compare_points_compared")
+        gaps = [f"{key} {value}" for key, value, clean in (
+            ("verdict", report.get("verdict"), "EQUIVALENT"),
+            ("points compared", compared, comparison.get("compare_points_comparable")),
+            ("instances dropped", counted.get("instances_dropped"), [0, 0]),
+            ("sinks let off", counted.get("sinks_let_off"), 0),
+            ("undriven nets let off", counted.get("no_source_let_off"), [False, False])) if value != clean]
+        if gaps or not compared:
+            sys.exit(f"eqcheck_points: exit 0 but not a whole proof: {', '.join(gaps) or 'no points'}")
+        print(f"eqcheck_points: proven equivalent on {compared} points: {report.get('claim')}")
+        return
     if status == 0:
         sys.exit("eqcheck_points: the two netlists are equivalent, so there is nothing to patch")
 
@@ -85,6 +116,8 @@ def main():
     if len(points) != differ or reason.get("objects_count") != differ:
         sys.exit(f"eqcheck_points: {len(points)} points listed, {differ} counted")
     args.out.write_text("".join(f"{point}\n" for point in sorted(points)))
+    if args.prove:
+        sys.exit(f"eqcheck_points: not proven, {differ} points differ, listed in {args.out}")
     print(f"eqcheck_points: {differ} points differ, none undecided")
 
 
