@@ -292,3 +292,92 @@ release.
        leaves them.
      - ``capture`` (new, chained into the faults run: core reset); the management reset is not
        checked against the captures by any run
+
+Release 1.2 review
+------------------
+
+Release 1.2 keeps release 1.1's function and changes how it is built: the
+tree holds release 1.0's sources, release 1.1's change is a patch in
+``eco/``, the layout patch reads start logic where it can, and spare cells
+are added. The cases below were worked through against that form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``make start`` leaves release 1.0's netlist in ``build/pnr``, and a
+       gate-level run that reads it, or the tree's reset bench, expects
+       ``ID`` 0x57424501 and passes on the design that does not ship.
+     - high
+     - The gate-level runs read the final netlist of the ECO
+       (``build/eco/13_func_eco.v``) and the benches of the patched copy
+       (``GATE_TB`` in ``tb/gate.mk``).
+     - ``make xsim`` and ``make scan-shift`` in ``make signoff``; the
+       four-state run expects 0x57424502
+   * - D2
+     - Sign-off starts every bench run from the repository root, so the
+       patched bench opens ``tests/cases/capture.hex`` in the tree, where
+       it does not exist, or reads release 1.0's vectors.
+     - high
+     - The bench reads its vectors from the folder that ``+cases`` names,
+       and every run of the copy's design description sets it. A missing
+       folder fails the run.
+     - sign-off bench check on ``signoff/scad_wbe_eco.toml`` (12 runs)
+   * - D3
+     - One allow list for both releases either leaves ``axi_bresp[0]``
+       allowed as unread where release 1.1 reads it, or fails release 1.0's
+       structure check.
+     - medium
+     - Each configuration holds its own release's design description and
+       allow list.
+     - CI runs lock, design and bench on both configurations; structure in
+       the ECO's sign-off run
+   * - D4
+     - The ECO budget counts only the patch's gates, and repair, isolation
+       buffers, spares, their tie cells and the nets that the router moves
+       beside the changed ones take it over.
+     - medium
+     - ``doc/eco.rst`` derives the budgets from each part, and the ECO's
+       configuration holds them as goals with no start cell moved or
+       resized.
+     - goals check of the release run
+   * - D5
+     - Moving the sources changes the start database (for example through
+       a new synthesis argument), and the ECO then patches a layout other
+       than the one integration holds.
+     - high
+     - The start's ``12_eco.odb`` and the ECO database from the moved tree
+       were compared with those of a clone of aacfc8e built in the same
+       session.
+     - run 011 (both hashes equal)
+   * - D6
+     - A start net reused for a new net agrees on every random vector but
+       differs on a rare input, such as the three new register addresses.
+     - high
+     - The patched netlist is proven equal to the new netlist before the
+       layout stage, and points that differ are copied whole. Matches on
+       22 inputs or fewer are checked on every combination.
+     - ``make eco`` (proof), ``make eco-bad`` (a wrong correction gate
+       fails the proof)
+   * - D7
+     - A spare scan flop with its scan input tied is taken for a chain
+       element, so a later ECO's trace stops or the shift run counts it.
+     - medium
+     - The traces tell a flop whose scan input comes from a tie cell as a
+       spare and keep it out of the chains. Every other scan flop must be
+       in a chain.
+     - ``make scan-shift``; the stage traces the chains again after the
+       spares are placed
+   * - D8
+     - Spare flops count as new clock tree sinks in sign-off's frozen
+       check, although their clock pins are tied.
+     - low
+     - ``make frozen-except`` lists the spare flops among the exceptions,
+       from the stage's change list.
+     - frozen check

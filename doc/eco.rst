@@ -8,19 +8,49 @@ into release 1.0's routed database as an ECO, so that the outline, the pins,
 the placement of every start cell and the clock tree stay as integration
 received them, and sign-off holds the result to that start (``[frozen]``).
 
-``make eco`` runs the whole sequence from the committed files. The start is
-rebuilt from release 1.0's commit, so no binary database is committed.
+``make eco`` runs the whole sequence from the committed files, and no
+binary database is committed.
 
-Start
------
+Sources and start
+-----------------
 
-``make start`` takes the files of commit 5efd829 from the repository's
-history into ``build/start/src`` and runs that commit's own flow there up to
-``12_eco``. Its stages are keyed on content like ours, so a start that is
-already built is checked in about 10 s. The SHA-256 of the start's
-``12_eco.odb`` is printed and recorded in the run record. A build of the
-release commit in any folder gives the same database, since every stage is
+The tree keeps release 1.0's sources (``rtl/``, ``model/``, the testbench,
+the vectors, ``design.json`` and ``signoff/scad_wbe.toml``) and the layout
+scripts that built it, so ``make start`` is the regular flow up to
+``12_eco`` in ``build/pnr``, and a tree exported without history builds it.
+Its SHA-256 is printed and recorded in the run record. Every stage is
 byte-repeatable at a fixed thread count.
+
+The change lives in ``eco/`` as patches in the ``diff -u`` format, applied
+in name order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - What it changes
+   * - ``01_rtl.patch``
+     - RTL of the units that change
+   * - ``02_model.patch``
+     - Python model, vector generator and the vectors that it writes
+   * - ``03_testbench.patch``
+     - Testbench and four-state reset bench
+   * - ``04_design.patch``
+     - Design description, with every path in the copy
+
+``make eco-src`` copies ``rtl/``, ``tb/``, ``model/``, the vectors and
+``design.json`` into ``build/eco_src`` and applies the patches there. The
+copy is synthesized into ``build/eco_synth`` by the same script as the
+tree. The testbench reads its vectors from the folder that ``+cases``
+names, which every run of the copy's design description sets, because
+sign-off starts every bench run from the repository's root.
+
+The ECO has its own sign-off configuration, ``signoff/scad_wbe_eco.toml``.
+It includes the same limits, names the patched copy's design description
+and netlist, holds release 1.1's allow list (``axi_bresp[0]`` is read
+there), the generated ``[frozen]`` section and the ECO's own goals. Release
+1.0's configuration stays as run 008 signed it off. CI runs lock, design
+and bench on both, and mutants and coverage on the copy only.
 
 Patch
 -----
@@ -36,16 +66,45 @@ cones are compared by function, not by shape:
   paired by name and lists every register input, macro pin and output port
   whose logic differs (``tools/README.rst``). A point that reads a cut
   register differs by construction. An undecided point stops the ECO.
-- ``scripts/eco_diff.py patch`` collects the gates of the new netlist behind
-  each such point and behind every input of an added register, back to
-  registers, macros, named kit cells and ports. It writes them, the added
+- ``scripts/eco_diff.py patch`` builds the logic behind each such point and
+  behind every input of an added register, reading start nets wherever
+  they already carry the function (below). It writes the gates, the added
   and removed registers and the start nets they connect to as a Tcl dict
-  (``build/eco/patch.tcl``), with a summary in ``build/eco/patch.rpt``.
+  (``build/eco/patch.tcl``), with a summary and the method of each point in
+  ``build/eco/patch.rpt``.
+- The start netlist with the patch applied (``build/eco/patched.v``) is
+  then proven equal to the new netlist by the equivalence checker, with
+  registers paired by name and every point searched. Points that the proof
+  finds different are copied whole in the next round, for at most three
+  rounds, and the patch is not written unless a round is proven.
 
-Every cone that differs is copied whole. Gates of the start that the patch
-leaves without a load are removed afterwards. Sharing logic between old and
-new cones would save cells but would need a proof per shared net, which the
-sign-off comparison would only give after the layout.
+The patch takes, for each net of the new cone, the first that applies:
+
+- Reuse. Both netlists are simulated on 16,384 random vectors, with every
+  register, macro and named cell output and every input port given the same
+  vector on both sides. A new net whose values equal those of a start net
+  (or their complement, through one inverter) reads that start net. The
+  start net must still be driven in the start layout, by a cell of the same
+  function, and must depend on the same registers and ports. Where a match
+  depends on 22 inputs or fewer it is checked on every input combination.
+  Constant nets and clocks are never matched, nor nets whose rarer value
+  shows on fewer than 16 vectors.
+- Correction. Where a register input would still take three gates or
+  more, the patch tries the form ``new = select ? value : start``, in which
+  ``start`` is the net on the register's own data pin in the start layout,
+  and ``select`` and ``value`` are new nets that agree with the new input on
+  every vector. Two NAND2 stages (or an AND2 or OR2 when the value is a
+  constant) form it, so the start path, which ends at the register, gains
+  the shortest delay. A select shared by many bits is built once. This is
+  how the 36 bits of ``u_xlate.tr_host`` take the IOVA page on a fault.
+- Copy. The gate of the new netlist is copied, and its inputs are traced
+  the same way.
+
+Fourteen register inputs of ``u_regs`` differ only at the three new
+addresses (3 of 4.2 million combinations), which random vectors never
+show. A first version matched their new inputs to the start's, and the
+proof failed. These points now accept only matches checked on every input
+combination.
 
 Stage
 -----
@@ -60,17 +119,23 @@ the RTL and the gates of the new netlist.
    inputs are reconnected.
 2. A removed scan flop hands its scan input to its successor. Start cells
    whose every output has lost its loads are removed, repeatedly.
-3. A start net that feeds new gates does so through a buffer of its own
-   (``eco_isolation_*``), placed at its driver. The start path then sees one
-   pin more instead of the wires to the new cones.
-4. New cells are placed at the mean of the pins they connect, in 20 rounds
-   with start cells fixed. Each added register is then put beside a start
-   register that shares its clock in the new netlist and hangs on that
-   register's clock leaf. Each added sink costs a leaf 4 um of distance in
-   the choice, and a leaf takes one added sink for every 8 start sinks, at
-   least one. The cones settle again between
-   their registers' new places, and the placer legalizes the new cells with
-   every start cell locked.
+3. New cells are placed at the mean of the pins they connect, in 20 rounds
+   with start cells fixed. A new cell that drives a changed register input
+   stands beside that register instead, since the start path ends there.
+   Each added register is then put beside a start register that shares its
+   clock in the new netlist and hangs on that register's clock leaf. Each
+   added sink costs a leaf 4 um of distance in the choice, and a leaf takes
+   one added sink for every 8 start sinks, at least one. The cones settle
+   again between their registers' new places, and the placer legalizes the
+   new cells with every start cell locked.
+4. A start net that feeds new cells keeps them on its own wire unless its
+   start loads lose more than 2 ps of slack to them, both slacks from
+   placement estimates, before the patch and with the new cells placed.
+   Such a net feeds the new cells through a buffer of its own
+   (``eco_isolation_*``) at its driver. The start paths then see one pin
+   more instead of the wires to the new cones, and repair can size and
+   buffer the new side, which it cannot do on a held start net.
+   ``13_isolation.rpt`` lists every such net with its slacks.
 5. An added scan flop takes its sibling's scan enable and goes after the
    nearest flop of its own tree, so no lockup latch is needed, in a chain
    no more than 8 longer than the shortest chain that holds such a flop.
@@ -92,6 +157,193 @@ The stage writes ``13_func_eco`` (database, DEF, netlist, extraction) and
 reports of its joins, its changes and its timing into ``build/eco``.
 ``make frozen-except`` writes sign-off's frozen section from the change
 list, and sign-off checks the committed copy against it.
+
+Spare cells
+-----------
+
+Release 1.2 leaves spare cells in the layout, so that a later fix can be
+made in metal and vias alone. The stage adds them after the scan joins
+(step 5) and before the changed nets are routed (step 6), on sites that the
+start and the patch left free. Every other cell is locked while the placer
+puts them there, and the spares stay fixed afterwards. Every input is tied
+low, outputs are left open, and ``dont_touch`` keeps repair away from them.
+All are RVT, the flavour of most of the logic, since a metal change cannot
+swap a threshold.
+
+.. list-table:: Spare cells of the release 1.2 layout
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Per cluster
+     - In all
+   * - Inverter
+     - ``INVx2``
+     - 2
+     - 48
+   * - Buffer
+     - ``BUFx2``
+     - 1
+     - 24
+   * - NAND2
+     - ``NAND2x1``
+     - 2
+     - 48
+   * - NOR2
+     - ``NOR2x1``
+     - 2
+     - 48
+   * - AOI22
+     - ``AOI22x1``
+     - 1
+     - 24
+   * - OAI22
+     - ``OAI22x1``
+     - 1
+     - 24
+   * - Two-input multiplexer
+     - ``AO22x1`` and ``INVx1``
+     - 1 each
+     - 48
+   * - Hold delay
+     - ``HB1xp67``
+     - 1
+     - 24
+   * - Scan flop
+     - ``SDFHx1``
+     - 
+     - 28
+   * - Tie low
+     - ``TIELOx1``
+     - 1
+     - 24 + 28
+
+The 316 spare gates and flops are 0.51% of the 62,471 placed cells, and the
+52 tie cells bring the total to 368.
+
+- The kit has no multiplexer cell. ``AO22x1`` computes
+  ``A1 & A2 | B1 & B2``, so with data 0 on ``A1``, data 1 on ``B1``, the
+  select on ``B2`` and the select through the cluster's ``INVx1`` on ``A2``
+  it is a non-inverting two-input multiplexer of two cells.
+- AOI22 and OAI22 cover AOI21 and OAI21 too: joining ``B1`` to ``B2`` (or
+  ``A1`` to ``A2``) makes the third input.
+- Only tie-low cells are placed. An input that a fix leaves unused must be
+  joined to a used input of the same gate rather than left on the tie, since
+  a NAND2 with one input low is stuck at 1.
+- ``HB1xp67`` is the kit's smallest hold buffer. The flow keeps ``*xp*``
+  cells out of repair, but the spare is placed by name.
+
+Gate clusters
+~~~~~~~~~~~~~
+
+We place one cluster of 12 gates and its tie cell for every 900 um2 of
+standard-cell rows, which gives 24 clusters on 21,463 um2. The cluster
+points are spread over sample points on the rows, one every 2.16 um in
+both directions: farthest points first, then ten rounds that move each
+point to the mean of the sample points nearest to it. The rows are cut
+around the macros, so the ingress strip, the staging channel and the
+lookup strip get clusters of their own.
+
+.. list-table:: Cluster spacing, as placed
+   :header-rows: 1
+
+   * - Figure
+     - um
+   * - Nearest neighbouring cluster, minimum, mean and maximum
+     - 27.0, 35.9, 41.4
+   * - Row site to the nearest cluster, 95% of sites
+     - 28.3
+   * - Row site to the nearest cluster, worst
+     - 36.3
+
+Distances are Manhattan, between the clusters' tie cells.
+
+Flops
+~~~~~
+
+A spare flop must be clocked from a register leaf beside it. A long clock
+wire would skew it, and a leaf that drives clock gates runs about 120 ps
+early (see the pitfalls below). Gated leaves are not used either, since
+their enable belongs to other registers, so a fix that needs an enable
+builds it in front of ``D`` with a spare multiplexer. Each tree therefore
+gets one spare flop for every 8 of its free-running leaves (register leaves
+whose path up to the root passes no clock gate), and at least 4. The flops
+are spread over those leaves in the same way as the clusters, and each is
+put beside the flop nearest the centre of its leaf. A tree with fewer
+free-running leaves than spare flops gets two at a leaf.
+
+.. list-table:: Spare flops by clock
+   :header-rows: 1
+
+   * - Clock
+     - Free-running leaves
+     - Their flops
+     - Spare flops
+     - Where those leaves are (um)
+     - Register to nearest spare flop, median and worst (um)
+   * - ``core_clk``
+     - 108
+     - 3,274
+     - 14
+     - the whole block, x 24 to 144, y 3 to 212
+     - 20, 87
+   * - ``half_clk``
+     - 42
+     - 541
+     - 6
+     - the host write unit, x 69 to 124, y 10 to 66
+     - 16, 103
+   * - ``quarter_clk``
+     - 3
+     - 14
+     - 4
+     - south of the translation macro, x 70 to 97, y 123 to 165
+     - 69, 113
+   * - ``mgmt_clk``
+     - 5
+     - 66
+     - 4
+     - the register block at the south centre, x 56 to 69, y 2 to 12
+     - 3, 7
+
+Most ``quarter_clk`` registers sit behind clock gates along the north edge
+(y 157 to 218). A fix there runs its data wires to spares south of the
+translation macro, which the 3.56 ns period allows. The gated ``half_clk``
+registers reach up to y 128, well north of the free-running half leaves.
+
+The clock pin of a spare flop is tied low like its other inputs, so the
+flop does not toggle and the tree keeps its loads. The stage's report
+``13_spares.rpt`` names the free-running leaf beside each spare flop and
+the distance to that leaf's nearest flop (6.3 um at most). A metal change
+that uses a spare flop:
+
+- disconnects ``CLK`` from the flop's own tie net and joins it to that leaf
+  net, which gains one sink (a core leaf has about 30),
+- feeds ``D`` from the fix and takes the output from ``QN``, since
+  ``SDFHx1`` has no ``Q`` (a true output costs a spare inverter),
+- leaves ``SE`` and ``SI`` tied, so the flop stays out of the scan chains.
+
+The leaf's new wire and sink are then timed on extracted wires, as in
+step 8.
+
+Scan and sign-off
+~~~~~~~~~~~~~~~~~
+
+A spare flop is in no chain, and its scan input comes straight from a tie
+cell. The chain traces take such a flop as a spare and hold every other
+scan flop to a chain: the stage's own trace, which a later ECO on this
+database runs first, and ``scripts/scan_chains.py``, which fails on a scan
+flop that is neither. The stage traces the chains again once the spares
+are placed and stops unless it finds the joined chains unchanged and
+every spare flop outside them.
+
+Structure and equivalence accept the spares without an entry. The frozen
+``clock_tree`` comparison takes every cell with a clock pin as a tree sink,
+whatever drives that pin, so the 28 spare flops stand in ``frozen.except``
+with the added registers. ``make cell-classes`` counts spare gates, flops
+and tie cells in classes of their own. It finds a spare as a cell whose
+every input is on a tie cell's net and whose outputs drive nothing, and a
+spare tie cell as one that feeds spares alone.
 
 What it cost
 ------------

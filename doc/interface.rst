@@ -99,7 +99,10 @@ together with the block.
   cleared, the captured fields included.
 - A request that arrives on any port in the first ``core_clk`` cycle after
   ``core_rst_n`` rises is handled normally: the port's ready may be low for a
-  few cycles, but the transfer completes once ready is 1.
+  few cycles, but the transfer completes once ready is 1. On the register
+  port, such a request for a core register can meet the cycles in which the
+  block still holds the core domain in reset, and then completes with an
+  error as described under the register map.
 
 ``core_rst_n`` is held low for at least 8 ``core_clk`` cycles, so that the
 port enable of every divided domain sees it at one of its own edges. The block

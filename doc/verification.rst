@@ -256,16 +256,93 @@ misses are the same places as before.
      - 97.724% (601 of 615)
      - 97.756% (610 of 624)
 
+Resets in flight and a flag after a data fault
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three more cases run chained, so the bench keeps its twelve runs. They are
+part of the patched copy of the sources (``eco/``), like the rest of the
+release 1.1 bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it checks
+   * - ``+test=faults+xlt_fault_drop+capture+flag_fault``
+     - ``flag_fault``
+     - Rank 0x91 has data drops and then a flag drop, and the first data
+       drop is kept. Rank 0x92 has ``XLT_FAULT`` cleared between its data
+       drops and its flag, and the flag drop is then captured with its flag
+       bit and page.
+   * - ``+test=core_reset+capture_core_reset``
+     - ``capture_core_reset``
+     - A core reset after drops that set ``XLT_FAULT`` and before the
+       capture is read, and three core resets around write errors (SLVERR
+       on B not yet taken, DECERR taken one cycle before the reset, SLVERR
+       retired with its rank in progress). Afterwards ``STATUS``, both fault
+       registers and ``WRITE_ERROR_INFO`` read 0, and the next events are
+       captured. A register read goes up within one core cycle of each
+       release and is acknowledged with 0.
+   * - ``+test=mgmt_reset+capture_mgmt_reset``
+     - ``capture_mgmt_reset``
+     - Two management resets in mid-traffic, each abandoning a
+       ``FAULT_PAGE_HI`` read, with drops and an error response while the
+       reset is held. Held captures keep ranks 0x71 and 0x72, armed ones
+       take 0x74's events from inside the reset, and the first
+       ``FAULT_PAGE_HI`` read 0.5 ns after each release returns the capture.
+
+Each case failed on a scratch copy of the RTL with one change to the logic
+it targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Case
+     - First failure
+   * - Fault capture not cleared by a core reset
+     - ``capture_core_reset``
+     - ``FAULT_PAGE_HI, LO read 0x00006103 0x40000001, expected 0x00000000 0x00000000``
+   * - Error capture not cleared by a core reset
+     - ``capture_core_reset``
+     - ``register 0x30 reads 0x00000265, expected 0x00000000``
+   * - Tracker error count kept through a core reset
+     - ``capture_core_reset``
+     - ``WRITE_ERROR after the SLVERR of rank 0x65: STATUS reads 0x00000000``
+   * - Fault capture armed by a management reset
+     - ``capture_mgmt_reset``
+     - ``FAULT_PAGE_HI reads 0x80007303, expected 0x80007103``
+   * - Fault capture loads on flag drops as well
+     - ``flag_fault``
+     - ``FAULT_PAGE_HI, LO read 0x80019103 0x90000000, expected 0x80009103 0x80000001``
+   * - No fault event for a flag after a failed data write
+     - ``flag_fault``
+     - ``STATUS after the flag of rank 0x92: register 0x0c reads 0x00000000, expected 0x00000004``
+   * - Read data holds the last answer after a core reset
+     - ``capture_core_reset``
+     - ``register 0x2c reads 0x00000004 in the first cycle after the core reset``
+   * - Core request kept through a management reset
+     - ``capture_mgmt_reset``
+     - ``no reg_ack for read of 0x2c``
+
+Sign-off's bench check passed all twelve runs of the patched copy, and
+mutants and coverage stayed at release 1.1's figures (29 of 30, 17 of 20,
+99.853% of lines, 97.756% of branches). The fourteen earlier vector files
+are unchanged, and every earlier run gives the same log up to where a new
+case starts.
+
 Not checked:
 
 - The same-cycle meeting is seen only by the probe, not by the committed
   run, which can only show that no outcome outside the two allowed ones
   occurs.
-- A management or core reset with events in flight. Both resets in the
-  capture run fall while the datapath is idle.
-- A rank whose data write faulted and whose flag page faults as well, where
-  the flag drop is a second fault event of the rank.
-- The netlist runs below were not repeated on the release 1.1 netlist.
+- A register access in the first cycle after a core reset completes with
+  an access error (``MGMT_STATUS`` reads 1), since the block holds the core
+  domain in reset for a few cycles more. The run checks only the
+  acknowledge and the data (0), not ``CORE_ACCESS_ERROR``.
+- A ``STATUS`` clear abandoned by a management reset. The specification
+  does not say whether it takes effect, and no run has one.
 
 Netlist simulation
 ------------------

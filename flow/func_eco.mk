@@ -43,23 +43,39 @@ start: $(START_DB)
 	@echo "start: $$(sha256sum $(START_DB) | cut -c1-64)  $(START_DB)"
 
 # PATCH
-# The registers that only one netlist has are cut out of both, an equivalence
-# run lists every point whose logic differs, and the patch holds the new
-# netlist's gates behind those points.
+# The registers that only one netlist has are cut out of both, and an
+# equivalence run lists every point whose logic differs. The patch reads
+# start nets of the same function where it can, corrects a point's start
+# logic under a condition where that is smaller, and copies the new
+# netlist's gates for the rest. The patched start netlist is then proven
+# equal to the new one. Points that the proof finds different are copied
+# whole in the next round, for at most three rounds.
 $(ECO_DIR)/patch.key: FORCE $(START_DB) $(NEW_SYNTH)
 	@mkdir -p $(ECO_DIR)
-	@$(STAGE_KEY) $@ --input scripts/eco_diff.py $(ECO_POINTS_INPUTS) $(START_SYNTH) $(NEW_SYNTH) \
+	@$(STAGE_KEY) $@ --input scripts/eco_diff.py $(ECO_POINTS_INPUTS) $(START_SYNTH) $(START_DEF) $(NEW_SYNTH) \
 	    --text 'LIB_FILES=$(LIB_FILES)'
 
 $(ECO_PATCH): $(ECO_DIR)/patch.key
-	rm -rf $(ECO_DIR)/cut $(ECO_DIR)/points.txt
+	rm -rf $(ECO_DIR)/cut $(ECO_DIR)/points.txt $(ECO_DIR)/whole.txt $(ECO_DIR)/differ.txt
 	python3 scripts/eco_diff.py cut --old $(START_SYNTH) --new $(NEW_SYNTH) \
 	    $(addprefix --lib ,$(LIB_FILES)) --folder $(ECO_DIR)/cut || { rm -f $<; exit 1; }
 	$(ECO_POINTS) --cut $(ECO_DIR)/cut --folder $(ECO_DIR)/points --out $(ECO_DIR)/points.txt \
 	    $(LIB_FILES) || { rm -f $<; exit 1; }
-	python3 scripts/eco_diff.py patch --old $(START_SYNTH) --new $(NEW_SYNTH) \
-	    $(addprefix --lib ,$(LIB_FILES)) --points $(ECO_DIR)/points.txt \
-	    --out $(ECO_DIR)/patch.json --report $(ECO_DIR)/patch.rpt || { rm -f $<; exit 1; }
+	touch $(ECO_DIR)/whole.txt
+	for round in 1 2 3; do \
+	  python3 scripts/eco_diff.py patch --old $(START_SYNTH) --new $(NEW_SYNTH) \
+	      $(addprefix --lib ,$(LIB_FILES)) --start $(START_DEF) --points $(ECO_DIR)/points.txt \
+	      --whole $(ECO_DIR)/whole.txt --out $(ECO_DIR)/patch.json --report $(ECO_DIR)/patch.rpt \
+	      --patched $(ECO_DIR)/patched.v || break; \
+	  if $(ECO_POINTS) --prove --old $(ECO_DIR)/patched.v --new $(NEW_SYNTH) --folder $(ECO_DIR)/prove \
+	      --out $(ECO_DIR)/differ.txt $(LIB_FILES); then \
+	    echo "patch: proven in round $$round"; exit 0; \
+	  fi; \
+	  test -s $(ECO_DIR)/differ.txt || break; \
+	  echo "patch: round $$round leaves $$(wc -l < $(ECO_DIR)/differ.txt) points that differ, copied whole next"; \
+	  cat $(ECO_DIR)/differ.txt >> $(ECO_DIR)/whole.txt; \
+	done; \
+	rm -f $< $@; echo "patch: not proven"; exit 1
 
 # STAGE
 ECO_RUN = PNR_RESULTS=$(ECO_DIR) ECO_START=$(START_DB) ECO_PATCH=$(ECO_PATCH) PNR_SDC=$(PNR_SDC) \
@@ -93,13 +109,15 @@ frozen-except: $(ECO_DIR)/13_func_eco.odb
 
 # BAD CASES
 # A point that the new netlist lacks stops the patch, two equal netlists stop
-# the listing of points, and a resized start cell stops the exceptions.
+# the listing of points, a resized start cell stops the exceptions, and a
+# patched netlist with one correction gate of the wrong function fails the
+# proof.
 ECO_BAD_DIR := $(ECO_DIR)/bad
 eco-bad: $(ECO_PATCH)
 	rm -rf $(ECO_BAD_DIR)
 	mkdir -p $(ECO_BAD_DIR)
 	if python3 scripts/eco_diff.py patch --old $(START_SYNTH) --new $(NEW_SYNTH) $(addprefix --lib ,$(LIB_FILES)) \
-	    --points tests/cases/eco_points_unknown.txt --out $(ECO_BAD_DIR)/patch.json > $(ECO_BAD_DIR)/patch.log 2>&1; then \
+	    --start $(START_DEF) --points tests/cases/eco_points_unknown.txt --out $(ECO_BAD_DIR)/patch.json > $(ECO_BAD_DIR)/patch.log 2>&1; then \
 	  echo "eco-bad: a point that names nothing was patched"; exit 1; \
 	fi
 	grep -q 'point u_regs.no_such_register.* names nothing' $(ECO_BAD_DIR)/patch.log \
@@ -119,4 +137,12 @@ eco-bad: $(ECO_PATCH)
 	fi
 	grep -q 'a start cell was resized' $(ECO_BAD_DIR)/frozen.log \
 	    || { cat $(ECO_BAD_DIR)/frozen.log; echo "eco-bad: the exceptions stopped for another reason"; exit 1; }
-	echo "eco-bad: unknown point, equal netlists and resized start cell each stopped as expected"
+	sed -f tests/cases/eco_patched_correction_nor.sed $(ECO_DIR)/patched.v > $(ECO_BAD_DIR)/patched.v
+	if cmp -s $(ECO_DIR)/patched.v $(ECO_BAD_DIR)/patched.v; then echo "eco-bad: the patch has no correction gate to change"; exit 1; fi
+	if $(ECO_POINTS) --prove --old $(ECO_BAD_DIR)/patched.v --new $(NEW_SYNTH) --folder $(ECO_BAD_DIR)/prove \
+	    --out $(ECO_BAD_DIR)/differ.txt $(LIB_FILES) > $(ECO_BAD_DIR)/prove.log 2>&1; then \
+	  echo "eco-bad: a patch with a wrong correction gate was proven"; exit 1; \
+	fi
+	grep -q 'not proven, [0-9]* points differ' $(ECO_BAD_DIR)/prove.log && test -s $(ECO_BAD_DIR)/differ.txt \
+	    || { cat $(ECO_BAD_DIR)/prove.log; echo "eco-bad: the proof stopped for another reason"; exit 1; }
+	echo "eco-bad: unknown point, equal netlists, resized start cell and wrong correction gate each stopped as expected"

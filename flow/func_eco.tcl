@@ -26,6 +26,21 @@ set start_nets [dict create]
 foreach net [$block getNets] {
   dict set start_nets [$net getName] 1
 }
+
+# Slack of every start load before the patch, from placement estimates, to
+# weigh the new loads against below.
+estimate_parasitics -placement
+set start_slack [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne ""} {
+        dict set start_slack [$iterm getName] [get_property $pin slack_max]
+      }
+    }
+  }
+}
 global_route -start_incremental
 
 # NETS OF THE PATCH
@@ -312,48 +327,10 @@ proc inst_xy {inst} {
   return [list $x $y]
 }
 
-# ISOLATION BUFFERS
-# A start net that feeds new gates does so through a buffer of its own beside
-# its driver, so that the start path sees one pin more rather than the wires
-# to the new cones.
 set is_new [dict create]
 foreach inst $new_insts {
   dict set is_new [$inst getName] 1
 }
-set isolation_master [$db findMaster BUFx2_ASAP7_75t_R]
-set isolated {}
-foreach net [$block getNets] {
-  if {![dict exists $start_nets [$net getName]] || [$net getSigType] ni {SIGNAL}} continue
-  set new_sinks {}
-  set driver {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal] && [dict exists $is_new [[$iterm getInst] getName]]} {
-      lappend new_sinks $iterm
-    }
-  }
-  if {[llength $new_sinks] == 0} continue
-  set buffer [odb::dbInst_create $block $isolation_master "eco_isolation_[llength $isolated]"]
-  set output [odb::dbNet_create $block "eco_isolation_[llength $isolated]_net"]
-  foreach iterm $new_sinks {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  join_net [$buffer findITerm A] $net
-  [$buffer findITerm Y] connect $output
-  if {$driver ne {}} {
-    $buffer setLocation {*}[inst_xy $driver]
-  } else {
-    set box [[lindex [$net getBTerms] 0] getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-  }
-  lappend isolated $buffer
-  lappend new_insts $buffer
-  dict set is_new [$buffer getName] 1
-  lappend touched_nets [$net getName]
-}
-puts "func eco: [llength $isolated] start nets feed new gates through isolation buffers"
 
 # PLACEMENT OF THE NEW CELLS
 # Each new cell starts at the mean of the pins that it connects, start pins
@@ -363,14 +340,29 @@ set die [$block getDieArea]
 set centre [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
 set position [dict create]
 set moving {}
+# A new cell that drives a changed start register input stands beside that
+# register. The start path ends there, so the cell adds its own delay and
+# no wire to it.
+set anchored [dict create]
+foreach item [dict get $patch changed] {
+  set register [find_inst [dict get $item inst]]
+  set net [[$register findITerm [dict get $item pin]] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [dict exists $is_new [$driver getName]]} {
+      dict set anchored [$driver getName] [inst_xy $register]
+    }
+  }
+}
 foreach inst $new_insts {
-  if {$inst in $isolated} {
-    dict set position [$inst getName] [inst_xy $inst]
+  if {[dict exists $anchored [$inst getName]]} {
+    dict set position [$inst getName] [dict get $anchored [$inst getName]]
   } else {
     dict set position [$inst getName] $centre
     lappend moving $inst
   }
 }
+puts "func eco: [dict size $anchored] new cells stand beside the register inputs that they drive"
 
 proc settle {moving rounds} {
   global position is_new
@@ -516,6 +508,81 @@ lock_start
 detailed_placement
 unlock_start
 
+# ISOLATION BUFFERS
+# A start net takes the new loads on its own wire unless its start loads
+# lose more than isolation_margin ps of slack to them. Such a net feeds the
+# new cells through a buffer of its own beside its driver, so that its start
+# paths see one pin more rather than the wires to the new cones, and repair
+# can size and buffer the new side, which the held start net cannot be.
+# Both slacks come from placement estimates.
+set isolation_margin 2.0
+estimate_parasitics -placement
+set isolation_master [$db findMaster BUFx2_ASAP7_75t_R]
+set isolated {}
+set fed_nets 0
+set report [open $reports_dir/13_isolation.rpt w]
+puts $report [format "%-50s %6s %10s %10s %s" "start net" "loads" "before" "after" "buffer"]
+foreach net [$block getNets] {
+  if {![dict exists $start_nets [$net getName]] || [$net getSigType] ni {SIGNAL}} continue
+  set new_sinks {}
+  set driver {}
+  set loss 0.0
+  set worst_before {}
+  set worst_after {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && [dict exists $is_new [[$iterm getInst] getName]]} {
+      lappend new_sinks $iterm
+    }
+  }
+  if {[llength $new_sinks] == 0} continue
+  incr fed_nets
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![dict exists $start_slack [$iterm getName]]} continue
+    set before [dict get $start_slack [$iterm getName]]
+    set after [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$worst_after eq {} || $after < $worst_after} {
+      set worst_before $before
+      set worst_after $after
+    }
+    if {$before - $after > $loss} {
+      set loss [expr {$before - $after}]
+    }
+  }
+  set buffered [expr {$loss > $isolation_margin}]
+  puts $report [format "%-50s %6d %10s %10s %s" [$net getName] [llength $new_sinks] \
+      [expr {$worst_before eq {} ? "-" : [format %.1f $worst_before]}] \
+      [expr {$worst_after eq {} ? "-" : [format %.1f $worst_after]}] [expr {$buffered ? "yes" : "no"}]]
+  if {!$buffered} continue
+  set buffer [odb::dbInst_create $block $isolation_master "eco_isolation_[llength $isolated]"]
+  set output [odb::dbNet_create $block "eco_isolation_[llength $isolated]_net"]
+  foreach iterm $new_sinks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  join_net [$buffer findITerm A] $net
+  [$buffer findITerm Y] connect $output
+  if {$driver ne {}} {
+    $buffer setLocation {*}[inst_xy $driver]
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+  }
+  $buffer setPlacementStatus PLACED
+  lappend isolated $buffer
+  lappend new_insts $buffer
+  dict set is_new [$buffer getName] 1
+  lappend touched_nets [$net getName]
+}
+close $report
+puts "func eco: $fed_nets start nets feed new cells, [llength $isolated] of them through isolation buffers"
+if {[llength $isolated] > 0} {
+  lock_start
+  detailed_placement
+  unlock_start
+}
+
 # CLOCK AND SCAN ENABLE
 # The register joins its sibling's leaf and takes its scan enable.
 proc distance {a b} {
@@ -565,6 +632,9 @@ proc scan_source {iterm} {
       error "func eco: scan net [$net getName] has no driver"
     }
     set inst [$driver getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      return [list tie [$inst getName] $net]
+    }
     if {![regexp {^(BUFx|HB[0-9]|INVx|CKINV)} [[$inst getMaster] getName]]} {
       return [list inst [$inst getName] $net]
     }
@@ -573,15 +643,21 @@ proc scan_source {iterm} {
   error "func eco: scan path to [[$iterm getInst] getName] does not end"
 }
 
+# A scan flop whose scan input is tied is a spare and in no chain.
 proc scan_chains {} {
-  global block scan_chains
+  global block scan_chains scan_spares
   set next [dict create]
+  set scan_spares 0
   foreach inst [$block getInsts] {
     set pin [expr {[string match scan_lockup_* [$inst getName]] ? "D" : "SI"}]
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     if {$pin eq "D" || [string match SDFH* [[$inst getMaster] getName]]} {
       lassign [scan_source $iterm] kind from
+      if {$kind eq "tie"} {
+        incr scan_spares
+        continue
+      }
       dict set next $kind:$from [$inst getName]
     }
   }
@@ -598,7 +674,8 @@ proc scan_chains {} {
     lappend chains $chain
     incr chained [llength $chain]
   }
-  # Every scan flop and lockup must sit in a chain, or the trace went wrong.
+  # Every scan flop and lockup but the spares must sit in a chain, or the
+  # trace went wrong.
   if {$chained != [dict size $next]} {
     error "func eco: $chained of [dict size $next] scan elements traced into chains"
   }
@@ -725,6 +802,294 @@ foreach line $scan_joins {
   puts $report "  $line"
 }
 close $report
+
+# SPARE CELLS
+# Spare gates stand in clusters spread over the rows, and spare scan flops
+# beside the free-running leaves of each clock tree, so that a later fix can
+# be made in metal alone. Every input, a flop's clock included, is tied low
+# by the tie cell of its cluster or flop, and the outputs stay open. The
+# spares join no scan chain, and dont_touch keeps repair off them.
+set spare_vt R
+set spare_cluster_gates {
+  inverter_0 INVx2   inverter_1 INVx2   buffer BUFx2
+  nand_0 NAND2x1     nand_1 NAND2x1     nor_0 NOR2x1     nor_1 NOR2x1
+  aoi AOI22x1        oai OAI22x1
+  mux_andor AO22x1   mux_select INVx1
+  delay HB1xp67
+}
+set spare_cluster_area 900.0   ;# um2 of rows for each cluster
+set spare_leaves_per_flop 8    ;# free-running leaves of a tree for each spare flop
+set spare_flops_minimum 4      ;# spare flops of every tree at least
+set spare_insts {}
+set spare_leaf [dict create]
+
+# Picks count of the points, spread evenly over them: farthest points first,
+# then ten rounds that move each pick to the mean of the points nearest to
+# it, kept on the nearest point.
+proc nearest_index {picks x y} {
+  set best 0
+  set best_span {}
+  set index 0
+  foreach pick $picks {
+    lassign $pick pick_x pick_y
+    set span [expr {abs($x - $pick_x) + abs($y - $pick_y)}]
+    if {$best_span eq {} || $span < $best_span} {
+      set best $index
+      set best_span $span
+    }
+    incr index
+  }
+  return $best
+}
+
+proc spread {points count} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set mean [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  set picks [list [lindex $points [nearest_index $points {*}$mean]]]
+  set spans [lmap point $points {expr {1e18}}]
+  while {[llength $picks] < $count} {
+    lassign [lindex $picks end] pick_x pick_y
+    set far 0
+    set index 0
+    foreach point $points span $spans {
+      lassign $point x y
+      set span [expr {min($span, abs($x - $pick_x) + abs($y - $pick_y))}]
+      lset spans $index $span
+      if {$span > [lindex $spans $far]} {
+        set far $index
+      }
+      incr index
+    }
+    lappend picks [lindex $points $far]
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set sums [lrepeat $count {0.0 0.0 0}]
+    foreach point $points {
+      lassign $point x y
+      set index [nearest_index $picks $x $y]
+      lassign [lindex $sums $index] group_x group_y group_count
+      lset sums $index [list [expr {$group_x + $x}] [expr {$group_y + $y}] [incr group_count]]
+    }
+    set moved {}
+    foreach pick $picks sum $sums {
+      lassign $sum group_x group_y group_count
+      if {$group_count == 0} {
+        lappend moved $pick
+      } else {
+        lappend moved [lindex $points [nearest_index $points [expr {$group_x / $group_count}] [expr {$group_y / $group_count}]]]
+      }
+    }
+    set picks $moved
+  }
+  return $picks
+}
+
+proc spare_tie {name x y} {
+  global block db spare_vt spare_insts
+  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$spare_vt] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$tie findITerm L] connect $net
+  $net setDoNotTouch 1
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  $tie setDoNotTouch 1
+  lappend spare_insts $tie
+  return $net
+}
+
+proc spare_cell {name master_name x y tie_net} {
+  global block db spare_vt spare_insts
+  set inst [odb::dbInst_create $block [$db findMaster ${master_name}_ASAP7_75t_$spare_vt] $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      join_net $iterm $tie_net
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  lappend spare_insts $inst
+  return $inst
+}
+
+# Gate clusters
+set row_points {}
+set row_area 0.0
+set core [$block getCoreArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  if {(([$box yMin] - [$core yMin]) / [$box dy]) % 8 != 0} continue
+  set step [expr {8 * [$box dy]}]
+  for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+    lappend row_points [list $x [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set cluster_count [expr {max(1, round($row_area / $spare_cluster_area))}]
+set clusters [spread $row_points $cluster_count]
+set index 0
+foreach point $clusters {
+  lassign $point x y
+  set tie_net [spare_tie spare_cluster_${index}_tie $x $y]
+  foreach {kind master_name} $spare_cluster_gates {
+    spare_cell spare_cluster_${index}_$kind $master_name $x $y $tie_net
+  }
+  incr index
+}
+
+# Flops by clock tree
+# A free-running leaf passes no clock gate on its way up to the root. Its
+# tree is the clock that reaches its flops in func. Each spare flop is put
+# beside the flop nearest the centre of its leaf.
+proc leaf_gated {net} {
+  global clock_pass_pattern
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp $clock_pass_pattern [[$driver getMaster] getName]]} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set clock_in [$driver findITerm CLK]
+    if {$clock_in eq "NULL"} {
+      set clock_in [$driver findITerm A]
+    }
+    set net [$clock_in getNet]
+  }
+  error "func eco: clock path of [$net getName] does not end"
+}
+
+set leaf_flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL"} {
+    dict lappend leaf_flops [$clock_net getName] $inst
+  }
+}
+set tree_leaves [dict create]
+dict for {leaf_name flops} $leaf_flops {
+  if {[leaf_gated [$block findNet $leaf_name]]} continue
+  set clocks [lsort -unique [lmap clock [get_property [get_pins [[lindex $flops 0] getName]/CLK] clocks] {get_name $clock}]]
+  if {[llength $clocks] != 1} {
+    error "func eco: leaf $leaf_name carries clocks {$clocks} in func"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [inst_xy $flop] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  dict lappend tree_leaves $clocks [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}] $leaf_name]
+}
+
+set flop_counts [dict create]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  if {![dict exists $tree_leaves $clock]} {
+    error "func eco: $clock has no free-running leaf for a spare flop"
+  }
+  set leaves [dict get $tree_leaves $clock]
+  set count [expr {max($spare_flops_minimum, int(ceil(double([llength $leaves]) / $spare_leaves_per_flop)))}]
+  dict set flop_counts $clock $count
+  # A tree with fewer leaves than flops gets a second flop at a leaf.
+  set picks [spread $leaves [expr {min($count, [llength $leaves])}]]
+  while {[llength $picks] < $count} {
+    lappend picks [lindex $picks [expr {[llength $picks] % [llength $leaves]}]]
+  }
+  set index 0
+  foreach leaf $picks {
+    lassign $leaf centre_x centre_y leaf_name
+    set beside [lindex [dict get $leaf_flops $leaf_name] 0]
+    foreach flop [dict get $leaf_flops $leaf_name] {
+      lassign [inst_xy $flop] x y
+      lassign [inst_xy $beside] beside_x beside_y
+      if {abs($x - $centre_x) + abs($y - $centre_y) < abs($beside_x - $centre_x) + abs($beside_y - $centre_y)} {
+        set beside $flop
+      }
+    }
+    lassign [inst_xy $beside] x y
+    set name spare_${clock}_$index
+    set tie_net [spare_tie ${name}_tie $x $y]
+    spare_cell $name SDFHx1 $x $y $tie_net
+    if {[llength [$tie_net getITerms]] != 5} {
+      error "func eco: $name has [expr {[llength [$tie_net getITerms]] - 1}] tied inputs, not 4"
+    }
+    dict set spare_leaf $name [list $clock $leaf_name]
+    incr index
+  }
+}
+
+# Every other cell is locked while the placer puts the spares on free sites,
+# so no cell of the start or of the patch moves. The spares stay locked, and
+# later legalization goes round them.
+set is_spare [dict create]
+foreach inst $spare_insts {
+  dict set is_spare [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_spare [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $spare_insts {
+  $inst setPlacementStatus LOCKED
+}
+
+# The trace must find the joined chains unchanged, with every spare flop
+# outside them.
+set flop_count [tcl::mathop::+ {*}[dict values $flop_counts]]
+if {[scan_chains] ne $chains || $scan_spares != $flop_count} {
+  error "func eco: the scan trace lost the chains or took $scan_spares spare flops for $flop_count"
+}
+
+set report [open $reports_dir/13_spares.rpt w]
+puts $report "spare gate clusters (cluster, tie cell x and y in um)"
+for {set index 0} {$index < $cluster_count} {incr index} {
+  lassign [inst_xy [$block findInst spare_cluster_${index}_tie]] x y
+  puts $report [format "  %3d %8.2f %8.2f" $index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts $report "\nspare flops by clock (clock, free-running leaves, flops)"
+dict for {clock count} $flop_counts {
+  puts $report [format "  %-12s %4d %4d" $clock [llength [dict get $tree_leaves $clock]] $count]
+}
+puts $report "\nspare flops (flop, clock, free-running leaf, um to its nearest flop)"
+dict for {name item} $spare_leaf {
+  lassign $item clock leaf_name
+  set flop [$block findInst $name]
+  set span {}
+  foreach iterm [[$block findNet $leaf_name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set to_sink [distance $flop [$iterm getInst]]
+      if {$span eq {} || $to_sink < $span} {
+        set span $to_sink
+      }
+    }
+  }
+  puts $report [format "  %-24s %-12s %-40s %6.1f" $name $clock $leaf_name [expr {double($span) / $dbu}]]
+}
+close $report
+puts "func eco: [expr {$cluster_count * [llength $spare_cluster_gates] / 2}] spare gates in $cluster_count clusters,\
+  $flop_count spare flops ([join [lmap {clock count} $flop_counts {string cat "$clock $count"}] {, }]),\
+  [expr {$cluster_count + $flop_count}] tie cells"
 
 # ROUTES OF THE CHANGED NETS
 proc destroy_wires {nets} {

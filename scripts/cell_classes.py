@@ -74,6 +74,7 @@ def classify(lines, synthesized, added_registers=frozenset()):
     cells = {}
     trees = {}
     holds = {}
+    spares = set()
     done = False
     for line in lines:
         if line.startswith("cell: "):
@@ -95,6 +96,11 @@ def classify(lines, synthesized, added_registers=frozenset()):
                 holds[name] = (hold_class(start, start_domain, end, end_domain), scene, float(slack))
             else:
                 raise ValueError(f"unparsed line: {line}")
+        elif line.startswith("spare: "):
+            fields = line.split()
+            if len(fields) != 2:
+                raise ValueError(f"unparsed line: {line}")
+            spares.add(plain(fields[1]))
         elif line.startswith("cell classes: done"):
             done = True
     if not done or not cells:
@@ -117,6 +123,14 @@ def classify(lines, synthesized, added_registers=frozenset()):
         if name in added_registers:
             counts["functional ECO: added registers"] += 1
             continue
+        if name in spares:
+            if master.startswith("TIE"):
+                counts["spare cells: tie cells"] += 1
+            elif master.startswith("SDF"):
+                counts["spare cells: scan flops"] += 1
+            else:
+                counts["spare cells: gates"] += 1
+            continue
         if name in holds:
             label, scene, slack = holds[name]
             counts[label] += 1
@@ -137,6 +151,9 @@ def classify(lines, synthesized, added_registers=frozenset()):
     missing = [name for name in holds if name not in cells]
     if missing:
         raise ValueError(f"hold buffers not among the cells: {missing[:5]}")
+    missing = sorted(spares - set(cells))
+    if missing:
+        raise ValueError(f"spare cells not among the cells: {missing[:5]}")
     counts["synthesized, removed by repair"] = len(synthesized - set(cells))
     return counts, scenes, worst
 

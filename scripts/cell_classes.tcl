@@ -3,6 +3,7 @@
 #   cell: NAME MASTER
 #   tree: PORT NAME          buffer or inverter on the tree of a test port
 #   hold: NAME SCENE SLACK START START_DOMAIN END END_DOMAIN
+#   spare: NAME              spare cell, or a tie cell that feeds spares alone
 # A hold line gives the worst hold path through the buffer's input at FF in
 # either mode; "none" stands where no timed path passes the buffer.
 # CELL_CLASSES_DB names the database; CELL_CLASSES_SPEF an extraction of it,
@@ -48,6 +49,68 @@ foreach port {scan_en test_mode} {
         }
       }
     }
+  }
+}
+
+# SPARE CELLS
+# A spare has every input on a tie cell's net and drives nothing.
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string match TIE* [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+
+proc loaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spares [dict create]
+foreach inst [$block getInsts] {
+  set inputs 0
+  set spare 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      incr inputs
+      if {$net eq "NULL" || ![tied $net]} {
+        set spare 0
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [loaded $net]} {
+      set spare 0
+    }
+  }
+  if {$spare && $inputs > 0} {
+    dict set spares [$inst getName] 1
+    puts "spare: [$inst getName]"
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set loads 0
+  set spare_loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      incr loads
+      if {[dict exists $spares [[$load getInst] getName]]} {
+        incr spare_loads
+      }
+    }
+  }
+  if {$loads > 0 && $loads == $spare_loads} {
+    puts "spare: [$inst getName]"
   }
 }
 

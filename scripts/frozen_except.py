@@ -14,7 +14,8 @@ HEADER = """\
 REASON = (
     "functional ECO of release 1.1: the start gates listed were left without a load once "
     "the changed registers took the new cones, and the added registers join the clock tree "
-    "at existing leaves"
+    "at existing leaves; the spare flops are listed because the check takes every cell with a clock pin as a "
+    "tree sink, although their clock pins are tied low"
 )
 
 
@@ -37,6 +38,7 @@ def main():
 
     removed = []
     added = []
+    spares = []
     for line in args.changes.read_text().splitlines():
         fields = line.split()
         if not fields:
@@ -45,6 +47,8 @@ def main():
             removed.append(fields[1])
         elif fields[0] == "added" and len(fields) == 3:
             added.append(fields[1])
+            if fields[1].startswith("spare_") and fields[2].startswith("SDFH"):
+                spares.append(fields[1])
         elif fields[0] == "resized":
             sys.exit(f"frozen_except: a start cell was resized: {line}")
         else:
@@ -57,17 +61,18 @@ def main():
     registers = [by_plain[item["name"]] for item in patch["registers_added"]]
     if not removed and not registers:
         sys.exit("frozen_except: the change list holds no change")
-    for name in removed + registers:
+    for name in removed + registers + spares:
         if "'" in name:
             sys.exit(f"frozen_except: no TOML string for {name}")
 
     text = HEADER + "[frozen]\n"
     text += f'start = "{args.start}"\n'
     text += 'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n'
-    text += f"except = {quoted(sorted(removed) + sorted(registers))}\n"
+    text += f"except = {quoted(sorted(removed) + sorted(registers) + sorted(spares))}\n"
     text += f'reason = "{REASON}"\n'
     args.out.write_text(text)
-    print(f"frozen_except: {len(removed)} removed start cells and {len(registers)} added tree sinks")
+    print(f"frozen_except: {len(removed)} removed start cells, {len(registers)} added tree sinks "
+          f"and {len(spares)} spare flops")
 
 
 if __name__ == "__main__":

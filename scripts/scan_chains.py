@@ -123,6 +123,18 @@ def trace(index, instances, driven):
     return flops, (len(flops) + inverters) % 2, lockups
 
 
+def spare_flops(instances, driven):
+    """Scan flops whose scan input a tie cell drives directly. They are spares and in no chain."""
+    spares = set()
+    for name, (cell, pins) in instances.items():
+        if not cell_type(cell).startswith("SDFH"):
+            continue
+        source = driven.get(pins.get("SI"))
+        if source and source[0] is not None and cell_type(instances[source[0]][0]).startswith("TIE"):
+            spares.add(name)
+    return spares
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -136,18 +148,25 @@ def main():
         instances, aliases = read_netlist(arguments.netlist)
         driven = drivers(instances, aliases, output_pins(arguments.cells))
         chains = [trace(index, instances, driven) for index in range(arguments.chains)]
+        spares = spare_flops(instances, driven)
     except (OSError, NetlistError) as error:
         print(f"scan chains: {error}", file=sys.stderr)
         return 1
 
-    scan_flops = sum(1 for cell, _ in instances.values() if cell_type(cell).startswith("SDFH"))
+    scan_flops = [name for name, (cell, _) in instances.items() if cell_type(cell).startswith("SDFH")]
     chained = [name for flops, _, _ in chains for name in flops]
     print("chain  length  parity  lockups  first")
     for index, (flops, parity, lockups) in enumerate(chains):
         print(f"{index:5d}  {len(flops):6d}  {parity:6d}  {len(lockups):7d}  {flops[0] if flops else '-'}")
-    print(f"{len(chained)} of {scan_flops} scan flops in {len(chains)} chains")
+    print(f"{len(chained)} of {len(scan_flops)} scan flops in {len(chains)} chains, "
+          f"{len(spares)} spares with a tied scan input")
     if len(set(chained)) != len(chained):
         print("scan chains: a flop sits in two chains", file=sys.stderr)
+        return 1
+    lost = sorted(set(scan_flops) - set(chained) - spares)
+    if lost:
+        print(f"scan chains: {len(lost)} scan flops are in no chain and not spares, first {lost[0]}",
+              file=sys.stderr)
         return 1
 
     if arguments.out:

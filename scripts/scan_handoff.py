@@ -61,6 +61,7 @@ def main():
             trees = Counter(tree(instances, driven, instances[flop][1].get("CLK")) for flop in flops)
             order = [name for name in ("core", "half", "quarter", "mgmt") if name in trees]
             rows.append((index, len(flops), parity, "+".join(order), lockups, trees))
+        spares = scan_chains.spare_flops(instances, driven)
     except (OSError, scan_chains.NetlistError) as error:
         print(f"scan handoff: {error}", file=sys.stderr)
         return 1
@@ -86,6 +87,7 @@ def main():
             counts = ", ".join(f"{trees[name]} on {name}" for name in names.split("+"))
             lines.append(f"Chain {index} has flops on several trees ({counts}).")
     lines.append(f"{sum(row[1] for row in rows)} scan flops in {len(rows)} chains.")
+    lines.append(f"{len(spares)} spare scan flops, whose scan input is tied low, are in no chain.")
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 0
