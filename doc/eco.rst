@@ -345,15 +345,57 @@ and tie cells in classes of their own. It finds a spare as a cell whose
 every input is on a tie cell's net and whose outputs drive nothing, and a
 spare tie cell as one that feeds spares alone.
 
+Budgets
+-------
+
+The ECO's configuration holds its own targets as goals on sign-off's
+frozen figures: no start cell moved (``cells_moved`` 0) or resized
+(``cells_resized`` 0), and the two budgets below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells at most
+     - Reason
+   * - Patch
+     - 662
+     - 570 gates and 92 registers, fixed by the proven patch
+   * - Isolation buffers
+     - 520
+     - one per start net that the patch reads, the most the rule can add
+   * - Repair and hold buffers
+     - 300
+     - new cells and sizes on the new side; release 1.1 added 48, the
+       first stage run with reuse 128
+   * - Spare cells
+     - 316
+     - 288 gates and 28 scan flops
+   * - Tie cells of the spares
+     - 52
+     - one a cluster and one a spare flop
+   * - ``cells_added``
+     - 1,850
+     -
+
+``nets_rerouted`` counts every net whose wires differ from the start's, so
+it holds the nets that the stage opens (those of new cells and of changed
+pins, 701 in the stage's own count) and the neighbours that the router moves
+to make room for them. The router moved 3.6 nets for each opened net in
+release 1.1 (6,948 for 1,935) and 3.3 with reuse (2,312 for 701). We allow
+4 for each of up to 750 opened nets, 3,000 in all.
+
 What it cost
 ------------
 
-The figures of release 1.1 are in ``runs/009_func_eco.rst``. Most of the
-added cells are copies of the register read multiplexer, the translation
-unit's ``tr_host`` select and the host write unit's fault and retirement
-paths, plus one isolation buffer per start net that they read. A change
-that only rewires spare cells, or one planned with spares from the first
-layout, would keep every base layer and change metal alone.
+The figures of release 1.1 are in ``runs/009_func_eco.rst`` and those of
+release 1.2 in ``runs/012_eco_patch.rst``. In release 1.1 most added cells
+were copies of the register read multiplexer, the translation unit's
+``tr_host`` select and the host write unit's fault and retirement paths,
+plus one isolation buffer per start net that they read. With reuse and
+corrections the patch keeps 570 of those 2,019 gates, and 412 of the 520
+start nets that it reads take an isolation buffer. A later change can be
+made in metal on the spares (above).
 
 Pitfalls met
 ------------

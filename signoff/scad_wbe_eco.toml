@@ -165,8 +165,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 4500
+max = 1850
 
 [[goal]]
 figure = "nets_rerouted"
-max = 8000
+max = 3000
