@@ -19,6 +19,7 @@ NAME_CLASSES = [
     ("setup and slew repair", re.compile(r"^(rebuffer|split|wire|load_slew|max_cap|max_length|fanout)\d+$")),
     ("logic rebuilt by repair", re.compile(r"^remap\d+$")),
     ("functional ECO: gates copied from the new netlist", re.compile(r"^eco_\d+$")),
+    ("functional ECO: corrections and inverters", re.compile(r"^eco_fix\d+$")),
     ("functional ECO: isolation buffers", re.compile(r"^eco_isolation_\d+$")),
     ("functional ECO: tie cells", re.compile(r"^eco_tie_\d+$")),
 ]

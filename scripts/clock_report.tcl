@@ -97,6 +97,8 @@ proc net_domain {net} {
     set inst [$iterm getInst]
     if {[dict exists $tree_roots [$inst getName]]} {
       set domain [dict get $tree_roots [$inst getName]]
+    } elseif {[string match TIE* [[$inst getMaster] getName]]} {
+      set domain tied
     } else {
       set master [[$inst getMaster] getName]
       foreach {pattern input} {BUF* A HB* A INV* A CKINV* A ICG* CLK} {
@@ -116,12 +118,19 @@ proc net_domain {net} {
 # sinks of the tree and are left out, as sign-off's port budget does.
 set registers {}
 set unparsed 0
+set tied 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set inst [$block findInst [get_full_name $cell]]
   if {[[$inst getMaster] isBlock] || [string match u_clocking.u_divider.* [$inst getName]]} continue
   set name [get_full_name $pin]
   set domain [net_domain [[$inst findITerm [string range $name [string last / $name]+1 end]] getNet]]
+  # Spare flops have their clock pins tied until a metal change joins them
+  # to a leaf.
+  if {$domain eq "tied"} {
+    incr tied
+    continue
+  }
   if {$domain eq "unknown"} {
     puts "clock report: no tree root found behind $name"
     incr unparsed
@@ -140,6 +149,7 @@ if {$unparsed > 0} {
   puts "clock report: $unparsed register clock pins without a readable arrival"
   incr failures
 }
+info_line "registers with a tied clock" $tied
 
 # INSERTION DELAY AND SKEW IN EACH DOMAIN
 foreach domain {core half quarter mgmt} {
