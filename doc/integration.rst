@@ -9,6 +9,26 @@ the release run 008 of commit 5efd829 rebuilt identically. Each figure
 names its run and report. Port behaviour and registers are
 specified in ``doc/interface.rst``.
 
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function, ports, registers, pins and
+outline. It redoes the ECO on release 1.0's routed database with a smaller
+patch (``doc/eco.rst``) and adds spare cells for a later change in metal
+alone. Integration must reload the Liberty models, the netlists, the SPEF,
+the GDS, the scan description and the clock report. The LEF abstract, the
+SDCs, the port budgets and the pin map are unchanged.
+
+The spares are 288 gates in 24 clusters spread over the rows (inverters,
+buffers, NAND2, NOR2, AOI22, OAI22, AO22 with an inverter as a
+multiplexer, and a hold delay cell) and 28 scan flops beside leaves of the
+four clock trees (14 core, 6 half, 4 quarter, 4 management), with every
+input tied low and every output open. ``scad_wbe_spares.rpt`` of the hand-off
+lists the clusters with their places, and each spare flop with the leaf net
+that a metal change joins its clock to. The spare flops are in no scan
+chain. A change in metal disconnects a spare's tie and connects its pins,
+and must keep the straps and the pins as they are.
+
 Release 1.1
 -----------
 

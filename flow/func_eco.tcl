@@ -514,7 +514,8 @@ unlock_start
 # new cells through a buffer of its own beside its driver, so that its start
 # paths see one pin more rather than the wires to the new cones, and repair
 # can size and buffer the new side, which the held start net cannot be.
-# Both slacks come from placement estimates.
+# Both slacks come from placement estimates. A net driven by an input port
+# is always buffered, at the pin.
 set isolation_margin 2.0
 estimate_parasitics -placement
 set isolation_master [$db findMaster BUFx2_ASAP7_75t_R]
@@ -550,7 +551,8 @@ foreach net [$block getNets] {
       set loss [expr {$before - $after}]
     }
   }
-  set buffered [expr {$loss > $isolation_margin}]
+  # An input port that only new cells read has no port buffer in the start.
+  set buffered [expr {$loss > $isolation_margin || $driver eq {}}]
   puts $report [format "%-50s %6d %10s %10s %s" [$net getName] [llength $new_sinks] \
       [expr {$worst_before eq {} ? "-" : [format %.1f $worst_before]}] \
       [expr {$worst_after eq {} ? "-" : [format %.1f $worst_after]}] [expr {$buffered ? "yes" : "no"}]]

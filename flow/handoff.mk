@@ -7,7 +7,7 @@ HANDOFF_DB := $(FINAL_DB)
 HANDOFF_SPEF := $(FINAL_DIR)/$(FINAL_NAME).spef
 HANDOFF_MODELS := func_ss func_tt func_ff shift_ss shift_ff
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/scad_wbe,.gds .lef .v _pg.v _ss.spef _ff.spef \
-    _func.sdc _shift.sdc _scan.txt _clock_report.rpt $(HANDOFF_MODELS:%=_%.lib))
+    _func.sdc _shift.sdc _scan.txt _clock_report.rpt _spares.rpt $(HANDOFF_MODELS:%=_%.lib))
 HANDOFF_RUN = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 HANDOFF_BAD := tests/cases/export_sdc_unresolved.sdc
 mode_sdc = $(if $(filter func,$(1)),$(PNR_SDC),$(SHIFT_SDC))
@@ -33,6 +33,11 @@ $(HANDOFF_DIR)/scad_wbe_clock_report.rpt: $(HANDOFF_DB)
 	mkdir -p $(dir $@)
 	test -s $(FINAL_DIR)/reports/clock_report.rpt || $(MAKE) clock-report
 	cp $(FINAL_DIR)/reports/clock_report.rpt $@
+
+# The spare cells and the leaf that each spare flop's clock would join.
+$(HANDOFF_DIR)/scad_wbe_spares.rpt: $(HANDOFF_DB)
+	mkdir -p $(dir $@)
+	cp $(FINAL_DIR)/reports/13_spares.rpt $@
 
 $(HANDOFF_DIR)/scad_wbe_scan.txt: $(HANDOFF_DIR)/scad_wbe.v scripts/scan_handoff.py scripts/scan_chains.py
 	python3 scripts/scan_handoff.py $< --chains $(SCAN_CHAINS) --out $@ > /dev/null
