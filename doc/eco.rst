@@ -218,8 +218,8 @@ swap a threshold.
      - 1
      - 24 + 28
 
-The 316 spare gates and flops are 0.51% of the 62,471 placed cells, and the
-52 tie cells bring the total to 368.
+The 316 spare gates and flops are 0.53% of the 59,896 placed cells of run
+012, and the 52 tie cells bring the total to 368.
 
 - The kit has no multiplexer cell. ``AO22x1`` computes
   ``A1 & A2 | B1 & B2``, so with data 0 on ``A1``, data 1 on ``B1``, the

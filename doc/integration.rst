@@ -3,7 +3,9 @@ Scad-WBE integration notes
 
 ``scad_wbe`` is a flat hard block in ASAP7 holding twelve SRAM macros. Chip
 integration can place, time, feed and test it from these notes. Figures
-that release 1.1 changed come from run 009 (commit 7c0afda, SIGNOFF PASS).
+that release 1.2 changed come from run 012 (sign-off of the ECO
+configuration, commit 236bc7c, which failed only the port buffer that
+commit 4e7bdd4 added).
 The others come from run 007 (release 1.0, commit 0869c42), whose database
 the release run 008 of commit 5efd829 rebuilt identically. Each figure
 names its run and report. Port behaviour and registers are
@@ -131,40 +133,41 @@ registers must see each clock when ours do. The specification caps
 insertion from the ``core_clk`` port at 350 ps (core) and 420 ps (divided)
 at SS.
 
-.. table:: Insertion delay, max / mean of late arrival, ps (clock report, run 009)
+.. table:: Insertion delay, max / mean of late arrival, ps (clock report, run 012)
 
    ==========  =============  =============  =============  =============
    Tree        func SS        func FF        shift SS       shift FF
    ==========  =============  =============  =============  =============
-   core        346.7 / 330.8  220.3 / 208.4  346.7 / 330.8  220.3 / 208.4
-   half        362.9 / 354.0  221.3 / 216.4  350.2 / 341.4  217.5 / 212.6
-   quarter     359.2 / 356.7  230.1 / 220.8  337.7 / 335.2  220.2 / 210.9
-   management  \- / 107.0     \- / 67.9      \- / 349.1     \- / 213.5
+   core        346.1 / 330.6  220.0 / 208.2  346.1 / 330.6  220.0 / 208.2
+   half        362.6 / 353.7  221.2 / 216.2  350.4 / 341.6  217.6 / 212.6
+   quarter     358.3 / 356.3  228.5 / 220.5  336.8 / 334.8  218.6 / 210.5
+   management  \- / 107.2     \- / 68.0      \- / 349.4     \- / 213.6
    ==========  =============  =============  =============  =============
 
 The management tree is measured from ``mgmt_clk`` in func and from
-``core_clk`` in shift. Skew is at most 28.1 ps within a tree and 34.7 ps on
+``core_clk`` in shift. Skew is at most 27.1 ps within a tree and 33.9 ps on
 the worst core-to-divided pair (func SS), against 80 ps. Release 1.0 had
-345.6 ps of core insertion and 34.4 ps on that pair.
+345.6 ps of core insertion and 34.4 ps on that pair, release 1.1 346.7 and
+34.7 ps.
 
 Port delays count from the mean arrival at the registers of their clock,
 midway between early and late. This is the arrival a neighbour has to match.
 
-.. table:: Mean clock arrival at the registers, ps (sign-off report, run 009)
+.. table:: Mean clock arrival at the registers, ps (sign-off report, run 012)
 
    ======================  =====  =====  =====  ======================
    Clock                   SS     TT     FF     Farthest port register
    ======================  =====  =====  =====  ======================
-   ``core_clk``            307.6  234.0  195.5  11.3 (SS)
-   ``half_clk``            326.2  244.4  200.9  7.9 (SS)
-   ``quarter_clk``         330.9  249.7  206.5  10.1 (FF)
-   ``mgmt_clk``            98.4   75.0   62.8   0.6 (SS)
-   ``core_clk`` in shift   309.2  234.9  196.0  17.8 (SS)
+   ``core_clk``            306.8  233.5  195.1  11.4 (SS)
+   ``half_clk``            325.5  243.9  200.6  7.8 (SS)
+   ``quarter_clk``         329.6  248.6  205.6  8.8 (FF)
+   ``mgmt_clk``            98.5   75.1   62.9   0.6 (SS)
+   ``core_clk`` in shift   308.4  234.4  195.7  18.3 (SS)
    ======================  =====  =====  =====  ======================
 
 Release 1.0 had 305.3, 324.9, 329.0, 98.1 and 307.1 ps at SS, so a
-neighbour balanced to release 1.0 sees release 1.1's port registers 0.3 to
-2.3 ps later.
+neighbour balanced to release 1.0 sees release 1.2's port registers 0.4 to
+1.5 ps later.
 
 In shift mode (``test_mode`` = 1) both bypass muxes pass ``core_clk`` to the
 half and quarter trees through a buffer that stands in for the divider, and
@@ -250,12 +253,14 @@ Scan
 ----
 
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 14,482
-scan flops, as traced by ``scripts/scan_chains.py`` in run 009. Synchronizer
-and divider flops are not scanned. No chain leaves its clock family, and the
-two ``DLLx1`` lockup latches sit where chain 15 changes tree. Release 1.1
-added 92 flops to 14 chains, each after a flop of its own tree, and removed
-one, so the lengths and parities differ from release 1.0's (955 flops and
-parity 1 on every chain but chain 4).
+scan flops, as traced by ``scripts/scan_chains.py`` on the final netlist.
+Synchronizer and divider flops are not scanned, and the 28 spare scan
+flops, whose scan inputs are tied, are in no chain. No chain leaves its
+clock family, and the two ``DLLx1`` lockup latches sit where chain 15
+changes tree. The ECO added 92 flops to 14 chains, each after a flop of
+its own tree, and removed one, so the lengths and parities differ from
+release 1.0's (955 flops and parity 1 on every chain but chain 4).
+Release 1.2's chains differ from release 1.1's in chains 2, 7 and 9.
 
 ================  ======================  ==========  ======  =======
 Chains            Tree                    Flops each  Parity  Lockups
@@ -263,9 +268,9 @@ Chains            Tree                    Flops each  Parity  Lockups
 0, 10, 11, 12,    core                    955         1       0
 14
 1                 core                    961         1       0
-2                 core                    960         0       0
-3, 5, 6, 7        core                    964         0       0
-9                 core                    962         0       0
+2                 core                    959         1       0
+3, 5, 6, 9        core                    964         0       0
+7                 core                    963         1       0
 8, 13             half                    971         1       0
 15                core, half, quarter     960         0       2
 4                 ``mgmt_clk``            66          0       0
@@ -276,17 +281,17 @@ at 100 MHz. Each scan flop is an ``SDFH`` cell whose ``QN`` feeds the next
 ``SI``, so every flop inverts. A bit driven on ``scan_in[i]`` appears on
 ``scan_out[i]`` after as many rising edges as the chain has flops, inverted
 where the parity is 1. The lockup latches add no cycle. The scan shift
-simulation of the final netlist (run 009) passed 64 bits through every
+simulation of the final netlist (run 012) passed 64 bits through every
 chain, with the three resets held low and ``mgmt_clk`` stopped.
 
 Power and supply
 ----------------
 
 ==========================================  ================
-Figure (sign-off report, run 009)           Value
+Figure (sign-off report, run 012)           Value
 ==========================================  ================
-Total, workload run, func, SS               71.25 mW
-Standard cells (clock, sequential, logic)   13.17 mW
+Total, workload run, func, SS               71.19 mW
+Standard cells (clock, sequential, logic)   13.11 mW
 Macros                                      58.08 mW
 Leakage, included above                     2.09 mW
 Static IR drop, VDD                         0.99 %, 6.23 mV

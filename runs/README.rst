@@ -112,3 +112,21 @@ record check holds later runs to it.
      - 0
      - 0
      - 10,004
+   * - `011 <011_eco_form.rst>`_
+     - 6f3fceb
+     - release 1.0's sources restored, release 1.1 as patches in ``eco/``: start and ECO database equal to a clone of aacfc8e
+     - +28.0 (ECO stage, SS)
+     - 0
+     - +5.4 (ECO stage, FF)
+     - 0
+     - 0
+     - n/a
+   * - `012 <012_eco_patch.rst>`_
+     - 236bc7c
+     - release 1.2: patch by reuse and corrections, selective isolation, spares, full sign-off of the ECO configuration with --record (FAIL: electrical, a port buffer)
+     - +61.5 (sign-off, SS)
+     - 0
+     - +5.3 (FF, func and shift)
+     - 0
+     - 0
+     - 9,814

@@ -1,16 +1,31 @@
 name,figure,value
 scad_wbe,bench_cycles_per_chunk,7.986
 scad_wbe,bench_interleaved_cycles_per_chunk,8.75
-scad_wbe,cell_area_um2,10003.8
+scad_wbe,cell_area_um2,9664.38
 scad_wbe,core_area_um2,31022.4
 scad_wbe,die_area_um2,32594.2
-scad_wbe,excepted_endpoints,322
+scad_wbe,excepted_endpoints,214
 scad_wbe,exceptions,15
-scad_wbe,hold_slack_ns,0.00508
+scad_wbe,hold_slack_ns,0.004989
 scad_wbe,max_delays_ns,17.6667
 scad_wbe,period_ns,0.888889
-scad_wbe,power_mw,71.2518
-scad_wbe,setup_slack_ns,0.04272
-scad_wbe,synth_cells,51062
-scad_wbe,timed_endpoints,61788
-scad_wbe,wire_length_um,465456
+scad_wbe,power_mw,71.0504
+scad_wbe,setup_slack_ns,0.060805
+scad_wbe,synth_cells,50589
+scad_wbe,timed_endpoints,61424
+scad_wbe,wire_length_um,407393
+scad_wbe_eco,bench_cycles_per_chunk,7.986
+scad_wbe_eco,bench_interleaved_cycles_per_chunk,8.75
+scad_wbe_eco,cell_area_um2,9814.25
+scad_wbe_eco,core_area_um2,31022.4
+scad_wbe_eco,die_area_um2,32594.2
+scad_wbe_eco,excepted_endpoints,322
+scad_wbe_eco,exceptions,15
+scad_wbe_eco,hold_slack_ns,0.005278
+scad_wbe_eco,max_delays_ns,17.6667
+scad_wbe_eco,period_ns,0.888889
+scad_wbe_eco,power_mw,71.1899
+scad_wbe_eco,setup_slack_ns,0.06148
+scad_wbe_eco,synth_cells,51062
+scad_wbe_eco,timed_endpoints,61788
+scad_wbe_eco,wire_length_um,427365
