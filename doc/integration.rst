@@ -5,7 +5,8 @@ Scad-WBE integration notes
 integration can place, time, feed and test it from these notes. Figures
 that release 1.2 changed come from run 012 (sign-off of the ECO
 configuration, commit 236bc7c, which failed only the port buffer that
-commit 4e7bdd4 added).
+commit 4e7bdd4 added). The release run 013 of commit 9b7759b signed off the
+layout with that buffer, with clock figures within 0.2 ps of run 012's.
 The others come from run 007 (release 1.0, commit 0869c42), whose database
 the release run 008 of commit 5efd829 rebuilt identically. Each figure
 names its run and report. Port behaviour and registers are

@@ -130,3 +130,12 @@ record check holds later runs to it.
      - 0
      - 0
      - 9,814
+   * - `013 <013_release.rst>`_
+     - 9b7759b (v1.2)
+     - release: clean checkout, release 1.0 rebuilt from the tree, patched copy, ECO with spares, GDS and hand-off views, full sign-off of the ECO configuration with --release (PASS)
+     - +59.7 (sign-off, SS)
+     - 0
+     - +5.3 (FF, func and shift)
+     - 0
+     - 0
+     - 9,815
