@@ -1,0 +1,98 @@
+# Speed grade 1g25 of scad_wbe: core_clk at 1.25 GHz, half_clk and
+# quarter_clk divided 2:1 and 4:1 from it, mgmt_clk at 200 MHz as in the
+# base grade. Setup uncertainty is 3% of each period and hold uncertainty
+# 8 ps. Each port budget keeps the share of its period that the base
+# grade's specification gives it (400, 700 and 1,400 ps at 1.125 GHz);
+# the register port stays at 2.5 ns of mgmt_clk. Scan shift is unchanged.
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+corner = "SS"
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram7_128x64 = 1.0
+macro_mw.fakeram7_64x256 = 1.0
+macro_mw.fakeram7_256x32 = 1.0
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.8
+uncertainty_ns = [0.008, 0.024]
+
+[[timing.clock]]
+name = "half_clk"
+modes = ["func"]
+period_ns = 1.6
+uncertainty_ns = [0.008, 0.048]
+
+[[timing.clock]]
+name = "quarter_clk"
+modes = ["func"]
+period_ns = 3.2
+uncertainty_ns = [0.008, 0.096]
+
+[[timing.clock]]
+name = "mgmt_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.15]
+
+[[timing.port]]
+name = "chk_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.63]
+output_ns = [0.0, 0.63]
+
+[[timing.port]]
+name = "dsc_*"
+modes = ["func"]
+input_ns = [0.0, 1.26]
+output_ns = [0.0, 1.26]
+
+[[timing.port]]
+name = "xlt_*"
+modes = ["func"]
+input_ns = [0.0, 1.26]
+output_ns = [0.0, 1.26]
+
+[[timing.port]]
+name = "cpl_*"
+modes = ["func"]
+input_ns = [0.0, 1.26]
+output_ns = [0.0, 1.26]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[goal]]
+figure = "bench_cycles_per_chunk"
+max = 8.0
+
+# Outline fixed at RTL freeze: 52% starting utilization, 1.5 times as tall as wide.
+[[goal]]
+figure = "die_area_um2"
+max = 32600
