@@ -1,5 +1,5 @@
 # ARGUMENTS
-set options [dict create out build/synth rtl rtl threads 8 flavours RVT,LVT tracker {} units 0]
+set options [dict create out build/synth rtl rtl sdc constraints/func.sdc threads 8 flavours RVT,LVT tracker {} units 0]
 foreach word $argv {
   lassign [split $word =] key value
   if {![dict exists $options $key]} {
@@ -52,7 +52,7 @@ if {[dict get $options units]} {
 }
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
 # Every kit cell that the RTL places by hand (clock muxes, dividers,
 # synchronizers, clock gates, port gates) stays exactly as written.

@@ -34,32 +34,34 @@ tools-check:
 	$(EQUIV) --version | grep -q '^eqcheck $(EQUIV_VERSION) '
 
 # SYNTHESIS
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/scad_wbe.v
 SYNTH_FLAVOURS := RVT,LVT
 TRACKER_ENTRIES ?=
 
 # The key stays outside the synthesis folder, which every run clears, and a
 # failed run removes it so that the next one starts again. The rules serve
-# the tree's RTL and the patched copy of the functional ECO alike:
-# $(call synth_rules,FOLDER,RTL FOLDER,PREREQUISITE).
+# the tree's RTL, the patched copy of the functional ECO and a speed grade:
+# $(call synth_rules,FOLDER,RTL FOLDER,PREREQUISITE[,SDC]).
+synth_sdc = $(if $(1),$(1),constraints/func.sdc)
+
 define synth_rules
 $(1).key: FORCE $(3) | build-root
-	@$$(STAGE_KEY) $$@ --input $$(sort $$(wildcard $(2)/*.sv)) constraints/func.sdc $$(SDC_HELPER) tools/synth.tcl \
+	@$$(STAGE_KEY) $$@ --input $$(sort $$(wildcard $(2)/*.sv)) $(call synth_sdc,$(4)) $$(SDC_HELPER) tools/synth.tcl \
 	    tools/tools.mk --text 'SYNTH_FLAVOURS=$$(SYNTH_FLAVOURS)' 'TRACKER_ENTRIES=$$(TRACKER_ENTRIES)' \
 	    'SYNTH_THREADS=$$(SYNTH_THREADS)' 'LIB_DIR=$$(LIB_DIR)'
 
 $(1)/scad_wbe.v: $(1).key
 	rm -rf $(1)
 	mkdir -p $(1)
-	$$(SYNTH) --run-record $(1)/run.json tools/synth.tcl out=$(1) rtl=$(2) \
+	$$(SYNTH) --run-record $(1)/run.json tools/synth.tcl out=$(1) rtl=$(2) sdc=$(call synth_sdc,$(4)) \
 	    threads=$$(SYNTH_THREADS) flavours=$$(SYNTH_FLAVOURS) tracker=$$(TRACKER_ENTRIES) \
 	    > $(1)/synth.log 2>&1 || { rm -f $$<; tail -n 30 $(1)/synth.log; exit 1; }
 	grep -h 'FLOW-04[0-2]' $(1)/synth.log
 	cat $(1)/summary.rpt
 endef
 
-$(eval $(call synth_rules,$(SYNTH_DIR),rtl,))
+$(eval $(call synth_rules,$(SYNTH_DIR),$(SYNTH_RTL),$(SYNTH_PREREQUISITE),$(SYNTH_SDC)))
 
 # Cell counts at each accepted tracker size, and by unit with the units kept
 # apart. Neither netlist goes on to layout.
@@ -83,7 +85,7 @@ synth-sizes: | build-root
 # The checker refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder with its inputs in in/.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_DIR := build/eqcheck
+EQUIV_DIR ?= build/eqcheck
 EQUIV_WALL := 1200
 
 # Points where two netlists, cut to the same registers, differ.
