@@ -1,8 +1,18 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
+# SPEED GRADE
+# The base grade builds into build/ as before. make GRADE=NAME ... builds the
+# grade's own layout, whose folders, constraints and settings
+# grades/NAME/grade.mk sets ahead of every other include.
+GRADE ?= base
+ifneq ($(GRADE),base)
+include grades/$(GRADE)/grade.mk
+endif
+
 # SOURCES AND LIBRARIES
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SYNTH_RTL ?= rtl
+RTL_FILES = $(sort $(wildcard $(SYNTH_RTL)/*.sv))
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -24,10 +34,13 @@ FORCE:
 
 include tools/tools.mk
 include tb/bench.mk
+include flow/sdc.mk
 include flow/flow.mk
 include flow/func_eco.mk
 include flow/guards.mk
 include flow/handoff.mk
+include flow/outline.mk
+include flow/grade.mk
 include tb/gate.mk
 include murphi/model.mk
 
@@ -40,27 +53,39 @@ build-root:
 synth: $(SYNTH_NETLIST)
 
 # CLOCK CHECK
-CLOCK_DIR := build/clocks
-CLOCK_CASES := $(sort $(wildcard tests/cases/clocks_*.sdc))
-CLOCK_CHECK = CLOCK_CHECK_NETLIST=$(SYNTH_NETLIST) CLOCK_CHECK_LIBS="$(LIB_FILES)" \
+# GRADE selects the speed grade's SDCs and the periods and bounds expected.
+CLOCK_DIR ?= build/clocks/$(GRADE)
+CLOCK_CASES := $(sort $(wildcard tests/cases/clocks_*.sed))
+CLOCK_CHECK = GRADE=$(GRADE) CLOCK_CHECK_NETLIST=$(SYNTH_NETLIST) CLOCK_CHECK_LIBS="$(LIB_FILES)" \
     $(PNR_SCRIPT) flow/check_clocks.tcl
 
 check-clocks: $(SYNTH_NETLIST)
 	mkdir -p $(CLOCK_DIR)
 	@for mode in func shift; do \
-	  MODE=$$mode CLOCK_CHECK_SDC=constraints/$$mode.sdc $(CLOCK_CHECK) > $(CLOCK_DIR)/$$mode.log 2>&1 \
+	  MODE=$$mode CLOCK_CHECK_SDC=$(GRADE_SDC_DIR)/$$mode.sdc $(CLOCK_CHECK) > $(CLOCK_DIR)/$$mode.log 2>&1 \
 	      || { tail -n 5 $(CLOCK_DIR)/$$mode.log; exit 1; }; \
 	  grep '^clock check:' $(CLOCK_DIR)/$$mode.log; \
 	done
 
-# Each case is named clocks_MODE_WHAT.sdc and must be stopped by the check
-# itself, not by a failure to load.
+# Each case is named clocks_MODE_WHAT.sed, or clocks_GRADE_MODE_WHAT.sed where
+# it holds for one grade alone. It edits a copy of the grade's SDC of that
+# mode, which must then be stopped by the check itself, not by a failure to
+# load.
 check-clocks-bad: check-clocks
 	@test -n "$(CLOCK_CASES)"
-	@for case in $(CLOCK_CASES); do \
-	  name=$$(basename $$case .sdc); \
-	  mode=$$(cut -d_ -f2 <<< $$name); \
-	  if MODE=$$mode CLOCK_CHECK_SDC=$$case $(CLOCK_CHECK) > $(CLOCK_DIR)/$$name.log 2>&1; then \
+	@grades=$$(awk '$$1 == "item" { $$1 = ""; print; exit }' $(GRADE_TABLE)); \
+	for case in $(CLOCK_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  IFS=_ read -r _ mode rest <<< $$name; \
+	  if [[ $$mode != func && $$mode != shift ]]; then \
+	    grep -qw -- "$$mode" <<< "$$grades" || { echo "$$name: $$mode is neither a mode nor a grade"; exit 1; }; \
+	    [[ $$mode == $(GRADE) ]] || { echo "$$name: skipped, grade $$mode only"; continue; }; \
+	    mode=$${rest%%_*}; \
+	  fi; \
+	  sdc=$(CLOCK_DIR)/$$name.sdc; \
+	  sed -f $$case $(GRADE_SDC_DIR)/$$mode.sdc > $$sdc || exit 1; \
+	  cmp -s $(GRADE_SDC_DIR)/$$mode.sdc $$sdc && { echo "$$name: the case changes nothing"; exit 1; }; \
+	  if MODE=$$mode CLOCK_CHECK_SDC=$$sdc $(CLOCK_CHECK) > $(CLOCK_DIR)/$$name.log 2>&1; then \
 	    echo "$$name: accepted"; exit 1; \
 	  fi; \
 	  grep -q '^Error: .*clock check:' $(CLOCK_DIR)/$$name.log \
@@ -69,25 +94,47 @@ check-clocks-bad: check-clocks
 	done
 
 # CONTINUOUS INTEGRATION
-# Sign-off checks on the sources alone. Release 1.0's RTL is frozen, so
-# mutants and coverage run on the patched copy of the functional ECO only.
+# Sign-off checks on the sources alone, each distinct RTL once: the tree
+# (release 1.0) for design and bench, and the patched copy of release 1.2,
+# which grade 1g25 ships unchanged, for design, bench, mutants and coverage.
+# The regular flow runs through placement for the tree and for the grade
+# beside them, each on cores of its own, and then the lighter checks of its
+# configuration.
 CI_CHECKS := lock,design,bench
 CI_ECO_CHECKS := lock,design,bench,mutants,coverage
-PLACED_DEF := $(PNR_DIR)/6_detail_place.def
-PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
+CI_ECO_JOBS := 7
+PLACED_DEF = $(PNR_DIR)/6_detail_place.def
+PLACED_NETLIST = $(PNR_DIR)/6_detail_place.v
 
+.PHONY: ci ci-eco ci-tree ci-1g25 ci-flow
 ci: build-root
 	$(MAKE) tools-check
-	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --only $(CI_CHECKS) --out build/signoff/ci
+	$(MAKE) check-sdc check-sdc-bad
 	$(MAKE) eco-src
-	signoff run signoff/scad_wbe_eco.toml -j $(TOOL_THREADS) --only $(CI_ECO_CHECKS) --out build/signoff/ci_eco
+	$(MAKE) -j 3 --output-sync=recurse ci-eco ci-tree ci-1g25
+
+ci-eco:
+	signoff run signoff/scad_wbe_eco.toml -j $(CI_ECO_JOBS) --only $(CI_ECO_CHECKS) --out build/signoff/ci_eco
+
+ci-tree:
+	$(MAKE) ci-flow PNR_CPUS=0-3
+	$(MAKE) check-guards-bad PNR_CPUS=0-3
+	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --only $(CI_CHECKS) --out build/signoff/ci
+
+ci-1g25:
+	$(MAKE) GRADE=1g25 ci-flow PNR_CPUS=4-7
+	$(MAKE) GRADE=1g25 check-outline OUTLINE_DEF=build/1g25/pnr/6_detail_place.def
+	signoff run signoff/scad_wbe_1g25.toml -j $(TOOL_THREADS) --early build/1g25/pnr/6_detail_place.def \
+	    --out build/signoff/early_1g25
+	signoff run signoff/scad_wbe_1g25.toml --only lock --out build/signoff/ci_1g25
+
+ci-flow:
 	$(MAKE) synth
 	$(MAKE) check-clocks-bad
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-bad
-	$(MAKE) check-guards-bad
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
-	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --early $(PLACED_DEF) --out build/signoff/early
 
 # SIGN-OFF
 # Everything from the RTL to GDS: release 1.0's layout, the functional ECO
@@ -98,6 +145,7 @@ ci: build-root
 SIGNOFF_CONFIG := signoff/scad_wbe_eco.toml
 SIGNOFF_OUT := build/signoff/scad_wbe_eco
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(TOOL_THREADS)
 OWN_CHECKS := clock-report clock-report-bad scan-shift scan-shift-bad xsim xsim-bad cell-classes cell-classes-bad \
     handoff handoff-bad frozen-except eco-bad
 
@@ -112,7 +160,7 @@ signoff: build-root
 	    echo "$$check: FAIL, see build/$$check.log"; failed="$$failed $$check"; \
 	  fi; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
 # README PICTURE

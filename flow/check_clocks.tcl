@@ -1,3 +1,37 @@
+# GRADE TABLE
+# The periods and bounds come from the grade table in constraints/. The flow
+# sources this file from a stage, and make check-clocks runs it on its own,
+# so the table is found from this file and not from the working folder.
+set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : "base"}]
+set grade_table [file normalize [file join [file dirname [info script]] .. constraints grades.tsv]]
+if {[catch {open $grade_table} handle]} {
+  error "clock check: cannot read the grade table: $handle"
+}
+set grade_values {}
+set column 0
+while {[gets $handle line] >= 0} {
+  set fields [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+  if {![llength $fields]} {
+    continue
+  }
+  if {!$column} {
+    set column [expr {[lsearch -exact [lrange $fields 1 end] $grade] + 1}]
+    if {[lindex $fields 0] ne "item" || !$column} {
+      close $handle
+      error "clock check: grade $grade is not one of [lrange $fields 1 end] in $grade_table"
+    }
+    continue
+  }
+  dict set grade_values [lindex $fields 0] [lindex $fields $column]
+}
+close $handle
+
+foreach item {core_period half_ratio quarter_ratio mgmt_period shift_core_period shift_reset_bound} {
+  if {![dict exists $grade_values $item] || ![string is double -strict [dict get $grade_values $item]]} {
+    error "clock check: $grade_table gives no number for $item of grade $grade"
+  }
+}
+
 # STANDALONE LOAD
 # The flow sources this stage right after read_sdc. make check-clocks runs it
 # on its own instead, and then it loads the netlist and the SDC first.
@@ -12,14 +46,15 @@ if {[info exists ::env(CLOCK_CHECK_SDC)]} {
 
 # EXPECTED CLOCKS
 # Each clock is {port PORT PERIOD_PS} or {divided MASTER RATIO}.
+set core_period [dict get $grade_values core_period]
 set expected [dict create \
   func [dict create \
-    core_clk    {port core_clk 888.889} \
-    half_clk    {divided core_clk 2} \
-    quarter_clk {divided core_clk 4} \
-    mgmt_clk    {port mgmt_clk 5000}] \
+    core_clk    [list port core_clk $core_period] \
+    half_clk    [list divided core_clk [dict get $grade_values half_ratio]] \
+    quarter_clk [list divided core_clk [dict get $grade_values quarter_ratio]] \
+    mgmt_clk    [list port mgmt_clk [dict get $grade_values mgmt_period]]] \
   shift [dict create \
-    core_clk    {port core_clk 10000}]]
+    core_clk    [list port core_clk [dict get $grade_values shift_core_period]]]]
 set tolerance 0.001    ;# ps
 
 if {![info exists ::env(MODE)] || ![dict exists $expected $::env(MODE)]} {
@@ -27,7 +62,7 @@ if {![info exists ::env(MODE)] || ![dict exists $expected $::env(MODE)]} {
 }
 set mode $::env(MODE)
 set wanted [dict get $expected $mode]
-puts "clock check: mode $mode"
+puts "clock check: mode $mode, grade $grade"
 
 # COUNT AND NAMES
 set loaded [lsort [lmap clock [all_clocks] {get_name $clock}]]
@@ -84,6 +119,107 @@ dict for {name definition} $wanted {
     }
   }
   puts [format "clock check: %-12s %10.3f ps  on %s" $name $period [get_full_name $source]]
+}
+
+# BOUNDS
+# Each set_max_delay that the timer holds must be one of these, at this
+# value in ps. A key is {FROM TO}, with each end a KIND:NAME or empty.
+set bounds [dict create \
+  func [dict create \
+    [list port:core_rst_n {}]         [expr {2 * $core_period}] \
+    [list port:mgmt_rst_n {}]         [dict get $grade_values mgmt_period] \
+    [list clock:mgmt_clk clock:core_clk] $core_period \
+    [list clock:core_clk clock:mgmt_clk] $core_period] \
+  shift [dict create \
+    [list port:core_rst_n {}]         [dict get $grade_values shift_reset_bound] \
+    [list port:mgmt_rst_n {}]         [dict get $grade_values shift_reset_bound]]]
+foreach port [get_ports -quiet scan_out*] {
+  dict set bounds func [list {} port:[get_full_name $port]] $core_period
+}
+set wanted_bounds [dict get $bounds $mode]
+
+# The bounds are read back from the timer's own SDC, so that what it took from
+# the file is checked, not the file's text. Each set_max_delay command runs in
+# a safe interpreter where the queries return KIND:NAME words.
+set copy_handle [file tempfile copy_path /tmp/clock_check.sdc]
+close $copy_handle
+try {
+  write_sdc -no_timestamp $copy_path
+  set copy_handle [open $copy_path]
+  set written [read $copy_handle]
+  close $copy_handle
+} finally {
+  file delete $copy_path
+}
+
+set reader [interp create -safe]
+$reader eval {
+  set commands {}
+  proc set_max_delay {args} { lappend ::commands $args }
+  foreach kind {port clock pin} {
+    proc get_${kind}s {names} "lmap name \$names {string cat $kind: \$name}"
+  }
+}
+foreach command [split [regsub -all {\\\n\s*} $written " "] "\n"] {
+  if {[regexp {^\s*set_max_delay\s} $command] && [catch {$reader eval $command} message]} {
+    error "clock check: cannot place the bound '$command': $message"
+  }
+}
+set commands [$reader eval {set commands}]
+interp delete $reader
+
+proc bound_name {key} {
+  lassign $key from to
+  string trim "[expr {$from eq "" ? "" : "from $from"}] [expr {$to eq "" ? "" : "to $to"}]"
+}
+
+set found {}
+foreach arguments $commands {
+  set value ""
+  set ends [dict create -from {} -to {}]
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set word [lindex $arguments $index]
+    if {$word in {-from -to}} {
+      dict set ends $word [regexp -all -inline {[^\s{}]+} [lindex $arguments [incr index]]]
+    } elseif {[string is double -strict $word] && $value eq ""} {
+      set value $word
+    } elseif {$word ne "-ignore_clock_latency"} {
+      error "clock check: cannot place a set_max_delay with $word in it"
+    }
+  }
+  set shown {}
+  dict for {end objects} $ends {
+    if {[llength $objects] > 2} {
+      set objects [list [lindex $objects 0] and [expr {[llength $objects] - 1}] more]
+    }
+    if {[llength $objects]} {
+      lappend shown [string range $end 1 end] {*}$objects
+    } else {
+      dict set ends $end {{}}
+    }
+  }
+
+  foreach from [dict get $ends -from] {
+    foreach to [dict get $ends -to] {
+      set key [list $from $to]
+      if {$value eq "" || ![dict exists $wanted_bounds $key]} {
+        error "clock check: set_max_delay [join $shown] is no bound of $mode in grade $grade"
+      }
+      set limit [dict get $wanted_bounds $key]
+      if {abs($value - $limit) > $tolerance} {
+        error [format "clock check: the bound %s is %.3f ps, not %.3f ps as in grade %s" \
+            [bound_name $key] $value $limit $grade]
+      }
+      dict set found $key $value
+    }
+  }
+  puts [format "clock check: bound %10.3f ps  %s" $value [join $shown]]
+}
+foreach key [dict keys $wanted_bounds] {
+  if {![dict exists $found $key]} {
+    error [format "clock check: %s has no set_max_delay %s (%.3f ps)" $mode [bound_name $key] \
+        [dict get $wanted_bounds $key]]
+  }
 }
 
 puts "clock check: $mode passed"

@@ -7,6 +7,13 @@ report_stage 7
 source $flow_dir/scan_order.tcl
 estimate_parasitics -placement
 
+# SPARE CELLS
+if {$spare_cells} {
+  file mkdir $results_dir/reports
+  source $flow_dir/spares.tcl
+  estimate_parasitics -placement
+}
+
 # PORT BUFFERS
 # Sign-off wants a buffer at every port that switches. The constant test
 # controls and the clock ports are left out.

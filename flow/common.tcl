@@ -1,5 +1,8 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+if {[info exists ::env(PNR_GRADE_SETTINGS)]} {
+  source $::env(PNR_GRADE_SETTINGS)
+}
 source $::env(PNR_HOOKS)
 source $flow_dir/guards.tcl
 

@@ -61,8 +61,13 @@ set row_width [expr {$ingress_strip + 2 * $staging_w + $staging_channel + 2 * $m
 set column_height [expr {4 * $staging_h + 3 * $stack_gap}]
 
 # OUTLINE
+# A speed grade takes the die and the core of release 1.2's abstract.
 set site_width 0.054
-if {$core_width eq {}} {
+if {[info exists ::env(PNR_OUTLINE)]} {
+  source $::env(PNR_OUTLINE)
+  lassign $outline_core core_llx core_lly core_urx core_ury
+  set width [expr {$core_urx - $core_llx}]
+} elseif {$core_width eq {}} {
   set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
   set width [expr {sqrt($core_area / $aspect_ratio)}]
 
@@ -76,6 +81,9 @@ if {$core_width eq {}} {
 }
 set width [expr {round($width / $site_width) * $site_width}]
 set height [expr {round($aspect_ratio * $width / $row_height) * $row_height}]
+if {[info exists ::env(PNR_OUTLINE)] && (abs($width - ($core_urx - $core_llx)) > 1e-6 || abs($height - ($core_ury - $core_lly)) > 1e-6)} {
+  error "floorplan: the abstract's core [expr {$core_urx - $core_llx}] x [expr {$core_ury - $core_lly}] um is off the site and row grid"
+}
 puts [format "FLOORPLAN cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 puts [format "FLOORPLAN core %.3f x %.3f um, start utilization %.1f %%" $width $height \
   [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
@@ -151,32 +159,36 @@ set completion_lly [expr {double([[$completion getBBox] yMin]) / $dbu}]
 set east_region_x [expr {double([[[lindex $staging 4] getBBox] xMax]) / $dbu}]
 set die_centre [expr {$die_urx / 2.0}]
 
-set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
-set_io_pin_constraint -pin_names [get_ports $east_ports] \
-  -region right:$pin_corner_avoidance-[expr {$completion_lly - $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports $north_ports] \
-  -region top:$east_region_x-[expr {$die_urx - $pin_corner_avoidance}]
-set_io_pin_constraint -pin_names [get_ports reg_*] \
-  -region bottom:[expr {$die_centre - 30}]-[expr {$die_centre - 4}]
-set_io_pin_constraint -pin_names [get_ports {div_rst_n core_rst_n mgmt_rst_n test_mode scan_en}] \
-  -region bottom:[expr {$die_centre + 2}]-[expr {$die_centre + 12}]
+if {[info exists ::env(PNR_PIN_PLAN)]} {
+  source $::env(PNR_PIN_PLAN)
+} else {
+  set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
+  set_io_pin_constraint -pin_names [get_ports $east_ports] \
+    -region right:$pin_corner_avoidance-[expr {$completion_lly - $macro_halo}]
+  set_io_pin_constraint -pin_names [get_ports $north_ports] \
+    -region top:$east_region_x-[expr {$die_urx - $pin_corner_avoidance}]
+  set_io_pin_constraint -pin_names [get_ports reg_*] \
+    -region bottom:[expr {$die_centre - 30}]-[expr {$die_centre - 4}]
+  set_io_pin_constraint -pin_names [get_ports {div_rst_n core_rst_n mgmt_rst_n test_mode scan_en}] \
+    -region bottom:[expr {$die_centre + 2}]-[expr {$die_centre + 12}]
 
-# Clock pins at the south centre, where the dividers and the three core-family trees start.
-place_pin -pin_name core_clk -layer M5 -location [list $die_centre 0] -force_to_die_boundary
-place_pin -pin_name mgmt_clk -layer M5 -location [list [expr {$die_centre - 2}] 0] -force_to_die_boundary
+  # Clock pins at the south centre, where the dividers and the three core-family trees start.
+  place_pin -pin_name core_clk -layer M5 -location [list $die_centre 0] -force_to_die_boundary
+  place_pin -pin_name mgmt_clk -layer M5 -location [list [expr {$die_centre - 2}] 0] -force_to_die_boundary
 
-# Scan pins in pairs spread along the south edge, in index order from the
-# west; the stitch stage gives each pair the chain above it.
-set scan_pitch [expr {($die_urx - 2 * $pin_corner_avoidance) / $scan_chains}]
-for {set index 0} {$index < $scan_chains} {incr index} {
-  set x [expr {$pin_corner_avoidance + ($index + 0.5) * $scan_pitch}]
-  place_pin -pin_name "scan_in\[$index\]" -layer $scan_pin_layer -location [list [expr {$x - 0.5}] 0] \
-    -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$index\]" -layer $scan_pin_layer -location [list [expr {$x + 0.5}] 0] \
-    -force_to_die_boundary
+  # Scan pins in pairs spread along the south edge, in index order from the
+  # west; the stitch stage gives each pair the chain above it.
+  set scan_pitch [expr {($die_urx - 2 * $pin_corner_avoidance) / $scan_chains}]
+  for {set index 0} {$index < $scan_chains} {incr index} {
+    set x [expr {$pin_corner_avoidance + ($index + 0.5) * $scan_pitch}]
+    place_pin -pin_name "scan_in\[$index\]" -layer $scan_pin_layer -location [list [expr {$x - 0.5}] 0] \
+      -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$index\]" -layer $scan_pin_layer -location [list [expr {$x + 0.5}] 0] \
+      -force_to_die_boundary
+  }
+
+  place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
+    -corner_avoidance $pin_corner_avoidance
 }
-
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
-  -corner_avoidance $pin_corner_avoidance
 
 save_stage 1_floorplan

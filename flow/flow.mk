@@ -1,20 +1,20 @@
 # LAYOUT
-PNR_DIR := build/pnr
-PNR_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
+PNR_DIR ?= build/pnr
+PNR_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 PNR_CPUS ?= 4-7
 PNR_SETTINGS := flow/settings.tcl flow/common.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 
 # Each stage runs on its own set of cores and leaves an .odb and a DEF.
-PNR_RUN = MODE=func PNR_RESULTS=$(PNR_DIR) PNR_NETLIST=$(SYNTH_NETLIST) PNR_SDC=$(PNR_SDC) \
+PNR_RUN = $(GRADE_ENV) MODE=func PNR_RESULTS=$(PNR_DIR) PNR_NETLIST=$(SYNTH_NETLIST) PNR_SDC=$(PNR_SDC) \
     PNR_SHIFT_SDC=$(SHIFT_SDC) taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 
 # SHARED STAGE INPUTS
 # The kit is keyed by its path alone, and PNR_CPUS not at all, because the
 # cores do not change the result.
-FLOW_INPUTS := flow/guards.tcl flow/check_clocks.tcl $(PNR_HOOKS) tools/tools.mk $(SDC_HELPER)
+FLOW_INPUTS := flow/guards.tcl flow/check_clocks.tcl $(GRADE_TABLE) $(PNR_HOOKS) tools/tools.mk $(SDC_HELPER) $(GRADE_INPUTS)
 FLOW_TEXTS := 'TOOL_THREADS=$(TOOL_THREADS)' 'PLATFORM_DIR=$(PLATFORM_DIR)'
 
 # A stage's key is made after the stage before it, and hashes that stage's
@@ -78,7 +78,7 @@ check-floorplan-bad: $(PNR_DIR)/6_detail_place.odb
 ROUTE_DIR ?= $(PNR_DIR)
 PLACED_DB ?= $(PNR_DIR)/6_detail_place.odb
 ROUTE_SETTINGS := flow/corners.tcl flow/settings.tcl $(PNR_SDC) $(SHIFT_SDC)
-ROUTE_RUN = PNR_RESULTS=$(ROUTE_DIR) PNR_PLACED=$(PLACED_DB) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(SHIFT_SDC) \
+ROUTE_RUN = $(GRADE_ENV) PNR_RESULTS=$(ROUTE_DIR) PNR_PLACED=$(PLACED_DB) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(SHIFT_SDC) \
     taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 
 define route_stage
@@ -107,8 +107,8 @@ $(eval $(call route_stage,12_eco,eco,$(ROUTE_DIR)/11_final.odb,$(ECO_SPEFS),'ECO
 # FINAL LAYOUT
 # Release 1.1 is the functional ECO on release 1.0's routed database
 # (flow/func_eco.mk), so the GDS, the picture and the checks read its result.
-FINAL_DIR := build/eco
-FINAL_NAME := 13_func_eco
+FINAL_DIR ?= build/eco
+FINAL_NAME ?= 13_func_eco
 FINAL_DB := $(FINAL_DIR)/$(FINAL_NAME).odb
 
 # GDS
@@ -176,9 +176,11 @@ CELL_CLASSES_BAD := tests/cases/cell_classes_unknown.log
 .PHONY: cell-classes cell-classes-bad
 # The final layout is the ECO on release 1.0, so its cells are sorted against
 # the start's netlist, and the new netlist names the added registers.
+CELL_CLASSES_SYNTH ?= --synth $(START_SYNTH) --eco-synth $(NEW_SYNTH)
+
 cell-classes: $(CELL_CLASSES_DB)
 	python3 scripts/cell_classes.py --db $(CELL_CLASSES_DB) --spef "$(CELL_CLASSES_SPEF)" \
-	    --synth $(START_SYNTH) --eco-synth $(NEW_SYNTH) \
+	    $(CELL_CLASSES_SYNTH) \
 	    --out $(dir $(CELL_CLASSES_DB))reports/cell_classes.rpt -- taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 
 # A session log with a cell that no class takes must stop the report.

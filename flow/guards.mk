@@ -19,6 +19,7 @@ check-guards-bad: $(PNR_DIR)/3_scan_swap.odb
 	  mkdir -p $$dir/flow; \
 	  for script in $(GUARD_SCRIPTS) $$stage; do cp flow/$$script.tcl $$dir/flow/; done; \
 	  cp constraints/func.sdc constraints/shift.sdc $$dir/; \
+	  mkdir -p $$dir/constraints; cp $(GRADE_TABLE) $$dir/constraints/; \
 	  case $$stage in \
 	    power) cp $(PNR_DIR)/1_floorplan.odb $$dir/;; \
 	    scan_swap) cp $(PNR_DIR)/2_power.odb $$dir/;; \

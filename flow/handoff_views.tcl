@@ -1,11 +1,12 @@
 read_db $::env(HANDOFF_DB)
 set out $::env(HANDOFF_DIR)
+set name $::env(HANDOFF_NAME)
 
 # ABSTRACT
 # Every layer in use is blocked over the whole die. The blockage on M9 is
 # taken out again, since it would cover the supply pins there, and so are
 # those on the threshold implants, which the top does not route.
-set lef $out/scad_wbe.lef
+set lef $out/$name.lef
 write_abstract_lef -bloat_occupied_layers $lef
 set file [open $lef]
 set lines [split [read $file] \n]
@@ -38,5 +39,5 @@ puts -nonewline $file [join $kept \n]
 close $file
 
 # NETLISTS
-write_verilog $out/scad_wbe.v
-write_verilog -include_pwr_gnd $out/scad_wbe_pg.v
+write_verilog $out/$name.v
+write_verilog -include_pwr_gnd $out/${name}_pg.v

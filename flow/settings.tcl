@@ -75,5 +75,8 @@ set core_insertion_aim 360.0   ;# ps, latest core register at SS as estimated af
 set bypass_delay_master BUFx4f_ASAP7_75t_SL
 set sram_clock_level 2         ;# tree levels above the nearest register leaf that clock each macro
 
+# SPARE CELLS
+set spare_cells 0              ;# release 1.2 took its spares in the functional ECO
+
 # TIMING REPAIR
 set hold_margin 6.0            ;# ps, on top of the SDC's hold uncertainty

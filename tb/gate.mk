@@ -1,11 +1,12 @@
 # GATE-LEVEL RUNS
-GATE_DIR := build/gate
+GATE_DIR ?= build/gate
 GATE_NETLIST ?= $(FINAL_DIR)/$(FINAL_NAME).v
 GATE_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CHAINS := 16
 # The netlist that ships is the functional ECO's, so the benches come from
 # the patched copy of the sources, which reads its ID and captures.
-GATE_TB := $(ECO_SRC)/tb
+GATE_SRC ?= $(ECO_SRC)
+GATE_TB := $(GATE_SRC)/tb
 SCAN_BAD := tests/cases/scan_bad_swap.sed
 XSIM_BAD := tests/cases/xsim_bad_cpl_valid.sed
 
@@ -30,7 +31,7 @@ gate-cells: | build-root
 GATE_CHAINS_FROM ?= $(GATE_NETLIST)
 SCAN_LOG ?= $(GATE_DIR)/scan_shift.log
 
-scan-shift: gate-cells eco-src
+scan-shift: gate-cells $(GATE_SRC)/.done
 	@test -f $(GATE_NETLIST) || { echo "scan-shift: no netlist at $(GATE_NETLIST)"; exit 1; }
 	python3 scripts/scan_chains.py $(GATE_CHAINS_FROM) --cells $(GATE_CELL_DIR) --chains $(SCAN_CHAINS) \
 	    --out $(GATE_DIR)/scan_chains.hex
@@ -58,7 +59,7 @@ scan-shift-bad: gate-cells
 # FOUR-STATE RESET
 XSIM_LOG ?= $(GATE_DIR)/xsim.log
 
-xsim: gate-cells eco-src
+xsim: gate-cells $(GATE_SRC)/.done
 	@test -f $(GATE_NETLIST) || { echo "xsim: no netlist at $(GATE_NETLIST)"; exit 1; }
 	{ echo $(GATE_TB)/reset_tb.sv; echo $(GATE_NETLIST); cat $(GATE_DIR)/cells.f; } > $(GATE_DIR)/xsim.f
 	@$(SIM_FOUR_STATE) -f $(GATE_DIR)/xsim.f --top reset_tb > $(XSIM_LOG) 2>&1; \

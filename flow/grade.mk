@@ -1,0 +1,79 @@
+# SPEED GRADES
+# make signoff-1g25 builds grade 1g25 from its sources to GDS, runs the
+# project's checks on it and the sign-off command on its configuration.
+# Every other target takes GRADE=1g25 to work on the grade's build.
+.PHONY: signoff-1g25
+signoff-1g25: build-root
+	$(MAKE) GRADE=1g25 grade-signoff
+
+# RELEASE 1.2 AT 1.25 GHZ
+# Release 1.2's routed database timed with the grade's constraints, with
+# its failing endpoints counted by class.
+BASE_AT_1G25 := build/1g25/release_1.2
+CLASSES_RUN = GRADE=$(1) CLASSES_DB=$(2) CLASSES_SPEF=$(3) CLASSES_REPORT=$(4) PNR_RESULTS=$(dir $(4)) \
+    PNR_SDC=constraints/$(1)/func.sdc PNR_SHIFT_SDC=constraints/$(1)/shift.sdc \
+    taskset -c $(PNR_CPUS) $(PNR_SCRIPT) flow/endpoint_classes.tcl
+
+.PHONY: release-1.2-at-1g25
+release-1.2-at-1g25: $(ECO_DIR)/13_func_eco.odb
+	mkdir -p $(BASE_AT_1G25)
+	$(call CLASSES_RUN,1g25,$(ECO_DIR)/13_func_eco.odb,$(ECO_DIR)/13_func_eco.spef,$(BASE_AT_1G25)/endpoint_classes.rpt) \
+	    > $(BASE_AT_1G25)/endpoint_classes.log 2>&1 || { tail -n 20 $(BASE_AT_1G25)/endpoint_classes.log; exit 1; }
+	cat $(BASE_AT_1G25)/endpoint_classes.rpt
+
+ifneq ($(GRADE),base)
+
+# GRADE SOURCES
+# The grade's copy is release 1.2's patched copy with the grade's own
+# patches on top, so the tree and release 1.2's copy stay as they are.
+GRADE_PATCHES := $(sort $(wildcard grades/$(GRADE)/*.patch))
+
+.PHONY: grade-src
+$(GRADE_SRC).key: FORCE $(ECO_SRC)/.done
+	@$(STAGE_KEY) $@ --input $(ECO_SRC).key $(GRADE_PATCHES)
+
+$(GRADE_SRC)/.done: $(GRADE_SRC).key
+	rm -rf $(GRADE_SRC)
+	cp -r $(ECO_SRC) $(GRADE_SRC)
+	rm -f $(GRADE_SRC)/.done
+	for patch in $(GRADE_PATCHES); do \
+	  patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { rm -f $<; exit 1; }; \
+	done
+	touch $@
+
+grade-src: $(GRADE_SRC)/.done
+
+# OUTLINE
+# The floorplan reads the die, the core and the pins that flow/outline.mk
+# takes from release 1.2's abstract.
+$(PNR_DIR)/1_floorplan.key: $(GRADE_OUTLINE)
+
+# SIGN-OFF
+# The same own checks as release 1.2's, less those of the functional ECO,
+# and the outline against release 1.2's abstract. A failing check does not
+# stop the others or the command, but fails the target at the end.
+GRADE_CHECKS := check-clocks-bad check-outline check-outline-bad equiv-final clock-report clock-report-bad \
+    scan-shift scan-shift-bad xsim xsim-bad cell-classes cell-classes-bad handoff handoff-bad \
+    check-abstract-pins check-abstract-pins-bad
+
+# The final netlist against the grade's RTL, which is release 1.2's.
+.PHONY: equiv-final
+equiv-final: $(FINAL_DB)
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(FINAL_NAME).v
+
+.PHONY: grade-signoff
+grade-signoff: build-root
+	$(MAKE) $(GDS_FILE) $(FINAL_DIR)/routed.png
+	@mkdir -p build/$(GRADE)
+	@failed=""; \
+	for check in $(GRADE_CHECKS); do \
+	  if $(MAKE) $$check > build/$(GRADE)/$$check.log 2>&1; then \
+	    echo "$$check: pass"; \
+	  else \
+	    echo "$$check: FAIL, see build/$(GRADE)/$$check.log"; failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF_OUT) || failed="$$failed signoff"; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+
+endif

@@ -1,0 +1,2 @@
+# quarter clock definition lost in an edit
+/-name quarter_clk /,/u_quarter_mux/d

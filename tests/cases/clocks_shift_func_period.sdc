@@ -1,2 +1,0 @@
-# functional period left in the shift constraints
-create_clock -name core_clk -period 888.889 [get_ports core_clk]

@@ -1,0 +1,2 @@
+# clock command lost in an edit
+/^create_clock /d
