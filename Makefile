@@ -95,26 +95,30 @@ check-clocks-bad: check-clocks
 
 # CONTINUOUS INTEGRATION
 # Sign-off checks on the sources alone, each distinct RTL once: the tree
-# (release 1.0) for design and bench, and the patched copy of release 1.2,
-# which grade 1g25 ships unchanged, for design, bench, mutants and coverage.
-# The regular flow runs through placement for the tree and for the grade
-# beside them, each on cores of its own, and then the lighter checks of its
+# (release 1.0) for design and bench, the patched copy of release 1.2 and
+# grade 1g25's copy for design, bench, mutants and coverage. The regular
+# flow runs through placement for the tree and for the grade beside them,
+# each on cores of its own, and then the lighter checks of its
 # configuration.
 CI_CHECKS := lock,design,bench
-CI_ECO_CHECKS := lock,design,bench,mutants,coverage
-CI_ECO_JOBS := 7
+CI_RTL_CHECKS := lock,design,bench,mutants,coverage
+CI_RTL_JOBS := 5
 PLACED_DEF = $(PNR_DIR)/6_detail_place.def
 PLACED_NETLIST = $(PNR_DIR)/6_detail_place.v
 
-.PHONY: ci ci-eco ci-tree ci-1g25 ci-flow
+.PHONY: ci ci-eco ci-1g25-rtl ci-tree ci-1g25 ci-flow
 ci: build-root
 	$(MAKE) tools-check
 	$(MAKE) check-sdc check-sdc-bad
 	$(MAKE) eco-src
-	$(MAKE) -j 3 --output-sync=recurse ci-eco ci-tree ci-1g25
+	$(MAKE) GRADE=1g25 grade-src
+	$(MAKE) -j 4 --output-sync=recurse ci-eco ci-1g25-rtl ci-tree ci-1g25
 
 ci-eco:
-	signoff run signoff/scad_wbe_eco.toml -j $(CI_ECO_JOBS) --only $(CI_ECO_CHECKS) --out build/signoff/ci_eco
+	signoff run signoff/scad_wbe_eco.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_eco
+
+ci-1g25-rtl:
+	signoff run signoff/scad_wbe_1g25.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_1g25
 
 ci-tree:
 	$(MAKE) ci-flow PNR_CPUS=0-3
@@ -127,7 +131,6 @@ ci-1g25:
 	$(MAKE) GRADE=1g25 check-outline OUTLINE_DEF=build/1g25/pnr/6_detail_place.def
 	signoff run signoff/scad_wbe_1g25.toml -j $(TOOL_THREADS) --early build/1g25/pnr/6_detail_place.def \
 	    --out build/signoff/early_1g25
-	signoff run signoff/scad_wbe_1g25.toml --only lock --out build/signoff/ci_1g25
 
 ci-flow:
 	$(MAKE) synth

@@ -90,13 +90,36 @@ foreach endpoint $hold_before {
 close $report
 puts "eco: [llength $hold_before] hold endpoints under the margin of $hold_margin ps before the edit"
 
+# SETUP ENDPOINTS
+# Sign-off's extraction can read a few ps worse than the stage's own, so a
+# grade closing near its period repairs setup under a margin of its own.
+# With a margin of 0 only failing ends count.
+proc setup_endpoints {} {
+  global eco_setup_margin
+  set_mode func
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $eco_setup_margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] slow [get_property $path slack]]
+  }
+  return $endpoints
+}
+set setup_before [setup_endpoints]
+set report [open $reports_dir/12_setup_before.rpt w]
+foreach endpoint $setup_before {
+  puts $report [format "%-60s %-10s %6.1f ps" {*}$endpoint]
+}
+close $report
+puts "eco: [llength $setup_before] setup endpoints under the margin of $eco_setup_margin ps before the edit"
+
 # ECO
-# Drivers of slow nets are resized and the hold repair runs once more, with
+# Ends under the setup margin are repaired first, so that the hold repair
+# sees their new paths. Drivers of slow nets are resized and the hold repair runs once more, with
 # every other cell locked while the placer makes room. Every net on a new or
 # changed cell is routed again. With nothing to mend the routed layout is
 # kept as it is.
 set changes {}
-if {[llength $drivers] > 0 || [llength $hold_before] > 0} {
+if {[llength $drivers] > 0 || [llength $hold_before] > 0 || [llength $setup_before] > 0} {
   remove_fillers
   global_route -start_incremental
 
@@ -116,7 +139,10 @@ if {[llength $drivers] > 0 || [llength $hold_before] > 0} {
     }
     replace_cell $inst_name ${kind}x3_$suffix
   }
-  if {[llength $hold_before] > 0} {
+  if {[llength $setup_before] > 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {[llength $hold_before] > 0 || [llength $setup_before] > 0} {
     repair_hold $hold_margin
   }
 

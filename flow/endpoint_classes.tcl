@@ -85,5 +85,5 @@ set_mode func
 close $out
 puts [exec cat $::env(CLASSES_REPORT)]
 
-report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+report_checks -path_delay max -scenes slow -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > [file rootname $::env(CLASSES_REPORT)]_setup.rpt

@@ -80,3 +80,4 @@ set spare_cells 0              ;# release 1.2 took its spares in the functional 
 
 # TIMING REPAIR
 set hold_margin 6.0            ;# ps, on top of the SDC's hold uncertainty
+set eco_setup_margin 0.0       ;# ps, setup ends that the routed ECO repairs

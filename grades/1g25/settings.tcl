@@ -14,3 +14,9 @@ set spare_cluster_gates {
 set spare_cluster_area 900.0   ;# um2 of rows for each cluster
 set spare_leaves_per_flop 8    ;# free-running leaves of a tree for each spare flop
 set spare_flops_minimum 4      ;# spare flops of every tree at least
+
+# TIMING REPAIR
+# Sign-off read the first routed layout 3.6 ps worse than the stage's own
+# extraction (runs/014_grade_1g25.rst), so the routed ECO repairs every end
+# under 10 ps of setup slack.
+set eco_setup_margin 10.0
