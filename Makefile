@@ -169,5 +169,7 @@ signoff: build-root
 # README PICTURE
 # A small copy of the routed layout's picture, made with ImageMagick.
 .PHONY: picture
+PICTURE_NAME ?= layout
+
 picture: $(FINAL_DIR)/routed.png
-	convert $< -resize 360x -colors 64 PNG8:doc/images/layout.png
+	convert $< -resize 360x -colors 64 PNG8:doc/images/$(PICTURE_NAME).png

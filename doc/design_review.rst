@@ -381,3 +381,89 @@ are added. The cases below were worked through against that form.
      - ``make frozen-except`` lists the spare flops among the exceptions,
        from the stage's change list.
      - frozen check
+
+Grade 1g25 review
+-----------------
+
+Grade 1g25 runs release 1.2's function at 800 ps in release 1.2's outline,
+with its own layout, its SDCs from the grade table and 48 tracker
+entries. The cases below were worked through against that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A grade stage reads the base grade's SDC, or a base-grade bound
+       (``core_rst_n`` at 1,777.778 ps, a crossing at 888.889 ps) stays in
+       the grade's SDC, and the layout closes against the wrong clock.
+     - high
+     - The clock check of every stage takes the grade's periods, ratios
+       and core-period bounds from ``constraints/grades.tsv`` by
+       ``GRADE``.
+     - ``make GRADE=1g25 check-clocks-bad`` (cases
+       ``clocks_1g25_func_base_*``) in CI and ``make signoff-1g25``
+   * - G2
+     - The base and grade SDCs drift apart: a budget is edited in one file
+       and not in the table.
+     - medium
+     - Both grades' SDCs are written from one table and one template per
+       mode, and the committed files are compared with them.
+     - ``make check-sdc check-sdc-bad`` in CI
+   * - G3
+     - The grade's floorplan computes its own core from the cell area, or
+       the pin placer moves a pin, and a chip built for release 1.2 cannot
+       take the grade.
+     - high
+     - The floorplan takes the die, core and every signal pin from
+       ``views/scad_wbe.lef``. Pins whose depth is an odd number of
+       database units are drawn again exactly.
+     - ``check-outline`` (placed DEF in CI, final DEF in
+       ``signoff-1g25``) and ``check-abstract-pins``, each with a moved-pin
+       case
+   * - G4
+     - The throughput target counts core cycles, but the host's write
+       responses take 200 ns, so at 800 ps 32 outstanding writes no longer
+       cover the latency.
+     - high
+     - ``TRACKER_ENTRIES`` 48 in the grade's copy
+       (``grades/1g25/02_tracker.patch``).
+     - sign-off goals ``bench_cycles_per_chunk``, run 015 (8.639 with 32
+       entries in run 014)
+   * - G5
+     - The grade's work changes a shared input (a stage script, the
+       settings, the SDC text) and releases 1.0 and 1.2 no longer rebuild
+       as signed off.
+     - high
+     - Grade hooks default to the base behaviour (``eco_setup_margin`` 0,
+       ``spare_cells`` 0, no outline or pin plan); the base SDCs keep their
+       text apart from the generated-file line.
+     - hashes of ``12_eco.odb`` and ``13_func_eco.odb`` after the last
+       shared change (run 014)
+   * - G6
+     - The grade's ECO stage or the grade's spares are taken by the base
+       build, or the two grades share a build folder or a view name.
+     - medium
+     - Every folder, view and configuration of the grade is its own
+       (``build/1g25``, ``views/1g25``, ``signoff/scad_wbe_1g25.toml``);
+       ``views/*.lib`` of the base configurations does not reach
+       ``views/1g25``.
+     - sign-off rebuilt check of each configuration
+   * - G7
+     - The routed layout passes the flow's timing but not sign-off's, by a
+       few ps.
+     - medium
+     - The routed ECO repairs setup on ends under 10 ps in the grade.
+     - sign-off slack, run 015 (run 014 failed one end by 0.4 ps)
+   * - G8
+     - The core insertion delay, 3.8 ps under its cap in release 1.2,
+       crosses 350 ps in a new tree.
+     - medium
+     - The tree's padding aim is the base grade's; the clock report stops
+       the sign-off target on a miss.
+     - ``make GRADE=1g25 clock-report`` and sign-off clocks, run 015

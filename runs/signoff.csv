@@ -14,6 +14,21 @@ scad_wbe,setup_slack_ns,0.060805
 scad_wbe,synth_cells,50589
 scad_wbe,timed_endpoints,61424
 scad_wbe,wire_length_um,407393
+scad_wbe_1g25,bench_cycles_per_chunk,7.986
+scad_wbe_1g25,bench_interleaved_cycles_per_chunk,8.844
+scad_wbe_1g25,cell_area_um2,10405.1
+scad_wbe_1g25,core_area_um2,31022.4
+scad_wbe_1g25,die_area_um2,32594.2
+scad_wbe_1g25,excepted_endpoints,322
+scad_wbe_1g25,exceptions,15
+scad_wbe_1g25,hold_slack_ns,0.00323
+scad_wbe_1g25,max_delays_ns,17.4
+scad_wbe_1g25,period_ns,0.8
+scad_wbe_1g25,power_mw,76.5176
+scad_wbe_1g25,setup_slack_ns,0.022457
+scad_wbe_1g25,synth_cells,55121
+scad_wbe_1g25,timed_endpoints,64084
+scad_wbe_1g25,wire_length_um,443621
 scad_wbe_eco,bench_cycles_per_chunk,7.986
 scad_wbe_eco,bench_interleaved_cycles_per_chunk,8.75
 scad_wbe_eco,cell_area_um2,9814.25

@@ -39,3 +39,4 @@ GRADE_SIGNOFF_OUT := build/signoff/scad_wbe_1g25
 # The grade's layout is no ECO, so its added cells are sorted against its
 # own synthesized netlist.
 CELL_CLASSES_SYNTH := --synth $(SYNTH_DIR)/scad_wbe.v
+PICTURE_NAME := layout_1g25
