@@ -163,13 +163,16 @@ SLVT cells are a resource of the grade, within the allowance of 35%:
 
 - The clock trees take SLVT buffers, as in the base grade, to keep the
   core insertion delay under its 350 ps cap.
-- Setup repair may take SLVT on any path that misses, sizing and
-  placement first.
-- Hold buffers and the spare cells take no SLVT by choice: the spares are
-  RVT, and hold repair picks the slowest buffer that serves.
+- Setup repair may take SLVT on any path that misses, after sizing and
+  placement.
+- Hold buffers and the spare cells take none: the spares are RVT by
+  setting, and the hold repair of run 015 used RVT buffers only (2,159
+  ``BUFx2``, 1,123 ``BUFx4``), which delay more than their faster twins.
 - Synthesis maps to RVT and LVT only.
 
-``make clock-report`` gives the share.
+The clock report gives the share: 3.7% of 64,016 cells in run 015,
+against release 1.2's 3.9%. The clock trees take about 900 of these cells,
+and setup repair's buffering and resizing most of the rest.
 
 Hold
 ----

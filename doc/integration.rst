@@ -1,8 +1,10 @@
 Scad-WBE integration notes
 ==========================
 
-``scad_wbe`` is a flat hard block in ASAP7 holding twelve SRAM macros. Chip
-integration can place, time, feed and test it from these notes. Figures
+``scad_wbe`` is a flat hard block in ASAP7 holding twelve SRAM macros, in
+two speed grades of one outline. Chip integration can place, time, feed
+and test it from these notes, which give the base grade and then what
+grade 1g25 changes. Figures
 that release 1.2 changed come from run 012 (sign-off of the ECO
 configuration, commit 236bc7c, which failed only the port buffer that
 commit 4e7bdd4 added). The release run 013 of commit 9b7759b signed off the
@@ -11,6 +13,60 @@ The others come from run 007 (release 1.0, commit 0869c42), whose database
 the release run 008 of commit 5efd829 rebuilt identically. Each figure
 names its run and report. Port behaviour and registers are
 specified in ``doc/interface.rst``.
+
+Grade 1g25
+----------
+
+Grade 1g25 is a second speed grade of release 1.2's function at 1.25 GHz,
+with a layout of its own (run 015, commit 2d033ec). A chip takes either
+grade in the same place: die, core, every signal pin (name, layer,
+position and size) and the M9 supply pins equal release 1.2's abstract,
+and the cell is named ``scad_wbe`` in both. What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Grade 1g25
+   * - ``core_clk`` / ``half_clk`` / ``quarter_clk``
+     - 888.9 / 1,777.8 / 3,555.6 ps
+     - 800 / 1,600 / 3,200 ps
+   * - Port budgets west / east / north / south
+     - 400 / 700 / 1,400 / 2,500 ps
+     - 360 / 630 / 1,260 / 2,500 ps
+   * - ``div_rst_n`` / ``scan_in*`` in func
+     - 400 / 200 ps
+     - 360 / 180 ps
+   * - ``core_rst_n`` bound, crossings and ``scan_out*``
+     - 1,777.778, 888.889 ps
+     - 1,600, 800 ps
+   * - ``TRACKER_ENTRIES`` (``CONFIG[7:0]``)
+     - 32
+     - 48
+   * - Core insertion max at SS, func
+     - 346.2 ps (run 013)
+     - 347.6 ps
+   * - Divided insertion max at SS, half / quarter
+     - 362.7 / 358.3 ps
+     - 355.0 / 358.7 ps
+   * - Power at SS on the workload, IR drop
+     - 71.2 mW, 0.99%
+     - 76.5 mW, 0.96%
+   * - Spare flops core / half / quarter / mgmt
+     - 14 / 6 / 4 / 4
+     - 17 / 4 / 4 / 4
+   * - Views
+     - ``scad_wbe.*`` in ``build/handoff``, ``views/``
+     - ``scad_wbe_1g25*`` in ``build/1g25/handoff``, ``views/1g25/``
+
+The grade's SDCs (``constraints/1g25/``) come from the same template and
+table as the base grade's, and its exported SDCs, Liberty models at
+800 ps, netlists, SPEF, scan description, clock report and spare report
+follow ``make GRADE=1g25 handoff``. Scan shift, the resets, the register
+map apart from ``CONFIG`` and the macro powers are the same in both
+grades. The grade's neighbours must run in the grade too, since each
+budget is the base grade's share of the shorter period.
 
 Release 1.2
 -----------

@@ -344,6 +344,57 @@ Not checked:
 - A ``STATUS`` clear abandoned by a management reset. The specification
   does not say whether it takes effect, and no run has one.
 
+Grade 1g25
+----------
+
+Grade 1g25 runs the locked bench, unchanged, on its own copy
+(``build/1g25_src``) with ``core_clk`` at 0.8 ns, which sign-off passes to
+every run. The copy differs from release 1.2's only in
+``TRACKER_ENTRIES`` (48), which the bench reads from ``CONFIG``. Run 015
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Grade 1g25 (run 015)
+     - Release 1.2 (run 013)
+   * - Bench runs
+     - 12 of 12 passing
+     - 12 of 12 passing
+   * - ``test=workload``, cycles a chunk
+     - 7.986
+     - 7.986
+   * - ``test=interleaved``, cycles a chunk
+     - 8.844
+     - 8.75
+   * - Mutants, all / control
+     - 28 of 30 / 17 of 20
+     - 29 of 30 / 17 of 20
+   * - Coverage, lines / branches
+     - 99.9% / 97.8%
+     - 99.9% / 97.8%
+
+With 32 entries the workload measured 8.639 cycles a chunk at 0.8 ns
+(run 014), since the host's write responses take 200 ns.
+
+The mutants that survive on the grade's copy are these. Each needs a test
+that the locked bench does not have:
+
+- An inverted clock at the clock gate of tracker entry 43's AXI link
+  (``wbe_icg.sv``), and at the clock pin of staging macro ``b1_m3``
+  (``wbe_sram_256x64.sv``). The bench samples nothing on a falling edge
+  of those clocks. A test would need the entry, or that macro's slots,
+  written and read back in consecutive cycles.
+- A register request from the management side taken while the core
+  handshake is still busy (``wbe_regs.sv:196``). A test would issue two
+  core register accesses back to back from ``mgmt_clk``.
+- Bit 27 of the ``bursts_out`` counter stuck at 0 (``wbe_regs.sv:250``).
+  No run writes 2^27 bursts; a test would preset the counter.
+- The descriptor clock gate of context 3 held off (``wbe_addrgen.sv:634``).
+  A test would run an operation on context 3 whose chunk end depends on a
+  newly loaded IOVA and check the addresses of its writes.
+
 Netlist simulation
 ------------------
 

@@ -139,3 +139,21 @@ record check holds later runs to it.
      - 0
      - 0
      - 9,815
+   * - `014 <014_grade_1g25.rst>`_
+     - 3bf0896, 4e83d02
+     - grade 1g25: release 1.2 timed at 800 ps (100 internal ends, worst -38.9); attempt 1 routed and signed off (FAIL: one end -0.4 ps, 8.639 cycles a chunk); attempt 3 with 48 tracker entries routed
+     - -0.4 (attempt 1, sign-off); +12.0 (attempt 3, own extraction)
+     - -0.0004 ns (attempt 1)
+     - +4.4 (attempt 1, sign-off); +6.1 (attempt 3)
+     - 0
+     - 0
+     - 10,003 (attempt 1)
+   * - `015 <015_grade_1g25_signoff.rst>`_
+     - 4e83d02
+     - grade 1g25, full sign-off with --record (PASS)
+     - +22.5 (sign-off, SS)
+     - 0
+     - +3.2 (FF, func), +3.7 (shift)
+     - 0
+     - 0
+     - 10,405
