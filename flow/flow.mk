@@ -54,7 +54,7 @@ place: $(PNR_DIR)/6_detail_place.odb $(PNR_DIR)/placed.png
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(PNR_DIR)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/6_detail_place.def \
-	    --floorplan-def $(PNR_DIR)/1_floorplan.def --settings flow/settings.tcl
+	    --floorplan-def $(PNR_DIR)/1_floorplan.def --settings flow/settings.tcl $(FLOORPLAN_CHECK_ARGS)
 
 # The same check on a damaged copy of the layout and settings must fail, and
 # on every item that the case names.
@@ -64,7 +64,7 @@ check-floorplan-bad: $(PNR_DIR)/6_detail_place.odb
 	sed -f $(FLOORPLAN_BAD)/layout.sed $(PNR_DIR)/6_detail_place.def > $(PNR_DIR)/bad/placed.def
 	sed -f $(FLOORPLAN_BAD)/settings.sed flow/settings.tcl > $(PNR_DIR)/bad/settings.tcl
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/bad/placed.def \
-	    --floorplan-def $(PNR_DIR)/1_floorplan.def --settings $(PNR_DIR)/bad/settings.tcl \
+	    --floorplan-def $(PNR_DIR)/1_floorplan.def --settings $(PNR_DIR)/bad/settings.tcl $(FLOORPLAN_CHECK_ARGS) \
 	    > $(PNR_DIR)/bad/check.log; \
 	    status=$$?; test $$status -eq 1 || { cat $(PNR_DIR)/bad/check.log; echo "exit $$status, expected 1"; exit 1; }
 	while read -r key; do \

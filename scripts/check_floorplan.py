@@ -244,7 +244,7 @@ def grow(box, margin):
     return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
 
 
-def check_outline(report, settings, layout, floorplan, masters):
+def check_outline(report, settings, layout, floorplan, masters, fixed_outline=False):
     units = layout["units"]
     die = [value / units for value in layout["die"]]
     margin = setting(settings, "core_margin", float)
@@ -276,9 +276,15 @@ def check_outline(report, settings, layout, floorplan, masters):
         elif "WELLTAP" not in master["class"] and "ENDCAP" not in master["class"]:
             cell_area += area
     start = (cell_area + macro_area) / (width * height)
-    report.result("outline/start_utilization", abs(start - target) <= 0.015,
-                  f"{100 * start:.1f} % of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-                  f"target {100 * target:.0f} % +- 1.5)")
+    # A speed grade takes its outline from the base grade's abstract, so its
+    # start utilization follows from its netlist and is only reported.
+    if fixed_outline:
+        print(f"INFO start utilization {100 * start:.1f} % of the fixed core (cells {cell_area:.0f} um2, "
+              f"macros {macro_area:.0f} um2)")
+    else:
+        report.result("outline/start_utilization", abs(start - target) <= 0.015,
+                      f"{100 * start:.1f} % of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+                      f"target {100 * target:.0f} % +- 1.5)")
 
     placed_area = 0.0
     for component in layout["components"].values():
@@ -711,6 +717,8 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/pnr/6_detail_place.def")
     parser.add_argument("--floorplan-def", default="build/pnr/1_floorplan.def")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--fixed-outline", action="store_true",
+                        help="the outline comes from an abstract, so start utilization is not judged")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     args = parser.parse_args()
 
@@ -720,7 +728,7 @@ def main():
         masters = read_lefs(args.lef_dir)
         layout = read_def(args.def_file)
         floorplan = read_def(args.floorplan_def)
-        core = check_outline(report, settings, layout, floorplan, masters)
+        core = check_outline(report, settings, layout, floorplan, masters, args.fixed_outline)
         macros = check_macros(report, settings, layout, masters, core)
         check_keepouts(report, settings, layout, masters, core, macros)
         check_pins(report, settings, layout)

@@ -40,3 +40,7 @@ GRADE_SIGNOFF_OUT := build/signoff/scad_wbe_1g25
 # own synthesized netlist.
 CELL_CLASSES_SYNTH := --synth $(SYNTH_DIR)/scad_wbe.v
 PICTURE_NAME := layout_1g25
+
+# The outline is release 1.2's, so the floorplan check reports the start
+# utilization and check-outline judges the outline.
+FLOORPLAN_CHECK_ARGS := --fixed-outline
