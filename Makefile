@@ -106,13 +106,13 @@ CI_RTL_JOBS := 5
 PLACED_DEF = $(PNR_DIR)/6_detail_place.def
 PLACED_NETLIST = $(PNR_DIR)/6_detail_place.v
 
-.PHONY: ci ci-eco ci-1g25-rtl ci-tree ci-1g25 ci-flow
+.PHONY: ci ci-eco ci-1g25-rtl ci-tree-rtl ci-tree ci-1g25 ci-flow
 ci: build-root
 	$(MAKE) tools-check
 	$(MAKE) check-sdc check-sdc-bad
 	$(MAKE) eco-src
 	$(MAKE) GRADE=1g25 grade-src
-	$(MAKE) -j 4 --output-sync=recurse ci-eco ci-1g25-rtl ci-tree ci-1g25
+	$(MAKE) -j 5 --output-sync=recurse ci-eco ci-1g25-rtl ci-tree-rtl ci-tree ci-1g25
 
 ci-eco:
 	signoff run signoff/scad_wbe_eco.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_eco
@@ -120,11 +120,13 @@ ci-eco:
 ci-1g25-rtl:
 	signoff run signoff/scad_wbe_1g25.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_1g25
 
+ci-tree-rtl:
+	signoff run signoff/scad_wbe.toml -j 2 --only $(CI_CHECKS) --out build/signoff/ci
+
 ci-tree:
 	$(MAKE) ci-flow PNR_CPUS=0-3
 	$(MAKE) check-guards-bad PNR_CPUS=0-3
 	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --early $(PLACED_DEF) --out build/signoff/early
-	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --only $(CI_CHECKS) --out build/signoff/ci
 
 ci-1g25:
 	$(MAKE) GRADE=1g25 ci-flow PNR_CPUS=4-7
