@@ -154,7 +154,9 @@ The attempts and their worst paths are in ``runs/014_grade_1g25.rst``.
 - Attempt 3: 48 tracker entries with attempt 2's margin. Placement read
   -113.6 ps at six ends with ideal clocks, which the repair after the tree
   mended; the routed ECO ended at +12.0 ps setup and +6.1 ps hold by the
-  flow's extraction. Run 015 signed it off.
+  flow's extraction. Run 015 signed it off, and the release run 016
+  rebuilt the same database from a clean checkout and passed under the
+  release bars.
 
 SLVT
 ----

@@ -3,9 +3,8 @@
 
 Grade 1g25 runs ``core_clk`` at 800 ps, with every budget tied to the
 period scaled from ``constraints/grades.tsv``. All runs below are from
-this session's working tree at commits 300cc93 to the commit that records
-this file, on 4 cores a layout run, with the thread counts of
-``tools/tools.mk``.
+the working tree between commits 300cc93 and 4e83d02, on 4 cores a
+layout run, with the thread counts of ``tools/tools.mk``.
 
 Release 1.2 at the grade's clocks
 ---------------------------------
@@ -161,7 +160,7 @@ Releases 1.0 and 1.2
 After the SDCs became generated files, the clock check read the grade
 table, the stage scripts gained the grade's hooks (settings, outline,
 spares, ECO margin) and synthesis took its SDC as an argument, every base
-stage ran again. In this session, after the last change to a shared
+stage ran again. On the same machine, after the last change to a shared
 input, ``make eco`` gave::
 
     5104d2536b40ffd5493f29d36197ed2d89393ab89955fe75a140611235107ab3  build/pnr/12_eco.odb

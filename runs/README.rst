@@ -157,3 +157,12 @@ record check holds later runs to it.
      - 0
      - 0
      - 10,405
+   * - `016 <016_release_2_0.rst>`_
+     - 2d033ec (release 2.0)
+     - release: clean checkout, grade 1g25 from its sources to GDS, every project check, sign-off of its configuration with --release (PASS); base databases rebuilt with equal hashes
+     - +22.5 (sign-off, SS)
+     - 0
+     - +3.2 (FF, func), +3.7 (shift)
+     - 0
+     - 0
+     - 10,405
