@@ -61,7 +61,7 @@ CLOCK_CHECK = GRADE=$(GRADE) CLOCK_CHECK_NETLIST=$(SYNTH_NETLIST) CLOCK_CHECK_LI
 
 check-clocks: $(SYNTH_NETLIST)
 	mkdir -p $(CLOCK_DIR)
-	@for mode in func shift; do \
+	@for mode in func shift capture; do \
 	  MODE=$$mode CLOCK_CHECK_SDC=$(GRADE_SDC_DIR)/$$mode.sdc $(CLOCK_CHECK) > $(CLOCK_DIR)/$$mode.log 2>&1 \
 	      || { tail -n 5 $(CLOCK_DIR)/$$mode.log; exit 1; }; \
 	  grep '^clock check:' $(CLOCK_DIR)/$$mode.log; \
@@ -77,7 +77,7 @@ check-clocks-bad: check-clocks
 	for case in $(CLOCK_CASES); do \
 	  name=$$(basename $$case .sed); \
 	  IFS=_ read -r _ mode rest <<< $$name; \
-	  if [[ $$mode != func && $$mode != shift ]]; then \
+	  if [[ $$mode != func && $$mode != shift && $$mode != capture ]]; then \
 	    grep -qw -- "$$mode" <<< "$$grades" || { echo "$$name: $$mode is neither a mode nor a grade"; exit 1; }; \
 	    [[ $$mode == $(GRADE) ]] || { echo "$$name: skipped, grade $$mode only"; continue; }; \
 	    mode=$${rest%%_*}; \

@@ -26,7 +26,8 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-foreach item {core_period half_ratio quarter_ratio mgmt_period shift_core_period shift_reset_bound} {
+foreach item {core_period half_ratio quarter_ratio mgmt_period shift_core_period shift_reset_bound
+    capture_core_period capture_reset_bound} {
   if {![dict exists $grade_values $item] || ![string is double -strict [dict get $grade_values $item]]} {
     error "clock check: $grade_table gives no number for $item of grade $grade"
   }
@@ -54,7 +55,9 @@ set expected [dict create \
     quarter_clk [list divided core_clk [dict get $grade_values quarter_ratio]] \
     mgmt_clk    [list port mgmt_clk [dict get $grade_values mgmt_period]]] \
   shift [dict create \
-    core_clk    [list port core_clk [dict get $grade_values shift_core_period]]]]
+    core_clk    [list port core_clk [dict get $grade_values shift_core_period]]] \
+  capture [dict create \
+    core_clk    [list port core_clk [dict get $grade_values capture_core_period]]]]
 set tolerance 0.001    ;# ps
 
 if {![info exists ::env(MODE)] || ![dict exists $expected $::env(MODE)]} {
@@ -132,15 +135,19 @@ set bounds [dict create \
     [list clock:core_clk clock:mgmt_clk] $core_period] \
   shift [dict create \
     [list port:core_rst_n {}]         [dict get $grade_values shift_reset_bound] \
-    [list port:mgmt_rst_n {}]         [dict get $grade_values shift_reset_bound]]]
+    [list port:mgmt_rst_n {}]         [dict get $grade_values shift_reset_bound]] \
+  capture [dict create \
+    [list port:core_rst_n {}]         [dict get $grade_values capture_reset_bound] \
+    [list port:mgmt_rst_n {}]         [dict get $grade_values capture_reset_bound]]]
 foreach port [get_ports -quiet scan_out*] {
   dict set bounds func [list {} port:[get_full_name $port]] $core_period
 }
 set wanted_bounds [dict get $bounds $mode]
 
-# The bounds are read back from the timer's own SDC, so that what it took from
-# the file is checked, not the file's text. Each set_max_delay command runs in
-# a safe interpreter where the queries return KIND:NAME words.
+# The bounds and case values are read back from the timer's own SDC, so that
+# what it took from the file is checked, not the file's text. Each
+# set_max_delay and set_case_analysis command runs in a safe interpreter
+# where the queries return KIND:NAME words.
 set copy_handle [file tempfile copy_path /tmp/clock_check.sdc]
 close $copy_handle
 try {
@@ -155,17 +162,20 @@ try {
 set reader [interp create -safe]
 $reader eval {
   set commands {}
+  set cases {}
   proc set_max_delay {args} { lappend ::commands $args }
+  proc set_case_analysis {value objects} { lappend ::cases [list $value $objects] }
   foreach kind {port clock pin} {
     proc get_${kind}s {names} "lmap name \$names {string cat $kind: \$name}"
   }
 }
 foreach command [split [regsub -all {\\\n\s*} $written " "] "\n"] {
-  if {[regexp {^\s*set_max_delay\s} $command] && [catch {$reader eval $command} message]} {
-    error "clock check: cannot place the bound '$command': $message"
+  if {[regexp {^\s*(set_max_delay|set_case_analysis)\s} $command] && [catch {$reader eval $command} message]} {
+    error "clock check: cannot read back '$command': $message"
   }
 }
 set commands [$reader eval {set commands}]
+set cases [$reader eval {set cases}]
 interp delete $reader
 
 proc bound_name {key} {
@@ -219,6 +229,37 @@ foreach key [dict keys $wanted_bounds] {
   if {![dict exists $found $key]} {
     error [format "clock check: %s has no set_max_delay %s (%.3f ps)" $mode [bound_name $key] \
         [dict get $wanted_bounds $key]]
+  }
+}
+
+# CASE VALUES
+set case_values [dict create \
+  func    {test_mode 0 scan_en 0} \
+  shift   {test_mode 1 scan_en 1} \
+  capture {test_mode 1 scan_en 0}]
+set wanted_cases [dict get $case_values $mode]
+set held [dict map {port value} $wanted_cases {list}]
+foreach case $cases {
+  lassign $case value objects
+  foreach object $objects {
+    if {[regexp {^port:(.*)$} $object -> port] && [dict exists $held $port]} {
+      dict lappend held $port $value
+    }
+  }
+}
+dict for {port values} $held {
+  puts [format "clock check: case  %-10s %s" $port [expr {[llength $values] ? [join $values ", "] : "none"}]]
+}
+dict for {port value} $wanted_cases {
+  set values [dict get $held $port]
+  if {![llength $values]} {
+    error "clock check: $mode sets no case value on $port, it needs $value"
+  }
+  if {[llength $values] > 1} {
+    error "clock check: $port has the case values [join $values ", "] in $mode, it needs $value once"
+  }
+  if {$values ne $value} {
+    error "clock check: $mode holds $port at $values, not $value"
   }
 }
 

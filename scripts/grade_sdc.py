@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 BASE_GRADE = "base"
 PLACEHOLDER = re.compile(r"@(\w*)@")
 

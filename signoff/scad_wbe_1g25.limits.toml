@@ -28,6 +28,17 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 
+# Scan capture: test_mode 1 and scan_en 0, both dividers bypassed, so core_clk
+# alone clocks every register, at the scan clock's 100 MHz (stuck-at capture).
+# Optional, since the configurations of the layouts released before the
+# capture mode was timed have no such mode.
+[[timing.clock]]
+name = "core_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+optional = true
+
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
