@@ -20,7 +20,7 @@ if {$spare_cells} {
 buffer_ports
 
 # TIMING REPAIR
-# Setup at SS and hold at FF, in both modes. The tree stays as built.
+# Setup at SS and hold at FF, in every mode loaded. The tree stays as built.
 repair_design_with_scan_enable
 repair_setup_and_hold $hold_margin
 detailed_placement

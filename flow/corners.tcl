@@ -35,10 +35,22 @@ foreach {corner process} {slow SS fast FF} {
   }
 }
 
+# Test controls that each mode's SDC holds
+set mode_cases [dict create \
+  func    {scan_en 0 test_mode 0} \
+  shift   {scan_en 1 test_mode 1} \
+  capture {scan_en 0 test_mode 1}]
+
 # Reads every mode's constraints and checks its clocks. The corners defined
-# above time func, and shift gets scenes of its own on the same libraries.
+# above time func, and the other modes get scenes of their own on the same
+# libraries. Scan capture runs on shift's clock paths through the bypass
+# muxes, so the tree is built for func and shift alone, and capture joins
+# the repairs after it only where PNR_CAPTURE_SDC names its constraints.
 proc read_modes {} {
   global mode_sdc corner_libs flow_dir
+  if {$::clock_tree_built && [info exists ::env(PNR_CAPTURE_SDC)] && $::env(PNR_CAPTURE_SDC) ne ""} {
+    dict set mode_sdc capture $::env(PNR_CAPTURE_SDC)
+  }
   dict for {mode file} $mode_sdc {
     set_mode $mode
     if {$mode ne "func"} {
@@ -57,12 +69,12 @@ proc read_modes {} {
 # delay with a reference pin does not replace one that was read before, so
 # the stages after the tree read each SDC once, with the tree already built.
 proc load_stage {path {tree_built 0}} {
-  global platform_dir signal_layers clock_layers dont_use_cells
+  global platform_dir signal_layers clock_layers dont_use_cells mode_sdc
   read_db $path
   set ::clock_tree_built $tree_built
   read_modes
   if {$tree_built} {
-    foreach mode {func shift} {
+    foreach mode [dict keys $mode_sdc] {
       set_mode $mode
       set_propagated_clock [all_clocks]
     }
@@ -74,19 +86,25 @@ proc load_stage {path {tree_built 0}} {
 }
 
 # The timer computes no slew on a net held by case analysis, so the scan
-# enable tree, constant in both modes, is repaired with its case lifted.
+# enable tree, constant in every mode, is repaired with its case lifted.
 proc repair_design_with_scan_enable {} {
-  foreach mode {func shift} {
+  global mode_sdc mode_cases
+  foreach mode [dict keys $mode_sdc] {
     set_mode $mode
     unset_case_analysis [get_ports scan_en]
   }
   set_mode func
   repair_design_all_nets
-  foreach {mode value} {func 0 shift 1} {
+  foreach mode [dict keys $mode_sdc] {
     set_mode $mode
-    set_case_analysis $value [get_ports scan_en]
+    set_case_analysis [dict get $mode_cases $mode scan_en] [get_ports scan_en]
   }
   set_mode func
+}
+
+# The functional scenes carry the corner's own name.
+proc mode_scene {mode corner} {
+  return [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 }
 
 proc save_stage {name} {
@@ -98,14 +116,13 @@ proc save_stage {name} {
 
 # REPORTS
 # Worst and total slack of each clock's path group in one scene.
-proc slack_lines {scene delay} {
+proc slack_lines {mode scene delay width} {
   set lines {}
-  set mode [expr {[string match shift_* $scene] ? "shift" : "func"}]
   set_mode $mode
   foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     set worst [find_timing_paths -path_group $clock -path_delay $delay -scenes $scene -group_path_count 1]
     if {[llength $worst] == 0} {
-      lappend lines [format "%-11s %-12s %-4s %10s %10s %8s" $scene $clock $delay - - 0]
+      lappend lines [format "%-*s %-12s %-4s %10s %10s %8s" $width $scene $clock $delay - - 0]
       continue
     }
     set failing [find_timing_paths -path_group $clock -path_delay $delay -scenes $scene -slack_max 0 \
@@ -114,30 +131,34 @@ proc slack_lines {scene delay} {
     foreach path $failing {
       set tns [expr {$tns + [get_property $path slack]}]
     }
-    lappend lines [format "%-11s %-12s %-4s %10.1f %10.1f %8d" $scene $clock $delay \
+    lappend lines [format "%-*s %-12s %-4s %10.1f %10.1f %8d" $width $scene $clock $delay \
       [get_property [lindex $worst 0] slack] $tns [llength $failing]]
   }
   set_mode func
   return $lines
 }
 
-# Setup at SS and hold at FF in both modes, the worst paths and the limits.
+# Setup at SS and hold at FF in every mode, the worst paths and the limits.
 proc report_stage {number} {
-  global results_dir
+  global results_dir mode_sdc
   set reports_dir $results_dir/reports
   file mkdir $reports_dir
+  set width [expr {[tcl::mathfunc::max {*}[lmap mode [dict keys $mode_sdc] {string length [mode_scene $mode slow]}]] + 1}]
   set summary [open $reports_dir/${number}_timing_summary.rpt w]
-  puts $summary [format "%-11s %-12s %-4s %10s %10s %8s" scene clock check "WNS (ps)" "TNS (ps)" failing]
-  foreach {scene delay} {slow max fast min shift_slow max shift_fast min} {
-    foreach line [slack_lines $scene $delay] {
-      puts $summary $line
+  puts $summary [format "%-*s %-12s %-4s %10s %10s %8s" $width scene clock check "WNS (ps)" "TNS (ps)" failing]
+  foreach mode [dict keys $mode_sdc] {
+    foreach {corner delay} {slow max fast min} {
+      foreach line [slack_lines $mode [mode_scene $mode $corner] $delay $width] {
+        puts $summary $line
+      }
     }
   }
   close $summary
   puts [exec cat $reports_dir/${number}_timing_summary.rpt]
   report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > $reports_dir/${number}_worst_setup.rpt
-  report_checks -path_delay min -scenes {fast shift_fast} -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  set hold_scenes [lmap mode [dict keys $mode_sdc] {mode_scene $mode fast}]
+  report_checks -path_delay min -scenes $hold_scenes -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > $reports_dir/${number}_worst_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/${number}_electrical.rpt
   report_clock_latency > $reports_dir/${number}_clock_latency.rpt

@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 # PARASITICS
 # ASAP7 has one set of RC rules, so one extraction serves every scene. It is
 # read without -corner, since a file read for a corner reaches only the
-# functional scenes of that corner and leaves the shift scenes without wires.
+# functional scenes of that corner and leaves the test modes' scenes without
+# wires.
 # ECO_PARASITICS may name a folder with sign-off's SS.spef of the same layout.
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
   read_spef $::env(ECO_PARASITICS)/SS.spef
@@ -16,13 +17,12 @@ if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
   read_spef $results_dir/11_final.spef
 }
 
-# The scan enable tree is constant under case analysis in both modes, and the
+# The scan enable tree is constant under case analysis in every mode, and the
 # timer leaves constant pins out of its slew report. Sign-off checks them, so
 # the case analysis is lifted while the violators are listed.
-set case_values [dict create func 0 shift 1]
 proc slew_violators {} {
-  global case_values
-  dict for {mode value} $case_values {
+  global mode_sdc mode_cases
+  foreach mode [dict keys $mode_sdc] {
     set_mode $mode
     unset_case_analysis [get_ports {scan_en test_mode}]
   }
@@ -30,9 +30,11 @@ proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -digits 2
   set text [sta::redirect_string_end]
-  dict for {mode value} $case_values {
+  foreach mode [dict keys $mode_sdc] {
     set_mode $mode
-    set_case_analysis $value [get_ports {scan_en test_mode}]
+    dict for {port value} [dict get $mode_cases $mode] {
+      set_case_analysis $value [get_ports $port]
+    }
   }
   set_mode func
   set pins {}
@@ -70,9 +72,10 @@ foreach {pin slew} $violators {
 # Routing moves hold slack a few ps either way from the global-route
 # estimate, so endpoints that ended under the repair's margin are listed.
 proc hold_endpoints {} {
-  global hold_margin
+  global hold_margin mode_sdc
   set endpoints {}
-  foreach {mode scene} {func fast shift shift_fast} {
+  foreach mode [dict keys $mode_sdc] {
+    set scene [mode_scene $mode fast]
     set_mode $mode
     foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin \
         -group_path_count 100000 -endpoint_path_count 1] {

@@ -13,9 +13,13 @@ PNR_RUN = $(GRADE_ENV) MODE=func PNR_RESULTS=$(PNR_DIR) PNR_NETLIST=$(SYNTH_NETL
 
 # SHARED STAGE INPUTS
 # The kit is keyed by its path alone, and PNR_CPUS not at all, because the
-# cores do not change the result.
+# cores do not change the result. Only the stages after the tree read
+# CAPTURE_REPAIR_SDC, so only their keys take its path and its file.
 FLOW_INPUTS := flow/guards.tcl flow/check_clocks.tcl $(GRADE_TABLE) $(PNR_HOOKS) tools/tools.mk $(SDC_HELPER) $(GRADE_INPUTS)
-FLOW_TEXTS := 'TOOL_THREADS=$(TOOL_THREADS)' 'PLATFORM_DIR=$(PLATFORM_DIR)'
+FLOW_TEXTS = 'TOOL_THREADS=$(TOOL_THREADS)' 'PLATFORM_DIR=$(PLATFORM_DIR)' \
+    $(if $(and $(CAPTURE_REPAIR_SDC),$(filter $(ROUTE_DIR)/8_clock_repair.key $(ROUTE_DIR)/9_global_route.key \
+    $(ROUTE_DIR)/10_detail_route.key $(ROUTE_DIR)/11_final.key $(ROUTE_DIR)/12_eco.key,$@)), \
+    --input $(CAPTURE_REPAIR_SDC) --text 'CAPTURE_REPAIR_SDC=$(CAPTURE_REPAIR_SDC)')
 
 # A stage's key is made after the stage before it, and hashes that stage's
 # database as one of its inputs. A stage that fails removes its key, so that
@@ -78,8 +82,12 @@ check-floorplan-bad: $(PNR_DIR)/6_detail_place.odb
 ROUTE_DIR ?= $(PNR_DIR)
 PLACED_DB ?= $(PNR_DIR)/6_detail_place.odb
 ROUTE_SETTINGS := flow/corners.tcl flow/settings.tcl $(PNR_SDC) $(SHIFT_SDC)
+
+# CAPTURE_REPAIR_SDC names a capture SDC that the repairs after the tree
+# time as a third mode. Empty, the stages time func and shift alone.
+CAPTURE_REPAIR_SDC ?=
 ROUTE_RUN = $(GRADE_ENV) PNR_RESULTS=$(ROUTE_DIR) PNR_PLACED=$(PLACED_DB) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(SHIFT_SDC) \
-    taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
+    PNR_CAPTURE_SDC=$(CAPTURE_REPAIR_SDC) taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 
 define route_stage
 $(ROUTE_DIR)/$(1).key: FORCE $(3)
