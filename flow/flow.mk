@@ -148,10 +148,13 @@ $(FINAL_DIR)/routed.png: $(FINAL_DIR)/routed.png.key
 	    || { rm -f $<; tail -n 20 $(FINAL_DIR)/logs/routed_picture.log; exit 1; }
 
 # CLOCK REPORT
-# Insertion delay, skew and SLVT share of a layout in both modes at SS and FF.
+# Insertion delay, skew and SLVT share of a layout in each mode at SS and FF.
+# The SDC of each mode is the hand-off's (mode_sdc in flow/handoff.mk).
 CLOCK_REPORT_DB ?= $(FINAL_DB)
+CLOCK_REPORT_OUT ?= $(dir $(CLOCK_REPORT_DB))reports
+CLOCK_REPORT_MODES ?= func shift
 CLOCK_REPORT = python3 scripts/clock_report.py --db $(CLOCK_REPORT_DB) \
-    --out $(dir $(CLOCK_REPORT_DB))reports/$(1).rpt $(2) -- taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
+    --out $(CLOCK_REPORT_OUT)/$(1).rpt $(2) -- taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 
 # The late root case delays core_clk at its port, which must break the
 # insertion delay target and stop the report.
@@ -162,14 +165,15 @@ route: $(ROUTE_DIR)/12_eco.odb
 	cat $(ROUTE_DIR)/reports/12_timing_summary.rpt
 
 clock-report: $(CLOCK_REPORT_DB)
-	$(call CLOCK_REPORT,clock_report,--sdc func=$(PNR_SDC) --sdc shift=$(SHIFT_SDC))
+	$(call CLOCK_REPORT,clock_report,$(foreach mode,$(CLOCK_REPORT_MODES),--sdc $(mode)=$(call mode_sdc,$(mode))))
 
 clock-report-bad: $(CLOCK_REPORT_DB)
+	mkdir -p $(CLOCK_REPORT_OUT)
 	if $(call CLOCK_REPORT,clock_report_bad,--sdc func=$(CLOCK_REPORT_BAD) --corner SS) \
-	    > $(dir $(CLOCK_REPORT_DB))reports/clock_report_bad.out; then \
+	    > $(CLOCK_REPORT_OUT)/clock_report_bad.out; then \
 	  echo "late root case passed the clock report"; exit 1; \
 	fi
-	grep -q 'core insertion max (ps) .* FAIL' $(dir $(CLOCK_REPORT_DB))reports/clock_report_bad.rpt \
+	grep -q 'core insertion max (ps) .* FAIL' $(CLOCK_REPORT_OUT)/clock_report_bad.rpt \
 	    || { echo "late root case failed for another reason"; exit 1; }
 	echo "late root case failed as expected"
 

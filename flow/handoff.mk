@@ -8,23 +8,37 @@ SPARES_REPORT ?= $(FINAL_DIR)/reports/13_spares.rpt
 VIEWS_DIR ?= views
 HANDOFF_DB := $(FINAL_DB)
 HANDOFF_SPEF := $(FINAL_DIR)/$(FINAL_NAME).spef
-HANDOFF_MODELS := func_ss func_tt func_ff shift_ss shift_ff
+HANDOFF_GDS ?= $(GDS_FILE)
+HANDOFF_CLOCK_REPORT ?= $(CLOCK_REPORT_OUT)/clock_report.rpt
+
+# MODES
+# Release 2.1 adds capture with HANDOFF_MODES="func shift capture". Only
+# func has a typical model.
+HANDOFF_MODES ?= func shift
+CAPTURE_SDC ?= $(GRADE_SDC_DIR)/capture.sdc
+HANDOFF_SDCS := $(PNR_SDC) $(SHIFT_SDC) $(if $(filter capture,$(HANDOFF_MODES)),$(CAPTURE_SDC))
+mode_sdc = $(strip $(or $(if $(filter func,$(1)),$(PNR_SDC)), \
+    $(if $(filter shift,$(1)),$(SHIFT_SDC)), \
+    $(if $(filter capture,$(1)),$(CAPTURE_SDC)), \
+    $(error handoff: no SDC for mode $(1))))
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES), \
+    $(mode)_ss $(if $(filter func,$(mode)),$(mode)_tt) $(mode)_ff)
+
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(HANDOFF_NAME),.gds .lef .v _pg.v _ss.spef _ff.spef \
-    _func.sdc _shift.sdc _scan.txt _clock_report.rpt _spares.rpt $(HANDOFF_MODELS:%=_%.lib))
+    $(HANDOFF_MODES:%=_%.sdc) _scan.txt _clock_report.rpt _spares.rpt $(HANDOFF_MODELS:%=_%.lib))
 HANDOFF_RUN = HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 HANDOFF_BAD := tests/cases/export_sdc_unresolved.sdc
-mode_sdc = $(if $(filter func,$(1)),$(PNR_SDC),$(SHIFT_SDC))
 
 .PHONY: handoff handoff-bad
-.SECONDARY: $(HANDOFF_DIR)/reference_pins_func.log $(HANDOFF_DIR)/reference_pins_shift.log \
-    $(HANDOFF_DIR)/$(HANDOFF_NAME)_func_model.sdc $(HANDOFF_DIR)/$(HANDOFF_NAME)_shift_model.sdc
+.SECONDARY: $(HANDOFF_MODES:%=$(HANDOFF_DIR)/reference_pins_%.log) \
+    $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(HANDOFF_NAME)_%_model.sdc)
 handoff: $(HANDOFF_VIEWS)
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "handoff: $$view is empty"; exit 1; }; \
 	  printf '%10d  %s\n' $$(stat -c %s $$view) $$view; \
 	done
 
-$(HANDOFF_DIR)/$(HANDOFF_NAME).gds: $(GDS_FILE)
+$(HANDOFF_DIR)/$(HANDOFF_NAME).gds: $(HANDOFF_GDS)
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -34,8 +48,8 @@ $(HANDOFF_DIR)/$(HANDOFF_NAME)_ss.spef $(HANDOFF_DIR)/$(HANDOFF_NAME)_ff.spef: $
 
 $(HANDOFF_DIR)/$(HANDOFF_NAME)_clock_report.rpt: $(HANDOFF_DB)
 	mkdir -p $(dir $@)
-	test -s $(FINAL_DIR)/reports/clock_report.rpt || $(MAKE) clock-report
-	cp $(FINAL_DIR)/reports/clock_report.rpt $@
+	test -s $(HANDOFF_CLOCK_REPORT) || $(MAKE) clock-report
+	cp $(HANDOFF_CLOCK_REPORT) $@
 
 # The spare cells and the leaf that each spare flop's clock would join.
 $(HANDOFF_DIR)/$(HANDOFF_NAME)_spares.rpt: $(HANDOFF_DB)
@@ -57,7 +71,7 @@ $(addprefix $(HANDOFF_DIR)/$(HANDOFF_NAME),.lef .v _pg.v) &: $(HANDOFF_DB) flow/
 # Each model is written in a session of its own corner, from a copy of the
 # mode's SDC without set_driving_cell. The model would otherwise count the
 # driving cell of the clock port into every arc.
-$(HANDOFF_DIR)/$(HANDOFF_NAME)_%_model.sdc: $(PNR_SDC) $(SHIFT_SDC)
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%_model.sdc: $(HANDOFF_SDCS)
 	mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' $(call mode_sdc,$*) > $@
 
@@ -72,13 +86,15 @@ $(eval $(call handoff_model,func,tt,TT))
 $(eval $(call handoff_model,func,ff,FF))
 $(eval $(call handoff_model,shift,ss,SS))
 $(eval $(call handoff_model,shift,ff,FF))
+$(eval $(call handoff_model,capture,ss,SS))
+$(eval $(call handoff_model,capture,ff,FF))
 
 # CONSTRAINTS
 # The port budgets of the source SDC count from the register nearest the
 # mean clock arrival, which sign-off's sdc.tcl finds in a session at SS and
 # FF. The exported SDC names that register, and is read back without the
 # sdc.tcl to show that every query matches.
-$(HANDOFF_DIR)/reference_pins_%.log: $(HANDOFF_DB) $(HANDOFF_SPEF) $(PNR_SDC) $(SHIFT_SDC) flow/handoff_timing.tcl
+$(HANDOFF_DIR)/reference_pins_%.log: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_SDCS) flow/handoff_timing.tcl
 	mkdir -p $(dir $@)
 	HANDOFF_STEP=reference_pins HANDOFF_CORNERS="SS FF" HANDOFF_SDC=$(call mode_sdc,$*) \
 	    $(HANDOFF_RUN) flow/handoff_timing.tcl > $@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }

@@ -15,6 +15,7 @@ def run_session(command, script, database, mode, sdc, corner, log_path):
         "CLOCK_REPORT_SDC": sdc,
         "CLOCK_REPORT_MODE": mode,
         "CLOCK_REPORT_CORNER": corner,
+        "CLOCK_REPORT_SPEF": str(log_path.with_suffix(".spef")),
     })
     with open(log_path, "w") as log:
         status = subprocess.run(command + [script], env=environment, stdout=log, stderr=subprocess.STDOUT).returncode
@@ -46,6 +47,8 @@ def main():
 
     failed = []
     table = []
+    modes = [entry.partition("=")[0] for entry in args.sdc]
+    width = max(6, *(len(mode) for mode in modes))
     for entry in args.sdc:
         mode, _, sdc = entry.partition("=")
         for corner in corners:
@@ -57,9 +60,9 @@ def main():
             table.extend(rows)
 
     with open(out, "w") as report:
-        report.write(f"{'mode':<6} {'corner':<6} {'item':<36} {'value':>10} {'target':>10} state\n")
+        report.write(f"{'mode':<{width}} {'corner':<6} {'item':<36} {'value':>10} {'target':>10} state\n")
         for mode, corner, item, value, limit, state in table:
-            report.write(f"{mode:<6} {corner:<6} {item:<36} {value:>10} {limit:>10} {state}\n")
+            report.write(f"{mode:<{width}} {corner:<6} {item:<36} {value:>10} {limit:>10} {state}\n")
         for entry in failed:
             report.write(f"failed: {entry}\n")
     print(out.read_text(), end="")

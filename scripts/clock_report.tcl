@@ -7,14 +7,14 @@ set skew_limit 80.0                                           ;# ps
 set slvt_limit 35.0                                           ;# percent of cells
 set domain_clock {core core_clk half half_clk quarter quarter_clk mgmt mgmt_clk}
 
-foreach name {CLOCK_REPORT_DB CLOCK_REPORT_SDC CLOCK_REPORT_MODE CLOCK_REPORT_CORNER} {
+foreach name {CLOCK_REPORT_DB CLOCK_REPORT_SDC CLOCK_REPORT_MODE CLOCK_REPORT_CORNER CLOCK_REPORT_SPEF} {
   if {![info exists ::env($name)]} {
     error "clock report: $name is not set"
   }
 }
 set mode $::env(CLOCK_REPORT_MODE)
 set corner $::env(CLOCK_REPORT_CORNER)
-if {$mode ni {func shift} || $corner ni {SS FF}} {
+if {$mode ni {func shift capture} || $corner ni {SS FF}} {
   error "clock report: mode $mode or corner $corner unknown"
 }
 set failures 0
@@ -57,7 +57,7 @@ set_propagated_clock [all_clocks]
 # on M5, as the clock tree stage does.
 source $platform_dir/setRC.tcl
 if {[design_is_routed]} {
-  set spef [file rootname $::env(CLOCK_REPORT_DB)]_clock_report_${mode}_$corner.spef
+  set spef $::env(CLOCK_REPORT_SPEF)
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
@@ -136,7 +136,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     incr unparsed
     continue
   }
-  set clock [expr {$mode eq "shift" ? "core_clk" : [dict get $domain_clock $domain]}]
+  # In shift and capture core_clk reaches every tree through the test muxes.
+  set clock [expr {$mode eq "func" ? [dict get $domain_clock $domain] : "core_clk"}]
   with_output_to_variable text { report_arrival -digits 3 $pin }
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     puts "clock report: no arrival of $clock at $name ($domain)"
