@@ -41,6 +41,7 @@ include flow/guards.mk
 include flow/handoff.mk
 include flow/outline.mk
 include flow/grade.mk
+include flow/r21_checks.mk
 include tb/gate.mk
 include murphi/model.mk
 
@@ -123,16 +124,33 @@ ci-1g25-rtl:
 ci-tree-rtl:
 	signoff run signoff/scad_wbe.toml -j 2 --only $(CI_CHECKS) --out build/signoff/ci
 
+# Release 2.1's configurations hold the same SDCs and the capture mode, so
+# their early runs take the placed designs of the tree and of the grade
+# beside those of the released configurations.
 ci-tree:
 	$(MAKE) ci-flow PNR_CPUS=0-3
 	$(MAKE) check-guards-bad PNR_CPUS=0-3
-	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --early $(PLACED_DEF) --out build/signoff/early
+	$(MAKE) -j 2 --output-sync=target ci-early-tree ci-early-tree-r21
 
 ci-1g25:
 	$(MAKE) GRADE=1g25 ci-flow PNR_CPUS=4-7
 	$(MAKE) GRADE=1g25 check-outline OUTLINE_DEF=build/1g25/pnr/6_detail_place.def
+	$(MAKE) -j 2 --output-sync=target ci-early-1g25 ci-early-1g25-r21
+
+.PHONY: ci-early-tree ci-early-tree-r21 ci-early-1g25 ci-early-1g25-r21
+ci-early-tree:
+	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --early $(PLACED_DEF) --out build/signoff/early
+
+ci-early-tree-r21:
+	signoff run signoff/scad_wbe_r21.toml -j 2 --early $(PLACED_DEF) --out build/signoff/early_r21
+
+ci-early-1g25:
 	signoff run signoff/scad_wbe_1g25.toml -j $(TOOL_THREADS) --early build/1g25/pnr/6_detail_place.def \
 	    --out build/signoff/early_1g25
+
+ci-early-1g25-r21:
+	signoff run signoff/scad_wbe_1g25_r21.toml -j 2 --early build/1g25/pnr/6_detail_place.def \
+	    --out build/signoff/early_1g25_r21
 
 ci-flow:
 	$(MAKE) synth
@@ -142,31 +160,65 @@ ci-flow:
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 # SIGN-OFF
-# Everything from the RTL to GDS: release 1.0's layout, the functional ECO
-# on it, the project's own checks on the final layout, then the sign-off
-# command on the ECO's configuration. Release 1.0's own configuration was
-# signed off by run 008. A failing own check does not stop the others or the
-# command, but fails the target at the end.
-SIGNOFF_CONFIG := signoff/scad_wbe_eco.toml
-SIGNOFF_OUT := build/signoff/scad_wbe_eco
+# make signoff signs off release 2.1's base layout, which is release 1.2's
+# database unchanged, since scan capture met on it as released: release
+# 1.0's layout and the functional ECO on it from the RTL to GDS, their
+# hashes against the released ones, the project's own checks in the three
+# modes, then the sign-off command on release 2.1's configuration. A failing
+# own check does not stop the others or the command, but fails the target at
+# the end. make signoff-1.2 does the same with release 1.2's checks and
+# configuration.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(TOOL_THREADS)
-OWN_CHECKS := clock-report clock-report-bad scan-shift scan-shift-bad xsim xsim-bad cell-classes cell-classes-bad \
-    handoff handoff-bad frozen-except eco-bad
 
-.PHONY: signoff
-signoff: build-root
-	$(MAKE) eco
+# $(call signoff_run,CHECKS,LOG_DIR,CONFIG,OUT,VARIABLES)
+define signoff_run
+	@mkdir -p $(2)
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) $$check > build/$$check.log 2>&1; then \
+	for check in $(1); do \
+	  if $(MAKE) $$check $(5) > $(2)/$$check.log 2>&1; then \
 	    echo "$$check: pass"; \
 	  else \
-	    echo "$$check: FAIL, see build/$$check.log"; failed="$$failed $$check"; \
+	    echo "$$check: FAIL, see $(2)/$$check.log"; failed="$$failed $$check"; \
 	  fi; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run $(3) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(4) || failed="$$failed signoff"; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+endef
+
+# RELEASE 2.1
+# Its views, reports and logs go into folders of their own, so that release
+# 1.2's hand-off stays as it was built.
+R21_MODES := func shift capture
+R21_VARS := HANDOFF_DIR=build/r21/handoff HANDOFF_NAME=scad_wbe_r21 VIEWS_DIR=views/r21 \
+    CLOCK_REPORT_OUT=build/r21/reports 'HANDOFF_MODES=$(R21_MODES)' 'CLOCK_REPORT_MODES=$(R21_MODES)'
+R21_CHECKS := check-released check-released-bad check-clocks-bad clock-report clock-report-bad \
+    scan-shift scan-shift-bad xsim xsim-bad cell-classes cell-classes-bad handoff handoff-bad \
+    spare-report spare-report-bad early-bad
+
+.PHONY: signoff r21-views
+signoff: build-root
+	$(MAKE) eco
+	$(call signoff_run,$(R21_CHECKS),build/r21/logs,signoff/scad_wbe_r21.toml,build/signoff/scad_wbe_r21,$(R21_VARS))
+
+# The committed views of release 2.1's base layout.
+r21-views:
+	$(MAKE) views $(R21_VARS)
+
+# RELEASE 1.2
+# make release-1.2 rebuilds release 1.0's layout and release 1.2's ECO on it
+# and checks both databases against their released hashes.
+RELEASE_12_CHECKS := clock-report clock-report-bad scan-shift scan-shift-bad xsim xsim-bad cell-classes cell-classes-bad \
+    handoff handoff-bad frozen-except eco-bad
+
+.PHONY: release-1.2 signoff-1.2
+release-1.2: build-root
+	$(MAKE) eco
+	$(MAKE) check-released
+
+signoff-1.2: build-root
+	$(MAKE) release-1.2
+	$(call signoff_run,$(RELEASE_12_CHECKS),build,signoff/scad_wbe_eco.toml,build/signoff/scad_wbe_eco,)
 
 # README PICTURE
 # A small copy of the routed layout's picture, made with ImageMagick.

@@ -1,10 +1,33 @@
 # SPEED GRADES
-# make signoff-1g25 builds grade 1g25 from its sources to GDS, runs the
-# project's checks on it and the sign-off command on its configuration.
-# Every other target takes GRADE=1g25 to work on the grade's build.
-.PHONY: signoff-1g25
+# make signoff-1g25 builds grade 1g25 from its sources to GDS, checks its
+# routed database against release 2.0's, runs the project's checks on it in
+# the three modes and the sign-off command on release 2.1's configuration
+# of the grade, whose layout is release 2.0's unchanged. make signoff-2.0
+# does the same with release 2.0's checks and configuration. Every other
+# target takes GRADE=1g25 to work on the grade's build.
+R21_1G25_VARS = HANDOFF_DIR=build/1g25/r21/handoff HANDOFF_NAME=scad_wbe_1g25_r21 VIEWS_DIR=views/1g25_r21 \
+    CLOCK_REPORT_OUT=build/1g25/r21/reports 'HANDOFF_MODES=$(R21_MODES)' 'CLOCK_REPORT_MODES=$(R21_MODES)'
+
+.PHONY: signoff-1g25 signoff-2.0 release-2.0 r21-views-1g25
 signoff-1g25: build-root
+	$(MAKE) GRADE=1g25 grade-signoff GRADE_CONFIG=signoff/scad_wbe_1g25_r21.toml \
+	    GRADE_SIGNOFF_OUT=build/signoff/scad_wbe_1g25_r21 GRADE_LOG_DIR=build/1g25/r21/logs \
+	    'GRADE_FIRST_CHECKS=check-released check-released-bad' \
+	    'GRADE_LAST_CHECKS=spare-report spare-report-bad early-bad' \
+	    $(R21_1G25_VARS)
+
+signoff-2.0: build-root
 	$(MAKE) GRADE=1g25 grade-signoff
+
+# make release-2.0 rebuilds the grade's routed database and checks it
+# against release 2.0's hash.
+release-2.0: build-root
+	$(MAKE) GRADE=1g25 route
+	$(MAKE) GRADE=1g25 check-released
+
+# The committed views of release 2.1's layout of the grade.
+r21-views-1g25:
+	$(MAKE) GRADE=1g25 views $(R21_1G25_VARS)
 
 # RELEASE 1.2 AT 1.25 GHZ
 # Release 1.2's routed database timed with the grade's constraints, with
@@ -61,19 +84,11 @@ GRADE_CHECKS := check-clocks-bad check-outline check-outline-bad equiv-final clo
 equiv-final: $(FINAL_DB)
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(FINAL_NAME).v
 
+GRADE_LOG_DIR ?= build/$(GRADE)
+
 .PHONY: grade-signoff
 grade-signoff: build-root
 	$(MAKE) $(GDS_FILE) $(FINAL_DIR)/routed.png
-	@mkdir -p build/$(GRADE)
-	@failed=""; \
-	for check in $(GRADE_CHECKS); do \
-	  if $(MAKE) $$check > build/$(GRADE)/$$check.log 2>&1; then \
-	    echo "$$check: pass"; \
-	  else \
-	    echo "$$check: FAIL, see build/$(GRADE)/$$check.log"; failed="$$failed $$check"; \
-	  fi; \
-	done; \
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF_OUT) || failed="$$failed signoff"; \
-	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+	$(call signoff_run,$(GRADE_FIRST_CHECKS) $(GRADE_CHECKS) $(GRADE_LAST_CHECKS),$(GRADE_LOG_DIR),$(GRADE_CONFIG),$(GRADE_SIGNOFF_OUT),)
 
 endif
