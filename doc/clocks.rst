@@ -8,12 +8,20 @@ and quarter trees start at the bypass mux outputs
 where the generated clocks are defined. Every path between ``core_clk`` and a
 divided clock is timed in one core period, so the three core-family trees are
 built as one balanced family from the ``core_clk`` port. The management tree
-meets the family only in shift mode, through its test mux.
+meets the family only in test mode (shift and capture), through its test
+mux.
 
 The trees are built by ``flow/clock_tree.tcl`` and repaired by
-``flow/clock_repair.tcl``. Both load both modes at both corners: the slow
+``flow/clock_repair.tcl``. Both load func and shift at both corners: the slow
 corner (SS libraries) for setup and the fast corner (FF libraries) for hold,
-with the SRAM views in both.
+with the SRAM views in both. Scan capture has the clock paths of shift,
+since the three muxes select on ``test_mode`` alone, so the trees are built
+for func and shift. With ``CAPTURE_REPAIR_SDC`` set to a capture SDC, the
+stages after the tree (clock repair, global route, detailed route, final
+and the routed ECO) load capture as a third mode and repair it with the
+others. The released layouts were built without it; on grade 1g25's routed
+copy it changed nothing, since every capture hold end under the repair
+margin is also a shift end with the same slack (``runs/017_capture.rst``).
 
 Structure
 ---------
@@ -190,7 +198,8 @@ Clock report
 
 ``scripts/clock_report.tcl`` measures one layout in one mode at one corner,
 with only that corner's libraries loaded. ``scripts/clock_report.py`` runs
-it for func and shift at SS and FF and writes one table. A routed layout is
+it for each mode at SS and FF (func and shift; release 2.1 adds capture,
+whose lines equal shift's) and writes one table. A routed layout is
 extracted, a placed one is estimated with M5 clock wire.
 
 - Every edge-triggered register clock pin is assigned to the tree that

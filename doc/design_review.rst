@@ -467,3 +467,85 @@ entries. The cases below were worked through against that change.
      - The tree's padding aim is the base grade's; the clock report stops
        the sign-off target on a miss.
      - ``make GRADE=1g25 clock-report`` and sign-off clocks, run 015
+
+Release 2.1 review
+------------------
+
+Release 2.1 adds scan capture as a third timing mode on both grades and
+closes it on the two released layouts. The cases below were worked through
+against that change before the first capture report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Case
+     - Severity
+     - Resolution
+     - Covered by
+   * - I1
+     - The locked capture entry is optional, so a release 2.1 configuration
+       without its capture mode, or with it misnamed, would pass; a capture
+       SDC with ``scan_en`` at 1 is the shift SDC under another name and
+       would pass a check that reads only clocks and bounds.
+     - high
+     - Each release 2.1 configuration repeats the capture clock entry
+       without ``optional``. The clock check reads back ``test_mode`` and
+       ``scan_en`` in every mode.
+     - ``make early-bad`` (sign-off's sdc check fails without the mode) in
+       ``make signoff`` and ``signoff-1g25``; clock check bad cases
+       ``clocks_capture_*``, ``clocks_shift_scan_en_low``,
+       ``clocks_func_test_mode_high`` in CI
+   * - I2
+     - Capture repair cannot be shown in CI, which stops at detailed
+       placement, and CI's early runs use the released configurations,
+       which have no capture mode.
+     - medium
+     - ``CAPTURE_REPAIR_SDC`` is shown on a routed copy of grade 1g25
+       outside CI; CI runs early sign-off of both release 2.1
+       configurations on the placed designs it builds.
+     - run 017 (routed copy, hashes), CI
+   * - I3
+     - Capture and shift share every test-mode clock arrival, and the
+       management crossings run both ways, so a branch delay that helps
+       one direction hurts the other, and a change to a test branch is a
+       shift change too.
+     - high
+     - No clock branch was changed: capture met on both layouts as
+       released. A later change to a test branch must be followed by shift
+       timing and the scan shift run.
+     - run 017 (capture by class: management crossings +15.2 ps in the
+       base grade and +13.5 ps in grade 1g25 at FF)
+   * - I4
+     - A metal-only bad case of one moved cell also fails ``placement``, so
+       it would not show ``base_layers``; the ECO stages replace fill.
+     - medium
+     - No ECO was needed, so no layout has a ``[frozen]`` section: sign-off
+       refuses one whose start is the final layout. Run 017 records what a
+       buffer put into a filler's site shows: ``placement`` passes and
+       only ``base_layers`` fails. A later metal ECO carries that case.
+     - run 017 (one run on a copy, not a project check)
+   * - I5
+     - Release 2.1's views fall under the released configurations'
+       ``rebuilt`` globs and fail them.
+     - medium
+     - Own hand-off folders, view names and committed folders
+       (``views/r21``, ``views/1g25_r21``).
+     - sign-off rebuilt check of every configuration
+   * - I6
+     - The tester holds the resets low through shift, as the scan shift
+       run does, and the non-scanned reset synchronizers then hold every
+       domain in reset at capture.
+     - high
+     - The specification has both resets held high through shift and
+       capture (``doc/plan.rst``, ``doc/integration.rst``).
+     - specification only; no capture cycle is simulated
+   * - I7
+     - Sharing an input with the released builds (the grade table, the
+       clock check, the repair stages) changes a released database.
+     - high
+     - The capture rows, the case-value check and the repair setting
+       (off) were followed by a rebuild of all three released databases
+       from an empty build folder.
+     - ``make check-released`` in ``make signoff`` and ``signoff-1g25``;
+       hash record in run 017

@@ -424,3 +424,18 @@ Pitfalls met
 - Added registers named with plain brackets made the DEF and the netlist
   disagree. Sign-off's extraction then missed the parasitics of the 322
   nets on them, which the router's own timing had not shown.
+
+Release 2.1
+-----------
+
+Release 2.1 needed no change on either layout: scan capture met on both
+databases as released (``runs/017_capture.rst``). No spare was used, and
+``make spare-report`` lists every spare of each layout as remaining (368 on
+release 1.2's layout, 370 on grade 1g25's). The metal-only stage that would
+rewire spares, route only the changed nets and keep every base layer is
+therefore still not written. Run 017 records what sign-off's frozen check
+reports for one buffer put into a filler's site: ``placement`` passes and
+only ``base_layers`` fails, so a metal ECO's configuration should keep
+``base_layers`` and carry that case as a ``[[fault]]``. A configuration
+cannot freeze an unchanged layout: sign-off refuses a ``frozen.start``
+equal to the final layout.

@@ -14,6 +14,76 @@ the release run 008 of commit 5efd829 rebuilt identically. Each figure
 names its run and report. Port behaviour and registers are
 specified in ``doc/interface.rst``.
 
+Release 2.1: scan capture
+-------------------------
+
+Release 2.1 times scan capture, the cycle of a stuck-at pattern between
+two shifts, as a third mode ``capture`` on both grades
+(``constraints/capture.sdc``, ``constraints/1g25/capture.sdc``). Capture
+met at SS, TT and FF on both released layouts as they stand (run 017), so
+release 2.1 changes no cell and no wire: its base layout is release 1.2's
+database and its grade 1g25 layout release 2.0's, each checked against the
+released SHA-256 (``flow/released.sha256``) before sign-off. Function,
+RTL, pins, abstract and port budgets in func and shift are unchanged.
+Integration adds the capture constraints and models, which the release
+2.1 hand-off holds beside the others (``build/r21/handoff/scad_wbe_r21_*``
+and ``build/1g25/r21/handoff/scad_wbe_1g25_r21_*``; the LEF and Liberty
+views are committed under ``views/r21/`` and ``views/1g25_r21/``).
+
+What the tester holds in capture:
+
+================================  ==============================================
+Pin                               Capture
+================================  ==============================================
+``test_mode``                     1, as in shift
+``scan_en``                       0; it falls after the last shift edge and
+                                  rises before the next shift edge
+``core_clk``                      scan clock, 10 ns period (100 MHz)
+``mgmt_clk``                      held at 0; the test mux passes ``core_clk``
+``core_rst_n``, ``mgmt_rst_n``    held at 1 through shift and capture
+``div_rst_n``                     data input, strobed like the others
+other inputs and outputs          driven and strobed on ``core_clk``, 2.5 ns
+                                  from the mean clock arrival
+================================  ==============================================
+
+- One clock drives every regis    ter: ``core_clk`` through the core tree, the
+  divided trees behind their b    ypass muxes and the management tree behind
+  its test mux. The capture SD    C has no clock group, no false path and no
+  multicycle path, only the tw    o reset bounds of shift (10 ns, hold cut).
+- The clock arrivals are those of shift mode, since the muxes select on
+  ``test_mode`` alone; the capture lines of the clock report equal the
+  shift lines (run 017). At FF the management tree's mean is 6.8 ps after
+  the core tree's (6.7 ps in grade 1g25), and 20.8 ps at SS (15.9 ps).
+- The resets must be held high through shift, so that the synchronizers,
+  which are not scanned, release the functional reset before the first
+  capture. Each capture then starts from the loaded state.
+
+What a pattern generator must model or mask:
+
+- The twelve SRAMs: not scanned. They are clocked and written in capture
+  as in function, so treat each as a black box and mask the registers that
+  take its read data.
+- The synchronizer flops (``wbe_sync``: the core and management reset
+  synchronizers, the register handshake and the core-alive flag) and the
+  divider flops: not scanned. With the resets held high the reset
+  synchronizers hold 1. The handshake and alive synchronizers take the
+  values of scan flops, so model them as non-scan state.
+- The 28 spare flops: clock and inputs tied, so they hold their
+  power-up value; mask them.
+- ``BURSTS_OUT`` and ``COMPLETIONS`` count divided-clock events and are
+  not defined in test mode.
+- No capture-only timing exception exists, so timing asks for no further
+  mask.
+
+At-speed (transition) capture is not timed by this release. It would need
+launch and capture pulses at each domain's own period: with the dividers
+bypassed every domain runs at the ``core_clk`` pulse rate, so a pair of
+pulses 888.9 ps apart would time half, quarter and management paths at a
+core period they were not built for. A chip that wants it needs clock
+control that keeps the dividers running in test mode (or pulses each
+domain through its own divider) and a capture SDC per domain with the
+functional periods and the crossings of func.
+
 Grade 1g25
 ----------
 
@@ -404,7 +474,8 @@ equal the ones built.
      - abstract: size, pins, blockages on M1 to M8 (M8 carries the block's
        power straps), ``VDD`` and ``VSS`` pins on M9
    * - ``scad_wbe_func_ss.lib``, ``_func_tt``, ``_func_ff``,
-       ``_shift_ss``, ``_shift_ff``
+       ``_shift_ss``, ``_shift_ff``, and in release 2.1 ``_capture_ss``,
+       ``_capture_ff``
      - timing models, each written in a session of its own corner, from the
        mode's SDC without ``set_driving_cell``
    * - ``scad_wbe.v``, ``scad_wbe_pg.v``
@@ -412,15 +483,16 @@ equal the ones built.
    * - ``scad_wbe_ss.spef``, ``scad_wbe_ff.spef``
      - extraction of the final layout (ASAP7 has one set of RC rules, so
        the two are the same)
-   * - ``scad_wbe_func.sdc``, ``scad_wbe_shift.sdc``
+   * - ``scad_wbe_func.sdc``, ``scad_wbe_shift.sdc``, and in release 2.1
+       ``_capture.sdc``
      - constraints for a standard timer, with each port delay's reference
        pin written out and every comment of the source SDC kept
    * - ``scad_wbe_scan.txt``
      - chains, their ports, lengths, trees, edge, lockup latches and the
        shift-mode settings
    * - ``scad_wbe_clock_report.rpt``
-     - insertion delay and skew by domain and cross-ratio pair, both modes,
-       SS and FF, against the limits
+     - insertion delay and skew by domain and cross-ratio pair, each mode
+       (release 2.1: func, shift and capture), SS and FF, against the limits
 
 The timing models leave out path exceptions with ``-through`` or ``-to``,
 which the model writer cannot express. The ``scan_out`` bound in func is
@@ -441,5 +513,6 @@ Estimates and what was not run
 - No flat timing run of a chip top has been made. Hold at FF keeps 5.1 ps in
   func and in shift, and hold inside a block has read 4 to 6 ps worse
   in flat timing at a top.
-- Scan capture (``test_mode`` 1, ``scan_en`` 0) has no timing mode of its
-  own, and capture cycles and test patterns were not simulated.
+- Scan capture is timed since release 2.1 (stuck-at, 10 ns), but no
+  capture cycle and no test pattern was simulated, and at-speed capture is
+  not timed.

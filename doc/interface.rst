@@ -49,7 +49,8 @@ Clocks and resets
      - 0 in functional operation. 1 in scan shift and capture.
    * - ``scan_en``
      - in
-     - Scan shift enable. 0 in functional operation.
+     - Scan shift enable. 0 in functional operation and in scan capture,
+       1 in scan shift.
    * - ``scan_in[15:0]``
      - in
      - Scan chain inputs.

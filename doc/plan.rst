@@ -199,11 +199,50 @@ Modes
    * - ``shift``
      - ``constraints/shift.sdc``
      - ``core_clk`` at 10 ns only
+   * - ``capture``
+     - ``constraints/capture.sdc``
+     - ``core_clk`` at 10 ns only
 
 In shift mode ``test_mode`` and ``scan_en`` are 1, the bypass muxes pass
 ``core_clk`` to the half and quarter trees and the test mux passes it to the
 management tree, so one scan clock shifts every chain. Clock gates take
 ``scan_en`` on their test enable.
+
+Capture mode is the cycle of a stuck-at pattern between two shifts. It has
+the clocking of shift mode, since the three clock muxes select on
+``test_mode`` alone, but the registers take their functional inputs:
+
+- Pins: ``test_mode`` 1 and ``scan_en`` 0 throughout the capture cycle;
+  ``scan_en`` falls after the last shift edge and rises again before the
+  next one. ``core_clk`` pulses at the scan clock's period of 10 ns.
+  ``mgmt_clk`` is held at 0, since the test mux does not pass it.
+  ``core_rst_n`` and ``mgmt_rst_n`` are held at 1 through shift and
+  capture. ``div_rst_n`` is a data input like the others: it reaches only
+  the divider and phase registers, which ``core_clk`` clocks in test mode
+  as in function.
+- Clocks: ``core_clk`` clocks every register through the core tree, the
+  divided trees behind their bypass muxes and the management tree behind
+  its test mux. No register is on another clock, so the constraints hold no
+  clock group and no false path between domains.
+- Clock gates: ``scan_en`` 0 on the test enable, so each gate follows its
+  functional enable, latched while ``core_clk`` is low. Their enable paths
+  are timed as clock gating checks.
+- Lockup latches: they pass a chain from one tree to the next while
+  ``core_clk`` is low and feed only scan inputs, which ``scan_en`` 0
+  ignores. They hold nothing that a pattern reads.
+- SRAMs: clocked by ``core_clk`` and enabled by their functional inputs as
+  in function. Their contents are not scanned, so a pattern generator
+  treats each macro as a black box: the registers that take a macro's read
+  data capture an unknown value and are masked.
+- Synchronizer flops (``wbe_sync``) are not scanned. They are clocked in
+  capture and their outputs are unknown after a load until they have taken
+  a known value for two captures, so a pattern generator models them as
+  non-scan state or masks what they feed.
+- The counters ``BURSTS_OUT`` and ``COMPLETIONS`` count divided-clock
+  events and are not defined in test mode (see ``doc/interface.rst``).
+
+Capture is timed at 10 ns, which proves stuck-at patterns only.
+``doc/integration.rst`` says what at-speed capture would need.
 
 Data path
 ---------

@@ -559,3 +559,19 @@ What was not run
 - The reset run covers one power-on sequence in functional mode. Core and
   management resets in mid-traffic, and test mode, are covered by the RTL
   testbench only.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the capture timing mode and changes no RTL, bench or
+netlist: its two layouts are release 1.2's and release 2.0's databases.
+The benches, mutants and coverage of both shipped RTLs are therefore those
+above, run again by CI and by each release 2.1 sign-off. The scan shift and
+four-state reset runs of ``make signoff`` and ``make signoff-1g25`` use
+the locked benches on the same final netlists as before.
+
+Not simulated: a capture cycle. No test pattern was generated or run, so
+the hold and mask rules for a pattern generator in ``doc/integration.rst``
+(resets held high through shift, SRAMs as black boxes, the non-scanned
+synchronizers as state) rest on the specification and the netlist's
+structure, not on a simulation.

@@ -166,3 +166,12 @@ record check holds later runs to it.
      - 0
      - 0
      - 10,405
+   * - `017 <017_capture.rst>`_
+     - b1f9dc7
+     - timing of both released layouts in func, shift and capture at SS, TT and FF (sign-off --only timing, PASS); capture by class; capture repair shown on a routed copy; released databases rebuilt with equal hashes
+     - +59.7 (1.2), +22.5 (2.0); capture +4,506 and +4,476
+     - 0
+     - capture +5.3 (1.2), +3.7 (2.0), FF, as in shift
+     - 0
+     - not run
+     - 10,004 / 10,405
