@@ -174,4 +174,13 @@ record check holds later runs to it.
      - capture +5.3 (1.2), +3.7 (2.0), FF, as in shift
      - 0
      - not run
-     - 10,004 / 10,405
+     - 9,815 / 10,405
+   * - `018 <018_r21_record.rst>`_
+     - 87bad12
+     - sign-off of both release 2.1 configurations on the released databases, three modes, recorded (PASS, PASS)
+     - +59.7 (base), +22.5 (1g25)
+     - 0
+     - +5.3 (base), +3.2 (1g25), FF
+     - 0
+     - 0
+     - 9,815 / 10,405

@@ -29,6 +29,21 @@ scad_wbe_1g25,setup_slack_ns,0.022457
 scad_wbe_1g25,synth_cells,55121
 scad_wbe_1g25,timed_endpoints,64084
 scad_wbe_1g25,wire_length_um,443621
+scad_wbe_1g25_r21,bench_cycles_per_chunk,7.986
+scad_wbe_1g25_r21,bench_interleaved_cycles_per_chunk,8.844
+scad_wbe_1g25_r21,cell_area_um2,10405.1
+scad_wbe_1g25_r21,core_area_um2,31022.4
+scad_wbe_1g25_r21,die_area_um2,32594.2
+scad_wbe_1g25_r21,excepted_endpoints,346
+scad_wbe_1g25_r21,exceptions,19
+scad_wbe_1g25_r21,hold_slack_ns,0.00323
+scad_wbe_1g25_r21,max_delays_ns,17.4
+scad_wbe_1g25_r21,period_ns,0.8
+scad_wbe_1g25_r21,power_mw,76.5176
+scad_wbe_1g25_r21,setup_slack_ns,0.022457
+scad_wbe_1g25_r21,synth_cells,55121
+scad_wbe_1g25_r21,timed_endpoints,96126
+scad_wbe_1g25_r21,wire_length_um,443621
 scad_wbe_eco,bench_cycles_per_chunk,7.986
 scad_wbe_eco,bench_interleaved_cycles_per_chunk,8.75
 scad_wbe_eco,cell_area_um2,9814.25
@@ -44,3 +59,18 @@ scad_wbe_eco,setup_slack_ns,0.06148
 scad_wbe_eco,synth_cells,51062
 scad_wbe_eco,timed_endpoints,61788
 scad_wbe_eco,wire_length_um,427365
+scad_wbe_r21,bench_cycles_per_chunk,7.986
+scad_wbe_r21,bench_interleaved_cycles_per_chunk,8.75
+scad_wbe_r21,cell_area_um2,9814.59
+scad_wbe_r21,core_area_um2,31022.4
+scad_wbe_r21,die_area_um2,32594.2
+scad_wbe_r21,excepted_endpoints,346
+scad_wbe_r21,exceptions,19
+scad_wbe_r21,hold_slack_ns,0.005276
+scad_wbe_r21,max_delays_ns,17.6667
+scad_wbe_r21,period_ns,0.888889
+scad_wbe_r21,power_mw,71.1887
+scad_wbe_r21,setup_slack_ns,0.059728
+scad_wbe_r21,synth_cells,51062
+scad_wbe_r21,timed_endpoints,92682
+scad_wbe_r21,wire_length_um,427201
