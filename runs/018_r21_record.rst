@@ -1,5 +1,5 @@
 018: release 2.1 configurations signed off and recorded
-======================================================
+=======================================================
 
 ``signoff run CONFIG --record -j 12`` in the working tree at commit
 87bad12 (configurations of commit b1f9dc7), one after the other, each alone

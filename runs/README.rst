@@ -184,3 +184,12 @@ record check holds later runs to it.
      - 0
      - 0
      - 9,815 / 10,405
+   * - `019 <019_release_2_1.rst>`_
+     - e5e2fb4 (release 2.1)
+     - release: two clean checkouts, make signoff and make signoff-1g25 with --release (PASS, PASS); released databases rebuilt with equal hashes
+     - +59.7 (base), +22.5 (1g25)
+     - 0
+     - +5.3 (base), +3.2 (1g25), FF; capture +5.3 and +3.7
+     - 0
+     - 0
+     - 9,815 / 10,405
