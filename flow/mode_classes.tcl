@@ -26,7 +26,12 @@ foreach vt {R L SL} {
 foreach master {fakeram_256x64 fakeram7_128x64 fakeram7_64x256 fakeram7_256x32} {
   read_liberty $lib_dir/$master.lib
 }
+# The port budgets count from the mean clock arrival, which the SDC asks
+# for as it is read, so the wires are read first. The timer then keeps the
+# nets' reduced models, which set_load in the SDC does not reach, so they
+# are read again after it.
 read_db $::env(CLASSES_DB)
+read_spef $::env(CLASSES_SPEF)
 set clock_tree_built 1
 read_sdc $::env(CLASSES_SDC)
 set_propagated_clock [all_clocks]
