@@ -138,7 +138,16 @@ foreach iterm $sram_pins {
   }
   $iterm connect [[$tap findITerm A] getNet]
   set drive_cell [[$best getMaster] getName]
-  insert_buffer -load_pins [get_pins $macro/clk] -buffer_cell $drive_cell -location [place_of [$tap getName] A] \
+  set drive_place [place_of [$tap getName] A]
+  if {[info exists sram_clock_drive_place] && $sram_clock_drive_place eq "pin"} {
+    # Beside the macro's clock pin, outside its halo, so that the long wire
+    # belongs to the tap's net, which the estimates price as a tree trunk.
+    set box [[$iterm getInst] getBBox]
+    set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
+    set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
+    set drive_place [list [expr {($edge + $side * round(($macro_halo + 1.0) * 1000)) / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  insert_buffer -load_pins [get_pins $macro/clk] -buffer_cell $drive_cell -location $drive_place \
     -buffer_name ${macro}_clock_drive -net_name ${macro}_clock
   puts [format "clock tree: %-30s beside %s (%s), tapped at %s, %.1f um away" $macro [$best getName] $drive_cell [$tap getName] \
     [expr {$best_distance / 1000.0}]]

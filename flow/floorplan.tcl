@@ -87,6 +87,13 @@ if {[info exists ::env(PNR_OUTLINE)] && (abs($width - ($core_urx - $core_llx)) >
 puts [format "FLOORPLAN cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 puts [format "FLOORPLAN core %.3f x %.3f um, start utilization %.1f %%" $width $height \
   [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+# The compact plan takes the completion macro out of the north row, which
+# then needs the staging columns, translation, lookup strip and descriptors.
+set compact_plan [expr {[info exists macro_plan] && $macro_plan eq "compact"}]
+if {$compact_plan} {
+  set row_width [expr {$ingress_strip + 2 * $staging_w + $staging_channel + 2 * $macro_halo \
+    + $translation_w + $lookup_strip + $descriptor_w}]
+}
 puts [format "FLOORPLAN north row needs %.2f um, staging column %.2f um" $row_width $column_height]
 if {$width < $row_width || $height < $column_height + $pin_edge_room} {
   error [format "core %.2f x %.2f um cannot hold the macro rows (%.2f x %.2f um)" \
@@ -132,14 +139,24 @@ foreach inst $staging index {0 1 2 3 4 5 6 7} {
 # Translation and descriptors face each other across the lookup strip.
 set translation_x [expr {$bank1_x + $staging_w + 2 * $macro_halo}]
 place_block $translation $translation_x [expr {$core_ury - $translation_h}] $translation_orient
-set descriptor_x [expr {$translation_x + $translation_w + $lookup_strip}]
+if {$compact_plan} {
+  # Descriptors in the north-east corner, the lookup strip taking what the
+  # row leaves; the completion macro under the translation's pin edge.
+  set descriptor_x [expr {$core_urx - $descriptor_w}]
+  set completion_x [expr {$translation_x + $translation_w - $completion_w}]
+  set completion_y [expr {$core_ury - $translation_h - $completion_gap - $completion_h}]
+} else {
+  set descriptor_x [expr {$translation_x + $translation_w + $lookup_strip}]
+  set completion_x [expr {$core_urx - $completion_w}]
+  set completion_y [expr {$core_ury - $completion_h}]
+}
 foreach inst $descriptors row {0 1} {
   set y [expr {$core_ury - ($row + 1) * $descriptor_h - $row * $stack_gap}]
   place_block $inst $descriptor_x $y $descriptor_orient
 }
 
-# Completion in the north-east corner.
-place_block $completion [expr {$core_urx - $completion_w}] [expr {$core_ury - $completion_h}] $completion_orient
+# Completion in the north-east corner, or where the plan puts it.
+place_block $completion $completion_x $completion_y $completion_orient
 
 foreach inst [concat $staging $translation $descriptors $completion] {
   set box [$inst getBBox]

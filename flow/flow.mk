@@ -62,7 +62,7 @@ check-floorplan: $(PNR_DIR)/6_detail_place.odb
 
 # The same check on a damaged copy of the layout and settings must fail, and
 # on every item that the case names.
-FLOORPLAN_BAD := tests/cases/floorplan_bad
+FLOORPLAN_BAD ?= tests/cases/floorplan_bad
 check-floorplan-bad: $(PNR_DIR)/6_detail_place.odb
 	mkdir -p $(PNR_DIR)/bad
 	sed -f $(FLOORPLAN_BAD)/layout.sed $(PNR_DIR)/6_detail_place.def > $(PNR_DIR)/bad/placed.def
@@ -100,7 +100,7 @@ $(ROUTE_DIR)/$(1).odb: $(ROUTE_DIR)/$(1).key
 endef
 
 $(eval $(call route_stage,7_clock_tree,clock_tree,$(PLACED_DB)))
-$(eval $(call route_stage,8_clock_repair,clock_repair,$(ROUTE_DIR)/7_clock_tree.odb,flow/scan_order.tcl))
+$(eval $(call route_stage,8_clock_repair,clock_repair,$(ROUTE_DIR)/7_clock_tree.odb,flow/scan_order.tcl flow/spares.tcl))
 $(eval $(call route_stage,9_global_route,global_route,$(ROUTE_DIR)/8_clock_repair.odb))
 $(eval $(call route_stage,10_detail_route,detail_route,$(ROUTE_DIR)/9_global_route.odb,$(ROUTE_DIR)/9_global_route.guide))
 $(eval $(call route_stage,11_final,final,$(ROUTE_DIR)/10_detail_route.odb))

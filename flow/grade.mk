@@ -45,6 +45,7 @@ release-1.2-at-1g25: $(ECO_DIR)/13_func_eco.odb
 	cat $(BASE_AT_1G25)/endpoint_classes.rpt
 
 ifneq ($(GRADE),base)
+ifneq ($(GRADE_SRC),)
 
 # GRADE SOURCES
 # The grade's copy is release 1.2's patched copy with the grade's own
@@ -65,6 +66,7 @@ $(GRADE_SRC)/.done: $(GRADE_SRC).key
 	touch $@
 
 grade-src: $(GRADE_SRC)/.done
+endif
 
 # OUTLINE
 # The floorplan reads the die, the core and the pins that flow/outline.mk

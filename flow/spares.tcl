@@ -133,7 +133,12 @@ foreach row [$block getRows] {
     lappend row_points [list $x [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
-set cluster_count [expr {max(1, round($row_area / $spare_cluster_area))}]
+# A layout may fix the count in its settings; otherwise the rows set it.
+if {[info exists spare_cluster_count] && $spare_cluster_count ne {}} {
+  set cluster_count $spare_cluster_count
+} else {
+  set cluster_count [expr {max(1, round($row_area / $spare_cluster_area))}]
+}
 set clusters [spread $row_points $cluster_count]
 set index 0
 foreach point $clusters {
@@ -206,6 +211,9 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   }
   set leaves [dict get $tree_leaves $clock]
   set count [expr {max($spare_flops_minimum, int(ceil(double([llength $leaves]) / $spare_leaves_per_flop)))}]
+  if {[info exists spare_flops_by_clock] && [dict exists $spare_flops_by_clock $clock]} {
+    set count [expr {max($count, [dict get $spare_flops_by_clock $clock])}]
+  }
   dict set flop_counts $clock $count
   # A tree with fewer leaves than flops gets a second flop at a leaf.
   set picks [spread $leaves [expr {min($count, [llength $leaves])}]]
