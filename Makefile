@@ -9,6 +9,8 @@ GRADE ?= base
 ifneq ($(GRADE),base)
 include grades/$(GRADE)/grade.mk
 endif
+# A layout that keeps another grade's constraints names it in SDC_GRADE.
+SDC_GRADE ?= $(GRADE)
 
 # SOURCES AND LIBRARIES
 SYNTH_RTL ?= rtl
@@ -57,7 +59,7 @@ synth: $(SYNTH_NETLIST)
 # GRADE selects the speed grade's SDCs and the periods and bounds expected.
 CLOCK_DIR ?= build/clocks/$(GRADE)
 CLOCK_CASES := $(sort $(wildcard tests/cases/clocks_*.sed))
-CLOCK_CHECK = GRADE=$(GRADE) CLOCK_CHECK_NETLIST=$(SYNTH_NETLIST) CLOCK_CHECK_LIBS="$(LIB_FILES)" \
+CLOCK_CHECK = GRADE=$(SDC_GRADE) CLOCK_CHECK_NETLIST=$(SYNTH_NETLIST) CLOCK_CHECK_LIBS="$(LIB_FILES)" \
     $(PNR_SCRIPT) flow/check_clocks.tcl
 
 check-clocks: $(SYNTH_NETLIST)
@@ -80,7 +82,7 @@ check-clocks-bad: check-clocks
 	  IFS=_ read -r _ mode rest <<< $$name; \
 	  if [[ $$mode != func && $$mode != shift && $$mode != capture ]]; then \
 	    grep -qw -- "$$mode" <<< "$$grades" || { echo "$$name: $$mode is neither a mode nor a grade"; exit 1; }; \
-	    [[ $$mode == $(GRADE) ]] || { echo "$$name: skipped, grade $$mode only"; continue; }; \
+	    [[ $$mode == $(SDC_GRADE) ]] || { echo "$$name: skipped, grade $$mode only"; continue; }; \
 	    mode=$${rest%%_*}; \
 	  fi; \
 	  sdc=$(CLOCK_DIR)/$$name.sdc; \
@@ -100,6 +102,9 @@ check-clocks-bad: check-clocks
 # grade 1g25's copy for design, bench, mutants and coverage. The regular
 # flow runs through placement for the tree and for the grade beside them,
 # each on cores of its own, and then the lighter checks of its
+# configuration. The compact derivative, whose RTL is release 1.2's copy,
+# runs its flow through placement beside them, with its floorplan and pin
+# checks and an early run of its configuration; lock runs on every
 # configuration.
 CI_CHECKS := lock,design,bench
 CI_RTL_CHECKS := lock,design,bench,mutants,coverage
@@ -107,13 +112,21 @@ CI_RTL_JOBS := 5
 PLACED_DEF = $(PNR_DIR)/6_detail_place.def
 PLACED_NETLIST = $(PNR_DIR)/6_detail_place.v
 
-.PHONY: ci ci-eco ci-1g25-rtl ci-tree-rtl ci-tree ci-1g25 ci-flow
+.PHONY: ci ci-eco ci-1g25-rtl ci-tree-rtl ci-tree ci-1g25 ci-compact ci-lock ci-flow
+CI_LOCK_CONFIGS := scad_wbe_r21 scad_wbe_1g25_r21 scad_wbe_compact
+
 ci: build-root
 	$(MAKE) tools-check
 	$(MAKE) check-sdc check-sdc-bad
 	$(MAKE) eco-src
 	$(MAKE) GRADE=1g25 grade-src
-	$(MAKE) -j 5 --output-sync=recurse ci-eco ci-1g25-rtl ci-tree-rtl ci-tree ci-1g25
+	$(MAKE) ci-lock
+	$(MAKE) -j 6 --output-sync=recurse ci-eco ci-1g25-rtl ci-tree-rtl ci-tree ci-1g25 ci-compact
+
+ci-lock:
+	for config in $(CI_LOCK_CONFIGS); do \
+	  signoff run signoff/$$config.toml --only lock --out build/signoff/ci_lock_$$config || exit 1; \
+	done
 
 ci-eco:
 	signoff run signoff/scad_wbe_eco.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_eco
@@ -151,6 +164,12 @@ ci-early-1g25:
 ci-early-1g25-r21:
 	signoff run signoff/scad_wbe_1g25_r21.toml -j 2 --early build/1g25/pnr/6_detail_place.def \
 	    --out build/signoff/early_1g25_r21
+
+ci-compact:
+	$(MAKE) GRADE=compact ci-flow PNR_CPUS=8-11
+	$(MAKE) GRADE=compact check-pins check-pins-bad PINS_LAYOUT=build/compact/pnr/6_detail_place.def
+	signoff run signoff/scad_wbe_compact.toml -j 2 --early build/compact/pnr/6_detail_place.def \
+	    --out build/signoff/early_compact
 
 ci-flow:
 	$(MAKE) synth

@@ -5,7 +5,7 @@
 GRADE ?= base
 GRADE_TABLE := constraints/grades.tsv
 SDC_TEMPLATES := constraints/template
-GRADE_SDC_DIR := constraints$(if $(filter-out base,$(GRADE)),/$(GRADE))
+GRADE_SDC_DIR := constraints$(if $(filter-out base,$(SDC_GRADE)),/$(SDC_GRADE))
 WRITE_SDC := python3 scripts/grade_sdc.py --table $(GRADE_TABLE) --templates $(SDC_TEMPLATES)
 SDC_CHECK_DIR := build/sdc
 SDC_CASES := $(sort $(wildcard tests/cases/sdc_*.sed))

@@ -44,6 +44,13 @@ def setting(settings, name, kind=str):
     return value
 
 
+def macro_plan(settings):
+    plan = settings.get("macro_plan", "north_row")
+    if plan not in ("north_row", "compact"):
+        raise CheckError(f"macro plan {plan} is not handled")
+    return plan
+
+
 def tokens(value):
     return re.findall(r"\{[^}]*\}|\S+", value)
 
@@ -251,8 +258,19 @@ def check_outline(report, settings, layout, floorplan, masters, fixed_outline=Fa
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = setting(settings, "aspect_ratio", float)
-    report.result("outline/aspect", abs(height / width - aspect) <= 0.005 * aspect,
-                  f"core {width:.3f} x {height:.3f} um, height/width {height / width:.4f} (target {aspect})")
+    if macro_plan(settings) == "compact":
+        die_area = (die[2] - die[0]) * (die[3] - die[1])
+        die_max = setting(settings, "die_area_max", float)
+        report.result("outline/die_area", die_area <= die_max,
+                      f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um = {die_area:.1f} um2 "
+                      f"(goal at most {die_max:.1f})")
+        row_height = setting(settings, "row_height", float)
+        report.result("outline/aspect", abs(height - aspect * width) <= row_height + 1e-6,
+                      f"core {width:.3f} x {height:.3f} um, height {height - aspect * width:+.3f} um "
+                      f"from {aspect} x width (within one {row_height} um row)")
+    else:
+        report.result("outline/aspect", abs(height / width - aspect) <= 0.005 * aspect,
+                      f"core {width:.3f} x {height:.3f} um, height/width {height / width:.4f} (target {aspect})")
 
     row_ok = True
     for x, y, count_x, count_y, step_x in layout["rows"]:
@@ -282,9 +300,10 @@ def check_outline(report, settings, layout, floorplan, masters, fixed_outline=Fa
         print(f"INFO start utilization {100 * start:.1f} % of the fixed core (cells {cell_area:.0f} um2, "
               f"macros {macro_area:.0f} um2)")
     else:
+        basis = "derived" if macro_plan(settings) == "compact" else "target"
         report.result("outline/start_utilization", abs(start - target) <= 0.015,
                       f"{100 * start:.1f} % of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-                      f"target {100 * target:.0f} % +- 1.5)")
+                      f"{basis} {100 * target:.0f} % +- 1.5)")
 
     placed_area = 0.0
     for component in layout["components"].values():
@@ -373,6 +392,10 @@ def check_macros(report, settings, layout, masters, core):
                       f"ingress strip {west:.2f} um (plan {ingress}), channel {gap:.2f} um (plan {channel}), "
                       f"pin edges facing the channel {faces}")
 
+    if macro_plan(settings) == "compact":
+        check_compact_plan(report, settings, layout, masters, core, roles, boxes, edges)
+        return {"boxes": boxes, "edges": edges}
+
     lookup = setting(settings, "lookup_strip", float)
     translation = roles["translation"][0]
     if translation in boxes and all(name in boxes for name in roles["descriptor"]):
@@ -388,6 +411,73 @@ def check_macros(report, settings, layout, masters, core):
         report.result("macros/completion_corner", corner,
                       f"upper right {box[2]:.3f} {box[3]:.3f}, core corner {core[2]:.3f} {core[3]:.3f}")
     return {"boxes": boxes, "edges": edges}
+
+
+def check_compact_plan(report, settings, layout, masters, core, roles, boxes, edges):
+    if len(boxes) != 12:
+        report.result("macros/compact_plan", False, f"{12 - len(boxes)} macros not placed")
+        return
+
+    def size(role):
+        return masters[layout["components"][roles[role][0]]["master"]]["size"]
+
+    staging_w, staging_h = size("staging")
+    translation_w, translation_h = size("translation")
+    descriptor_w, descriptor_h = size("descriptor")
+    completion_w, completion_h = size("completion")
+    halo = setting(settings, "macro_halo", float)
+    stack_gap = setting(settings, "stack_gap", float)
+    completion_gap = setting(settings, "completion_gap", float)
+    bank0_x = core[0] + setting(settings, "ingress_strip", float)
+    bank1_x = bank0_x + staging_w + setting(settings, "staging_channel", float)
+
+    # Plan positions, before the snap to the site and M4 grids
+    plan = {}
+    for index, name in enumerate(roles["staging"]):
+        row = index % 4
+        plan[name] = (bank0_x if index < 4 else bank1_x,
+                      core[3] - (row + 1) * staging_h - row * stack_gap,
+                      f"staging bank {index // 4} row {row}")
+    translation = roles["translation"][0]
+    translation_x = bank1_x + staging_w + 2 * halo
+    plan[translation] = (translation_x, core[3] - translation_h, "translation, flush north")
+    for row, name in enumerate(roles["descriptor"]):
+        plan[name] = (core[2] - descriptor_w, core[3] - (row + 1) * descriptor_h - row * stack_gap,
+                      f"descriptor row {row}, north-east corner")
+    completion = roles["completion"][0]
+    plan[completion] = (translation_x + translation_w - completion_w,
+                        core[3] - translation_h - completion_gap - completion_h,
+                        "completion, under the translation")
+    for name, (x, y, rule) in plan.items():
+        box = boxes[name]
+        report.result(f"macros/place/{plain_name(name)}",
+                      abs(box[0] - x) <= TOLERANCE_UM and abs(box[1] - y) <= TOLERANCE_UM,
+                      f"at {box[0]:.3f} {box[1]:.3f}, plan {x:.3f} {y:.3f} ({rule})")
+
+    descriptors = [boxes[name] for name in roles["descriptor"]]
+    east = max(box[2] for box in descriptors)
+    north = max(box[3] for box in descriptors)
+    faces = all(edges[name] == "W" for name in roles["descriptor"])
+    report.result("macros/descriptor_corner",
+                  abs(east - core[2]) <= TOLERANCE_UM and abs(north - core[3]) <= TOLERANCE_UM and faces,
+                  f"upper right {east:.3f} {north:.3f}, core corner {core[2]:.3f} {core[3]:.3f}, "
+                  f"pin edges facing west {faces}")
+
+    lookup = setting(settings, "lookup_strip", float)
+    gap = min(box[0] for box in descriptors) - boxes[translation][2]
+    faces = edges[translation] == "E" and all(edges[name] == "W" for name in roles["descriptor"])
+    report.result("macros/lookup_strip", gap >= lookup - 1e-6 and faces,
+                  f"translation to descriptors {gap:.2f} um (at least {lookup}), pin edges facing {faces}")
+
+    # Completion under the translation's pin edge
+    upper, lower = boxes[translation], boxes[completion]
+    offset = lower[2] - upper[2]
+    drop = upper[1] - lower[3]
+    faces = edges[completion] == "E" and edges[translation] == "E"
+    report.result("macros/completion_under_translation",
+                  abs(offset) <= TOLERANCE_UM and abs(drop - completion_gap) <= TOLERANCE_UM and faces,
+                  f"pin edge {offset:+.3f} um from the translation's, {drop:.3f} um below it "
+                  f"(plan {completion_gap}), both facing east {faces}")
 
 
 def check_keepouts(report, settings, layout, masters, core, macros):
@@ -717,6 +807,7 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/pnr/6_detail_place.def")
     parser.add_argument("--floorplan-def", default="build/pnr/1_floorplan.def")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--grade-settings", help="a grade's settings, read after --settings and overriding them")
     parser.add_argument("--fixed-outline", action="store_true",
                         help="the outline comes from an abstract, so start utilization is not judged")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
@@ -725,6 +816,8 @@ def main():
     report = Report()
     try:
         settings = read_settings(args.settings)
+        if args.grade_settings:
+            settings.update(read_settings(args.grade_settings))
         masters = read_lefs(args.lef_dir)
         layout = read_def(args.def_file)
         floorplan = read_def(args.floorplan_def)
