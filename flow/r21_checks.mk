@@ -46,8 +46,13 @@ SPARE_OUT ?= $(R21_CHECK_DIR)/spares/spare_use.rpt
 SPARE_LEFS = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 SPARE_REPORT = python3 scripts/spare_report.py --list $(SPARE_LIST) --settings $(SPARE_SETTINGS) --lef $(SPARE_LEFS)
 
+# A grade may also write its spares by cell and clock (SPARE_SUMMARY) and
+# hold them to another layout's summary (SPARE_COMPARE). Both are off here.
+SPARE_SUMMARY ?=
+SPARE_COMPARE ?=
+
 spare-report:
-	$(SPARE_REPORT) --netlist $(SPARE_NETLIST) --out $(SPARE_OUT)
+	$(SPARE_REPORT) --netlist $(SPARE_NETLIST) --out $(SPARE_OUT)$(if $(SPARE_SUMMARY), --summary $(SPARE_SUMMARY))$(if $(SPARE_COMPARE), --compare $(SPARE_COMPARE))
 
 # One case deletes a listed spare flop, which must stop the report. The other
 # joins an input of a spare gate to a logic net, which must leave that gate
