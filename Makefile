@@ -44,6 +44,7 @@ include flow/handoff.mk
 include flow/outline.mk
 include flow/grade.mk
 include flow/r21_checks.mk
+include flow/port_clocks.mk
 include tb/gate.mk
 include murphi/model.mk
 
