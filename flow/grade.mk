@@ -29,6 +29,22 @@ release-2.0: build-root
 r21-views-1g25:
 	$(MAKE) GRADE=1g25 views $(R21_1G25_VARS)
 
+# COMPACT DERIVATIVE
+# make signoff-compact builds the derivative from its sources to GDS, runs
+# the project's checks on it and the sign-off command on its configuration.
+# make release-3.0 rebuilds its routed database and checks the hash of
+# release 3.0's.
+.PHONY: signoff-compact release-3.0 compact-views
+signoff-compact: build-root
+	$(MAKE) GRADE=compact compact-signoff
+
+release-3.0: build-root
+	$(MAKE) GRADE=compact route
+	$(MAKE) GRADE=compact check-released
+
+compact-views:
+	$(MAKE) GRADE=compact views
+
 # RELEASE 1.2 AT 1.25 GHZ
 # Release 1.2's routed database timed with the grade's constraints, with
 # its failing endpoints counted by class.

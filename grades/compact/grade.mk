@@ -89,3 +89,85 @@ check-pins-bad: $(PINS_LAYOUT) | build-root
 
 CELL_CLASSES_SYNTH := --synth $(SYNTH_DIR)/scad_wbe.v
 PICTURE_NAME := layout_compact
+
+# SPARE COMPARISON
+# A reference with one clock's spare flops raised above the layout's must
+# fail the comparison on that clock alone, and an empty reference must stop
+# the report.
+SPARE_MORE_CASE := tests/cases/spare_compare_more.sed
+SPARE_MORE_ITEM := clock core_clk
+
+.PHONY: spare-compare-bad
+spare-compare-bad:
+	@test -n "$(SPARE_COMPARE)" || { echo "spare-compare-bad: this grade sets no SPARE_COMPARE"; exit 1; }
+	mkdir -p $(SPARE_BAD_DIR)
+	sed -f $(SPARE_MORE_CASE) $(SPARE_COMPARE) > $(SPARE_BAD_DIR)/spare_compare_more.tsv
+	@if cmp -s $(SPARE_COMPARE) $(SPARE_BAD_DIR)/spare_compare_more.tsv; then \
+	  echo "spare_compare_more: the case changes nothing"; exit 1; fi
+	: > $(SPARE_BAD_DIR)/spare_compare_empty.tsv
+	@for name in spare_compare_more spare_compare_empty; do \
+	  $(SPARE_REPORT) --netlist $(SPARE_NETLIST) --out $(SPARE_BAD_DIR)/$$name.rpt \
+	      --compare $(SPARE_BAD_DIR)/$$name.tsv > $(SPARE_BAD_DIR)/$$name.log 2>&1; \
+	  echo $$? > $(SPARE_BAD_DIR)/$$name.status; \
+	done
+	@log=$(SPARE_BAD_DIR)/spare_compare_more.log; \
+	[ $$(cat $(SPARE_BAD_DIR)/spare_compare_more.status) = 1 ] \
+	    || { echo "spare_compare_more: exit $$(cat $(SPARE_BAD_DIR)/spare_compare_more.status), expected 1"; tail -n 5 $$log; exit 1; }; \
+	grep -qE '^spare report: FAIL, fewer spares than [^ ]+: $(SPARE_MORE_ITEM) [0-9]+ of [0-9]+$$' $$log \
+	    || { echo "spare_compare_more: did not fail on $(SPARE_MORE_ITEM) alone"; tail -n 5 $$log; exit 1; }; \
+	echo "spare_compare_more: rejected, $$(sed -n 's/^spare report: FAIL, //p' $$log)"
+	@log=$(SPARE_BAD_DIR)/spare_compare_empty.log; \
+	[ $$(cat $(SPARE_BAD_DIR)/spare_compare_empty.status) = 1 ] && grep -q '^spare report: FAIL, ' $$log \
+	    || { echo "spare_compare_empty: accepted or stopped without a message"; tail -n 5 $$log; exit 1; }; \
+	echo "spare_compare_empty: rejected, $$(sed -n 's/^spare report: FAIL, //p' $$log)"
+
+# SPARES
+# The spare report holds the derivative's spares to release 1.2's by cell
+# type and clock; grades/compact/release_1_2_spares.tsv is release 1.2's
+# summary, written by scripts/spare_report.py (its first line gives the
+# command).
+SPARE_COMPARE := grades/compact/release_1_2_spares.tsv
+R21_CHECK_DIR := build/compact/checks
+
+# HAND-OFF AND CLOCK REPORT
+# Every view and the clock report take the three modes.
+HANDOFF_MODES := func shift capture
+CLOCK_REPORT_MODES := func shift capture
+
+# SIGN-OFF
+# The project's checks on the derivative's netlist and layout, then the
+# sign-off command on its configuration, then the table of port register
+# clocks from the sign-off report. The outline check, which holds grade
+# 1g25 to release 1.2's outline and pins, does not apply: the pin check
+# takes its place.
+COMPACT_CHECKS := check-clocks-bad check-floorplan check-floorplan-bad equiv-final clock-report clock-report-bad \
+    scan-shift scan-shift-bad xsim xsim-bad cell-classes cell-classes-bad handoff handoff-bad \
+    check-pins check-pins-bad spare-report spare-report-bad spare-compare-bad
+COMPACT_LOG_DIR := build/compact/logs
+
+.PHONY: compact-signoff
+compact-signoff: build-root
+	$(MAKE) GRADE=compact $(GDS_FILE) $(FINAL_DIR)/routed.png
+	$(call signoff_run,$(COMPACT_CHECKS),$(COMPACT_LOG_DIR),$(GRADE_CONFIG),$(GRADE_SIGNOFF_OUT),)
+	$(MAKE) GRADE=compact port-clocks port-clocks-bad
+
+# PORT CLOCKS AND PIN ACCESS
+# The port register table reads the derivative's own sign-off run. The
+# edge access report routes a copy of the global route for one iteration
+# and counts the router's violations along each die edge.
+PORT_CLOCKS_CONFIG := $(GRADE_CONFIG)
+
+.PHONY: edge-access
+edge-access: $(PNR_DIR)/9_global_route.odb
+	mkdir -p $(PNR_DIR)/reports
+	EDGE_DB=$(PNR_DIR)/9_global_route.odb EDGE_GUIDES=$(PNR_DIR)/9_global_route.guide \
+	    EDGE_REPORT=$(PNR_DIR)/reports/edge_access.rpt $(GRADE_ENV) PNR_RESULTS=$(PNR_DIR) \
+	    taskset -c $(PNR_CPUS) $(PNR_SCRIPT) flow/edge_access.tcl > $(PNR_DIR)/logs/edge_access.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/edge_access.log; exit 1; }
+	grep ' all ' $(PNR_DIR)/reports/edge_access.rpt
+
+.PHONY: route-map
+route-map: $(PNR_DIR)/9_global_route.odb
+	python3 scripts/route_map.py --def $(PNR_DIR)/9_global_route.def --guides $(PNR_DIR)/9_global_route.guide \
+	    --out $(PNR_DIR)/reports/9_route_map.rpt --png $(PNR_DIR)/reports/9_route_map.png
+

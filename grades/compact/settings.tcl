@@ -14,9 +14,12 @@ set start_utilization 0.61     ;# (cells + macros) / core for release 1.2's netl
 # The north row of release 1.2 needs 143.77 um and the core has 132.25, so
 # the completion macro leaves it: it stands under the translation macro, its
 # pin edge in line with the translation's, facing the east region. The
-# descriptors take the north-east corner, and the lookup strip between them
-# and the translation widens to what the row leaves.
+# descriptors take the north-east corner, 12 um from the translation.
 set macro_plan compact
+# The row's 3.83 um over the 12 um lookup strip widens the staging channel
+# (21 um in release 1.2): in the first two trials the global route's
+# tightest spot lay at staging bank 1 (runs/020_compact_floorplan.rst).
+set staging_channel 24.83
 set completion_orient MY
 set descriptor_orient R0
 set completion_gap 2.0         ;# translation's south edge to the completion, both halos
