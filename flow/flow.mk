@@ -194,7 +194,7 @@ cell-classes: $(CELL_CLASSES_DB)
 	python3 scripts/cell_classes.py --db $(CELL_CLASSES_DB) --spef "$(CELL_CLASSES_SPEF)" \
 	    $(CELL_CLASSES_SYNTH) \
 	    --out $(dir $(CELL_CLASSES_DB))reports/cell_classes.rpt \
-	    -- env PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(SHIFT_SDC) taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
+	    -- env GRADE=$(SDC_GRADE) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(SHIFT_SDC) taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 
 # A session log with a cell that no class takes must stop the report.
 cell-classes-bad: $(SYNTH_NETLIST)

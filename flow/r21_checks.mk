@@ -126,7 +126,7 @@ capture-classes:
 	@for corner in SS TT FF; do \
 	  test -s $(CLASSES_SPEF_DIR)/$$corner.spef || { echo "capture classes: no $(CLASSES_SPEF_DIR)/$$corner.spef"; exit 1; }; \
 	  CLASSES_DB=$(CLASSES_DB) CLASSES_SPEF=$(CLASSES_SPEF_DIR)/$$corner.spef CLASSES_SDC=$(CLASSES_MODE_SDC) \
-	  CLASSES_CORNER=$$corner CLASSES_REPORT=$(CLASSES_DIR)/capture_$$corner.rpt \
+	  GRADE=$(SDC_GRADE) CLASSES_CORNER=$$corner CLASSES_REPORT=$(CLASSES_DIR)/capture_$$corner.rpt \
 	      taskset -c $(PNR_CPUS) $(PNR_SCRIPT) flow/mode_classes.tcl > $(CLASSES_DIR)/capture_$$corner.log 2>&1 \
 	      || { tail -n 20 $(CLASSES_DIR)/capture_$$corner.log; exit 1; }; \
 	  cat $(CLASSES_DIR)/capture_$$corner.rpt; \

@@ -18,7 +18,7 @@ VIEWS_DIR := views/compact
 SPARES_REPORT := $(PNR_DIR)/reports/spares.rpt
 GATE_DIR := build/compact/gate
 GATE_SRC := build/eco_src
-EQUIV_DIR := build/compact/eqcheck
+EQUIV_DIR := build/compact/equiv
 CLOCK_DIR := build/compact/clocks
 
 # LAYOUT
