@@ -343,6 +343,36 @@ These are the router's own figures with its own extraction. Routing took
 the worst hold end from 6.1 ps to -1.4 ps in func at FF, and the ECO stage
 brought the 204 ends under the 6 ps margin back to it.
 
+SRAM clocks after the tree
+--------------------------
+
+The hold repair at the SRAM inputs rests on the estimate of the SRAM clock
+arrival that the stages after the tree make from the placement. With each
+driver beside its tap, the driver's own wire runs to the macro's clock
+pin, up to 77 um in the compact derivative's first trial
+(``runs/020_compact_floorplan.rst``). On that layout the routed ECO
+database read the twelve SRAM clocks 8 to 46 ps earlier at FF than the
+post-tree estimate of the same placement did, against 1 to 14 ps (mean 7)
+at 4,000 core registers, and the repair put 1,532 buffers on the SRAM
+inputs whose worst hold path then had +27.6 ps. Grade 1g25's first layout
+showed the same (``doc/grade_1g25.rst``, Hold).
+
+The cause is how the estimate prices that wire. The tree's own nets are
+priced by the layers on which they will be routed; the driver's output
+net, added after the tree, is priced with the signal wire values.
+``set_wire_rc -clock`` and ``set_net_routing -layers`` on those nets left
+the estimate as it was, and pricing every signal wire as M5 moved it by
+up to 23 ps, which shows the wire is priced as signal wire.
+
+``sram_clock_drive_place pin`` stands each driver beside its macro's clock
+pin, just outside the halo, so the long wire belongs to the tapped tree
+net and is priced as the tree's wires are. The compact derivative takes
+it: its SRAM input hold buffers fell from 1,532 to 19 on the same netlist
+and outline (trial 2 of run 020), and none on the kept plan. The default,
+``tap``, keeps releases 1.0 to 2.0 as they were built; the bullet above
+gives the reason it was chosen there (a tapped net carrying the wire
+delayed its registers by 9 ps at the insertion cap).
+
 Core skew and the macro clocks
 ------------------------------
 
@@ -404,5 +434,11 @@ Open items
   shorter divided tree would remove them. On the paths read in run 006 the
   half tree had five buffer levels in front of a clock gate where the core
   tree had three. A shorter divided tree was not tried.
+- In the compact derivative the balance between the core mean and the
+  divided trees follows the placement: with the latest core register held
+  to the aim (351 ps), the core mean came to 292.6 ps in one trial and
+  308.0 ps in the next, and the core-to-divided hold buffers to 1,171 and
+  426. A bound on the tree builder's skew did not change it (run 020,
+  trial 4).
 - The figures rest on the fakeram views, which have a typical corner only,
   and are estimates for the macro paths.

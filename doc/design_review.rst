@@ -549,3 +549,112 @@ against that change before the first capture report.
        from an empty build folder.
      - ``make check-released`` in ``make signoff`` and ``signoff-1g25``;
        hash record in run 017
+
+Release 3.0 review
+------------------
+
+Release 3.0 is a compact derivative of the base grade: release 1.2's
+function in a die 15% smaller, with a new macro plan and pin regions. The
+cases below were worked through against the derivative's plan before its
+first layout; the trials are in ``runs/020_compact_floorplan.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Case
+     - Severity
+     - Resolution
+     - Covered by
+   * - J1
+     - Release 1.2's north row needs 143.77 um and the core has 132.25;
+       a completion macro moved to the east edge would stand in front of
+       the East pins, whose M4 pins the fakerams block.
+     - high
+     - The completion macro stands under the translation macro, its pin
+       edge in line with the translation's, 30.9 um from the east die
+       edge; the descriptors take the north-east corner above the East
+       region.
+     - ``make GRADE=compact check-floorplan`` (compact plan) and its bad
+       case ``floorplan_compact_bad``; the pin check's clearance item
+   * - J2
+     - Release 1.2's West pitch (0.701 um) needs 213.8 um of edge; the
+       derivative's West edge is 202.77 um.
+     - medium
+     - The West region takes the whole edge less 3 um at each corner,
+       0.645 um a pin; North, East and South keep or exceed release 1.2's
+       pitch. The floor is set per edge in ``pin_pitch_floor``.
+     - ``make GRADE=compact check-pins`` (pitch items)
+   * - J3
+     - Mapping pins onto a new edge can swap neighbours on different
+       layers, or put two pins of one layer on adjacent tracks.
+     - high
+     - The map keeps the order and snaps to free tracks; north and south
+       move by multiples of 0.192 um, so each pin keeps its tracks (trial
+       1 had 37 adjacent M7 pairs before this).
+     - ``check-pins`` order, layer and shape items, and the bad cases
+       ``pins_swapped_neighbours``, ``pins_other_edge``,
+       ``pins_other_layer``
+   * - J4
+     - The derivative's changes to shared flow scripts (macro plan,
+       SRAM clock drivers, spare count, the clock repair stage's key)
+       could change a released database.
+     - high
+     - Every change sits behind a setting whose default keeps today's
+       behaviour; after them, releases 1.0, 1.2 and 2.0 rebuilt to their
+       SHA-256 values.
+     - ``make release-1.2``, ``make release-2.0`` (run 020); the
+       released hashes are checked in ``make signoff`` and
+       ``signoff-1g25``
+   * - J5
+     - The SRAM input hold repair rests on the post-tree estimate of the
+       SRAM clocks, which read up to 46 ps late at FF on the first trial.
+     - high
+     - The SRAM clock drivers stand beside their macros' clock pins in
+       the derivative (``doc/clocks.rst``, SRAM clocks).
+     - cell classes (``make GRADE=compact cell-classes``): SRAM input
+       hold buffers 1,532 in trial 1, 19 in trial 2, none kept
+   * - J6
+     - A lower core insertion aim, for 5 ps under the cap, leaves the
+       core mean further before the divided trees and adds core-to-divided
+       hold buffers.
+     - medium
+     - Aim 351 ps for the latest core register after the tree; the
+       routed figure and the hold buffers are both reported.
+     - clock report (three modes, SS and FF) and cell classes
+   * - J7
+     - The base rule of one spare cluster for each 900 um2 of rows would
+       give about 19 clusters, and the leaf rule for spare flops could give
+       a tree fewer flops than release 1.2 has.
+     - medium
+     - The derivative sets 24 clusters and per-clock minimums of 14, 6, 4
+       and 4.
+     - ``make GRADE=compact spare-report`` against release 1.2's summary,
+       and ``spare-compare-bad``
+   * - J8
+     - The derivative's views could fall under the released
+       configurations' ``rebuilt`` globs, or theirs under its own.
+     - medium
+     - Own view names and folder (``views/compact/scad_wbe_compact*``).
+     - sign-off rebuilt check of every configuration
+   * - J9
+     - The same power in 85% of the area raises the current density of
+       the grid.
+     - medium
+     - The grid is drawn again with release 1.2's straps on the new core.
+     - sign-off's ir check (2% per rail) in ``make signoff-compact``
+   * - J10
+     - A neighbour balanced to release 1.2's port registers sees the
+       derivative's at other times, and sign-off counts port delays from
+       the block's own mean.
+     - medium
+     - The mean clock arrival at each interface's port registers is
+       published next to sign-off's reference (``doc/integration.rst``).
+     - ``make GRADE=compact port-clocks`` and ``port-clocks-bad``
+   * - J11
+     - Grade 1g25's outline and abstract-pin checks hold a layout to
+       release 1.2's outline, which the derivative leaves by design.
+     - low
+     - They are not in the derivative's list; the pin check takes their
+       place.
+     - ``COMPACT_CHECKS`` in ``grades/compact/grade.mk``

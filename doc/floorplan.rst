@@ -244,8 +244,11 @@ M7, and no pin comes within 3 um of a die corner.
      - 32
      - pairs spread evenly along the edge in index order, on M7
 
-The east edge is the densest: 657 pins over 172 um leave 0.26 um a pin,
-against 0.048 um tracks on M4 and 0.064 um on M6.
+The east edge is the densest. Its region runs 172 um, but the pins take
+only part of it: release 1.2's abstract (``views/scad_wbe.lef``) has the 657
+East pins between y = 3.08 and 128.75 um, 0.192 um a pin, against 0.048 um
+tracks on M4 and 0.064 um on M6. (An earlier text gave 0.26 um a pin over
+172 um, which is the region, not the pins.)
 
 Routing
 -------
@@ -489,3 +492,228 @@ applies ``tests/cases/floorplan_bad`` to a copy of the placed DEF and of the
 settings (a macro turned away from the channel, a pin off its edge, a pin on
 M8, a tap cell on a macro, a broken chain and M8 among the signal layers)
 and passes only if the check fails on each of them.
+
+With ``macro_plan compact`` in the settings that ``--grade-settings`` names
+(the compact derivative's), the outline and macro items follow the
+derivative's plan instead of the north row: the die area at most
+``die_area_max``, the core height within one row of 1.5 times the width,
+the starting utilization within 1.5 points of the derived figure, each
+macro at its place below, the descriptors in the north-east corner, the
+completion macro's pin edge in line with the translation's and
+``completion_gap`` below it, and a lookup strip of at least 12 um. Every
+other item stays. ``tests/cases/floorplan_compact_bad`` moves the completion
+macro 3 um off the translation's pin edge and asks for a 16 um lookup
+strip; the check must fail on the macro's place, the completion's line,
+the strip and the halo items.
+
+Compact derivative
+------------------
+
+Release 3.0 is release 1.2's function (the patched copy's RTL and netlist,
+32 tracker entries, 1.125 GHz, the base grade's constraints) in a die of at
+most 27,700 um2, 85% of the base grade's, with the core still 1.5 times as
+tall as wide. Its settings are ``grades/compact/settings.tcl``, read after
+``flow/settings.tcl``; its make file is ``grades/compact/grade.mk``
+(``make GRADE=compact ...``), and it builds into ``build/compact/``. The
+trials that settled the plan are in ``runs/020_compact_floorplan.rst``.
+
+Outline
+~~~~~~~
+
+With the 2.16 um pin margin on every side, a core of width w has a die of
+(w + 4.32) x (1.5 w + 4.32). The goal gives
+
+.. math::
+
+   1.5 w^2 + 10.8 w + 18.66 \le 27{,}700 \quad\Rightarrow\quad w \le 132.29\ \mu m
+
+The widest core on the 0.054 um site grid is 132.246 um (2,449 sites); its
+height, 1.5 w rounded to the 0.27 um row, is 198.45 um (735 rows, 0.081 um
+over 1.5 w, within one row). The die is 136.566 x 202.77 um = 27,691.5 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact (``build/compact/pnr``)
+     - Release 1.2 (base grade)
+   * - Core
+     - 132.246 x 198.45 um (26,244 um2)
+     - 143.802 x 215.73 um (31,022 um2)
+   * - Die
+     - 136.566 x 202.77 um (27,691.5 um2)
+     - 148.122 x 220.05 um (32,594 um2)
+   * - Netlist cells at the floorplan
+     - 7,917.9 um2
+     - 7,878.8 um2 (release 1.0's netlist)
+   * - Macros
+     - 8,247.4 um2
+     - 8,247.4 um2
+   * - Starting utilization, (cells + macros) / core
+     - 61.6%
+     - 52.0%
+   * - Design area after the routed ECO, stage report
+     - 18,095 um2, 69%
+     - 59.9% (release 1.0's layout)
+
+The starting utilization follows from the die and the netlist, so it is no
+setting here: (7,917.9 + 8,247.4) / 26,244 = 61.6%. The settings hold 0.61
+for the floorplan check, which allows 1.5 points either way.
+
+Two things bound the core from below. The staging columns need
+4 x 42 + 3 x 2 = 174 um of height plus the pin-edge room under them, and
+the north row without the completion macro needs
+
+.. math::
+
+   10 + 16.72 + 21 + 16.72 + 2 + 33.25 + 12 + 16.72 = 128.41\ \mu m
+
+at release 1.2's strip widths. The core has 3.84 um over that row, which
+widens the staging channel to 24.83 um (trial 3 of run 020), and 24.45 um
+under the staging columns. A core as narrow as the row (128.41 x 192.6 um,
+die 26,135 um2) would start at 65%; below that the macro plan must change
+again.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Today's north row needs 143.77 um and the core has 132.25, so one macro
+must leave the row. The data flow decides which, and where each goes
+(positions in um from the DEF, lower left and upper right corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation, pin edge
+     - Place
+     - Why
+   * - Staging bank 0
+     - MY, east
+     - x 12.15 to 28.87, four macros from y 200.59 down to 26.59
+     - chunks enter on the West into ingress and staging, as in release
+       1.2: 10 um of rows between the West pins and the column hold the
+       ingress logic and the input port buffers
+   * - Staging bank 1
+     - R0, west
+     - x 53.68 to 70.40, the same rows
+     - both banks face the 24.83 um staging channel, where the write and
+       read paths sit; release reads staging from there and the read data
+       cross bank 1 on M5 to M7
+   * - Translation
+     - MY, east
+     - x 72.41 to 105.66, y 153.79 to 200.59, flush north
+     - address generation reads it; its 521 pins face the lookup strip
+       and the ``xlt_*`` pins stand above it
+   * - Descriptors (``u_dsc_hi`` over ``u_dsc_lo``)
+     - R0, west
+     - x 117.67 to 134.39, y 155.38 to 200.59, the north-east corner
+     - release and address generation read them across the 12 um lookup
+       strip, and the ``dsc_*`` pins stand above the strip's west end
+   * - Completion
+     - MY, east
+     - x 97.31 to 105.67, y 109.78 to 151.78, under the translation macro
+     - it leaves the north-east corner: write responses come in from the
+       East and its records leave on the North, so it stays in the north
+       half of the east region, its pin edge in line with the
+       translation's and facing the logic below the lookup strip. On the
+       east edge it would stand in front of the East pins.
+
+- Halos of 1 um, 2 um between stacked macros, and the pin-edge room of
+  5 um hold as in release 1.2. The completion macro's pin edge has 28.7 um
+  of rows in front of it, its top edge the 2 um gap under the translation.
+- The descriptors stand 0.02 um short of the east core edge (the site grid)
+  and the stack ends 45.2 um below the north edge, above the East pin
+  region.
+- Macro x is on the site grid and y on the M4 pitch, as before.
+
+Pins
+~~~~
+
+Each interface keeps its edge, its order along the edge, its layers and
+its shapes. ``scripts/remap_pins.py`` reads release 1.2's abstract and
+maps each edge's pin centres linearly from their span there onto the
+region that ``pin_regions`` gives, then sets each on the nearest free track
+of its layer, keeping the order. North and south move by a whole multiple
+of 0.192 um, the common pitch of the M5 and M7 tracks, so every pin keeps
+its place on its tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Release 1.2 (um along the edge, mean pitch)
+     - Compact region (um) and mean pitch
+     - Clear of the macros
+   * - West (``chk_*``)
+     - 306 (195 M4, 111 M6)
+     - 3.08 to 216.88, 0.701
+     - 3.0 to 199.77, 0.645
+     - staging bank 0 stands 10 um inside the core edge, as in release 1.2
+   * - East (``axi_*``)
+     - 657 (389 M4, 268 M6)
+     - 3.08 to 128.75, 0.192
+     - 3.0 to 150.0, 0.224
+     - nothing within 30.9 um of the edge below the descriptor stack
+       (y 155.38)
+   * - North (``dsc_*``, ``xlt_*``, ``cpl_*``)
+     - 335 (196 M5, 139 M7)
+     - 66.58 to 144.97, 0.235
+     - 55.06 to 133.45 (moved by 11.52), 0.235
+     - on M5 and M7, over the macros, which block M1 to M4 only
+   * - South (``reg_*``, clocks, resets, test, scan)
+     - 122 (54 M5, 68 M7)
+     - 6.93 to 141.20, 1.110
+     - 1.17 to 135.44 (moved by 5.76), 1.110
+     - nothing stands at the south edge; ``core_clk`` is 0.04 um from the
+       die centre
+
+The West edge cannot keep release 1.2's pitch: 306 pins at 0.701 um need
+213.8 um, and the die is 202.77 um tall. The region takes the whole edge
+less 3 um at each corner. The East region ends 4.4 um under the
+descriptors' halo, and the north region starts over staging bank 1, since
+335 pins at release 1.2's pitch need 78.4 um and the north edge east of
+bank 1 is 66.2 um long. The south region reaches 1.17 um from each corner to keep 1.110 um
+a pin.
+
+``scripts/check_pins.py`` (``make GRADE=compact check-pins``) holds the
+derivative's abstract, or a placed DEF, to release 1.2's abstract,
+interface by interface: the same pins, each on the same edge and layer and
+with the same shape, in the same order along the edge, inside its region
+and no finer than the edge's pitch floor (``pin_pitch_floor``), and no macro
+within 5 um of the West and East edges over their regions. The bad cases
+``tests/cases/pins_swapped_neighbours.sed``, ``pins_other_edge.sed`` and
+``pins_other_layer.sed`` must each fail on that item alone.
+``check-outline``, which holds grade 1g25 to release 1.2's outline and
+pins, does not apply to the derivative.
+
+Clock tree
+~~~~~~~~~~
+
+The trees are built as in release 1.2 (``doc/clocks.rst``), with two
+settings of the derivative's own: each SRAM clock driver stands beside its
+macro's clock pin (``sram_clock_drive_place pin``), and the latest core
+register after the tree aims at 351 ps (``core_insertion_aim``), so that the
+routed insertion stays at least 5 ps under the 350 ps cap.
+
+Spares
+~~~~~~
+
+The derivative has release 1.2's spares: 24 clusters of 12 gates
+(``spare_cluster_count``; the base rule of one cluster for each 900 um2 of
+rows would give about 19 in this core) and spare flops of at least 14
+(``core_clk``), 6 (``half_clk``), 4 (``quarter_clk``) and 4 (``mgmt_clk``)
+(``spare_flops_by_clock``). ``make GRADE=compact spare-report`` compares
+them by cell and clock with ``grades/compact/release_1_2_spares.tsv``,
+release 1.2's summary written by ``scripts/spare_report.py``.
+
+Power grid
+~~~~~~~~~~
+
+The grid of release 1.2 is drawn again on the new core: the same layers,
+widths and pitches, the M8 and M9 meshes centred on the core, and the M9
+straps as the block's supply pins, 12 for ``VDD`` and 12 for ``VSS`` (1.6 um
+wide, 10.8 um apart; release 1.2 has 13 and 13). The detailed placement
+stage's estimate, at the tool's default activity, read 1.66% on ``VDD`` and
+1.22% on ``VSS``; sign-off's figures are in ``doc/integration.rst``.

@@ -234,7 +234,8 @@ block has 1,422 ports. ``core_clk`` sits at the centre of the south edge.
 ``div_rst_n`` and ``mgmt_rst_n`` are on M5, and ``test_mode``,
 ``core_rst_n`` and ``scan_en`` on M7. The scan pins come in pairs
 (``scan_in[i]``, then ``scan_out[i]``) in index order from west to east.
-The east edge is the densest, at 0.26 um a pin.
+The east edge is the densest, at 0.192 um a pin (its 657 pins lie between
+y = 3.08 and 128.75 um).
 
 Clocks
 ------

@@ -44,6 +44,21 @@ scad_wbe_1g25_r21,setup_slack_ns,0.022457
 scad_wbe_1g25_r21,synth_cells,55121
 scad_wbe_1g25_r21,timed_endpoints,96126
 scad_wbe_1g25_r21,wire_length_um,443621
+scad_wbe_compact,bench_cycles_per_chunk,7.986
+scad_wbe_compact,bench_interleaved_cycles_per_chunk,8.75
+scad_wbe_compact,cell_area_um2,9701.23
+scad_wbe_compact,core_area_um2,26244.2
+scad_wbe_compact,die_area_um2,27691.5
+scad_wbe_compact,excepted_endpoints,346
+scad_wbe_compact,exceptions,19
+scad_wbe_compact,hold_slack_ns,0.004715
+scad_wbe_compact,max_delays_ns,17.6667
+scad_wbe_compact,period_ns,0.888889
+scad_wbe_compact,power_mw,70.6314
+scad_wbe_compact,setup_slack_ns,0.028262
+scad_wbe_compact,synth_cells,51062
+scad_wbe_compact,timed_endpoints,92682
+scad_wbe_compact,wire_length_um,446246
 scad_wbe_eco,bench_cycles_per_chunk,7.986
 scad_wbe_eco,bench_interleaved_cycles_per_chunk,8.75
 scad_wbe_eco,cell_area_um2,9814.25
