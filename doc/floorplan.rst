@@ -695,7 +695,13 @@ The trees are built as in release 1.2 (``doc/clocks.rst``), with two
 settings of the derivative's own: each SRAM clock driver stands beside its
 macro's clock pin (``sram_clock_drive_place pin``), and the latest core
 register after the tree aims at 351 ps (``core_insertion_aim``), so that the
-routed insertion stays at least 5 ps under the 350 ps cap.
+routed insertion stays at least 5 ps under the 350 ps cap. The SRAMs stay
+ahead of the registers: on the routed ECO database (its extraction, late
+rising arrival) their clocks arrive at 163 to 180 ps at FF and 262 to
+282 ps at SS, against a core register mean of 200.6 and 324.7 ps. The
+routed core insertion is 342.9 ps at SS, the half and quarter trees 349.7
+and 340.2 ps, with skew at most 31.7 ps within a tree and 24.5 ps on a
+cross-ratio pair (clock report).
 
 Spares
 ~~~~~~

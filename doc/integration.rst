@@ -2,9 +2,10 @@ Scad-WBE integration notes
 ==========================
 
 ``scad_wbe`` is a flat hard block in ASAP7 holding twelve SRAM macros, in
-two speed grades of one outline. Chip integration can place, time, feed
-and test it from these notes, which give the base grade and then what
-grade 1g25 changes. Figures
+two speed grades of one outline, and a compact derivative of the base
+grade in an outline of its own (release 3.0). Chip integration can place,
+time, feed and test it from these notes, which give the base grade and
+then what grade 1g25 and the derivative change. Figures
 that release 1.2 changed come from run 012 (sign-off of the ECO
 configuration, commit 236bc7c, which failed only the port buffer that
 commit 4e7bdd4 added). The release run 013 of commit 9b7759b signed off the
@@ -13,6 +14,115 @@ The others come from run 007 (release 1.0, commit 0869c42), whose database
 the release run 008 of commit 5efd829 rebuilt identically. Each figure
 names its run and report. Port behaviour and registers are
 specified in ``doc/interface.rst``.
+
+Release 3.0: compact derivative
+-------------------------------
+
+Release 3.0 is release 1.2's function, registers, ports, budgets and
+modes in a die 15% smaller, with its own abstract: the outline and the
+pin positions change, so it is no drop-in for release 1.2. Its views are
+``scad_wbe_compact*`` in ``build/compact/handoff`` (``make GRADE=compact
+handoff``) and ``views/compact/``; the cell stays ``scad_wbe``. Figures
+come from the derivative's record run (``make signoff-compact
+SIGNOFF_ARGS=--record``, SIGNOFF PASS), whose database the release run of
+commit 5b1e638 rebuilt (``runs/021_release_3_0.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 3.0
+   * - Die, core (um)
+     - 148.122 x 220.05 (32,594 um2); 143.802 x 215.73
+     - 136.566 x 202.77 (27,691.5 um2); 132.246 x 198.45, at (2.16, 2.16)
+   * - Utilization, routed (sign-off)
+     - 59.9%
+     - 68.9%
+   * - West pins ``chk_*``, y (um), mean pitch
+     - 3.08 to 216.88, 0.701
+     - 2.99 to 199.79, 0.645
+   * - East pins ``axi_*``, y (um), mean pitch
+     - 3.08 to 128.75, 0.192
+     - 2.99 to 150.01, 0.224
+   * - North pins ``dsc_*``, ``xlt_*``, ``cpl_*``, x (um)
+     - 66.58 to 144.97, 0.235
+     - 55.06 to 133.45, 0.235 (each pin 11.52 um west of release 1.2's)
+   * - South pins, x (um)
+     - 6.93 to 141.20, 1.110
+     - 1.17 to 135.44, 1.110 (each pin 5.76 um west of release 1.2's;
+       ``core_clk`` at 68.32)
+   * - Supply pins (M9, 1.6 um wide, pairs every 10.8 um, y 2.151 to
+       200.619)
+     - 13 ``VDD``, 13 ``VSS``
+     - 12 ``VDD`` from x 8.683, 12 ``VSS`` from x 5.883
+   * - Power at SS on the workload
+     - 71.19 mW (macros 58.08)
+     - 70.63 mW (macros 58.05, leakage 1.98)
+   * - Static IR drop, VDD / VSS
+     - 0.99% / 0.89%
+     - 0.89% (5.61 mV) / 0.93% (5.87 mV), both at ``u_addrgen.u_dsc_hi``
+   * - Chip grid's share of the 2% per rail, VDD / VSS
+     - 1.0% / 1.1%
+     - 1.1% / 1.07%
+   * - Core insertion max at SS, func (clock report)
+     - 346.2 ps
+     - 342.9 ps
+   * - Divided insertion max at SS, half / quarter
+     - 362.7 / 358.3 ps
+     - 349.7 / 340.2 ps
+   * - Setup / hold, func, sign-off
+     - +59.7 ps SS / +5.3 ps FF
+     - +28.3 ps SS / +4.7 ps FF
+   * - Spare gates, spare flops core / half / quarter / mgmt
+     - 288; 14 / 6 / 4 / 4
+     - 288; 15 / 6 / 4 / 4
+
+Each interface keeps its edge, its order along the edge and the layer of
+every pin (``doc/floorplan.rst``, Compact derivative); a neighbour's
+channels move with the pins. The West pins are denser than release 1.2's,
+since 306 pins at 0.701 um do not fit the 202.77 um edge. The M9 supply
+straps keep release 1.2's width and pitch, so a chip mesh on the same
+pitch joins them, with its offsets taken from the derivative's abstract.
+
+Port delays count from the mean arrival at the registers of their clock,
+which a neighbour has to match; sign-off counts them from the register
+nearest the block's own mean of each clock (``-reference_pin``). ``make
+port-clocks`` puts the two side by side from a sign-off run. The
+reference arrivals, ps:
+
+.. table:: Sign-off reference arrival, SS / TT / FF, ps (``make port-clocks``)
+
+   =====================  =====================  =====================  =====================
+   Clock                  Release 1.2            Grade 1g25, rel. 2.1   Release 3.0
+   =====================  =====================  =====================  =====================
+   ``core_clk``           307.1 / 233.7 / 195.3  313.2 / 236.9 / 197.0  300.7 / 226.6 / 187.6
+   ``half_clk``           325.5 / 243.9 / 200.6  321.9 / 240.0 / 196.0  311.7 / 233.8 / 192.7
+   ``quarter_clk``        329.6 / 248.7 / 205.6  327.3 / 247.3 / 204.7  311.3 / 234.2 / 193.0
+   ``mgmt_clk``           98.6 / 75.1 / 62.9     101.2 / 77.6 / 65.4    102.1 / 78.1 / 65.6
+   ``core_clk`` in shift  308.6 / 234.6 / 195.8  315.8 / 238.6 / 198.2  301.7 / 227.5 / 188.5
+   =====================  =====================  =====================  =====================
+
+.. table:: Port registers' mean less the reference, SS / TT / FF, and the farthest port register, ps
+
+   =====================  ==========================  ==========================  ==========================
+   Clock                  Release 1.2                 Grade 1g25, rel. 2.1        Release 3.0
+   =====================  ==========================  ==========================  ==========================
+   ``core_clk``           -1.6 / -1.8 / -2.0; 11.4    -1.5 / -0.8 / -0.5; 7.4     -1.0 / +1.0 / +2.2; 13.7
+   ``half_clk``           +0.8 / +1.0 / +1.3; 5.1     +0.9 / -0.3 / -1.2; 6.4     -1.4 / -0.8 / -0.5; 5.1
+   ``quarter_clk``        0.0 / 0.0 / 0.0; 8.8        0.0 / 0.0 / 0.0; 5.2        0.0 / 0.0 / 0.0; 4.7
+   ``mgmt_clk``           0.0 / 0.0 / 0.0; 0.6        0.0 / 0.0 / 0.0; 0.4        0.0 / +0.1 / +0.1; 1.0
+   ``core_clk`` in shift  +3.2 / +1.8 / +1.1; 18.2    +4.7 / +3.3 / +2.4; 13.2    +2.1 / +2.8 / +3.2; 14.8
+   =====================  ==========================  ==========================  ==========================
+
+Release 1.2's and grade 1g25's come from release 2.1's record runs of
+their layouts (run 018), the derivative's from its record run. The port
+registers are those that a port's path starts or ends at, each interface
+on its clock, and in shift every data port on ``core_clk``; the divider
+flops, clocked at the root on purpose, are left out. A neighbour balanced
+to release 1.2 sees the derivative's ``core_clk`` port registers 6 to 8 ps
+earlier and its divided ones 8 to 18 ps earlier; the divided trees are
+shorter (half insertion max 349.7 against 362.7 ps at SS).
 
 Release 2.1: scan capture
 -------------------------

@@ -106,6 +106,64 @@ Outline and plan common to all trials
      - 1,954
      - 2,870
 
+Use of M4 to M7 in a 10 um strip along each die edge, from the guides
+(``make route-map``; M4 / M5 / M6 / M7, then the fullest tile of any layer
+in the strip). The guide count reads within 0.6 points of the router's
+own figures on M5 to M7 and above them on M2 to M4, where pin access
+guides count too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - t1
+     - t2
+     - t3 (kept)
+     - t4
+     - Release 1.0
+   * - West
+     - 19.9 / 14.7 / 7.3 / 13.8; 59%
+     - 19.6 / 13.9 / 8.5 / 13.0; 60%
+     - 19.3 / 14.6 / 8.2 / 13.3; 55%
+     - 19.7 / 13.8 / 8.5 / 12.9; 63%
+     - 4.2 / 0.5 / 3.2 / 0.8; 42%
+   * - East
+     - 19.5 / 7.2 / 6.1 / 5.2; 45%
+     - 20.3 / 7.4 / 7.2 / 6.1; 57%
+     - 20.3 / 6.5 / 6.8 / 4.5; 47%
+     - 20.4 / 7.4 / 7.1 / 6.2; 63%
+     - 15.5 / 4.6 / 7.0 / 3.1; 57%
+   * - North
+     - 23.6 / 7.4 / 19.1 / 6.1; 116%
+     - 26.2 / 8.2 / 21.3 / 7.2; 116%
+     - 26.5 / 8.5 / 23.4 / 7.8; 117%
+     - 26.1 / 8.0 / 21.1 / 7.1; 122%
+     - 13.1 / 7.0 / 11.0 / 6.1; 79%
+   * - South
+     - 29.9 / 9.0 / 19.1 / 4.2; 85%
+     - 31.2 / 9.1 / 20.8 / 3.3; 87%
+     - 27.2 / 8.4 / 16.8 / 4.2; 75%
+     - 31.3 / 8.9 / 20.6 / 3.3; 86%
+     - 12.6 / 4.8 / 6.7 / 2.4; 72%
+   * - Whole die
+     - 31.2 / 12.4 / 21.7 / 11.9
+     - 31.6 / 12.9 / 22.3 / 12.9
+     - 31.3 / 13.0 / 23.6 / 13.4
+     - 31.7 / 12.9 / 22.4 / 12.7
+     - 24.4 / 10.4 / 16.1 / 9.9
+
+The north strip's fullest tile is the ``dsc_*`` pins' (137 pins in
+10.75 um, as in release 1.2), in the die margin above the translation
+macro's east end. Every strip is busier than release 1.0's, the west most
+of all, where release 1.0's strip carried almost nothing above M4; that
+difference was not traced further.
+
+The congestion maps are committed as ``doc/images/route_map_compact_t1.png``
+to ``t3.png``, and release 1.0's as ``route_map_release_1_0.png``, each
+written by ``scripts/route_map.py`` from its stage 9 DEF and guides (the
+fullest layer of each 2.28 um tile; blue under 50%, green, yellow, red at
+100%, white above). Their tiles over a macro count M5 to M7 only.
+
 Release 1.0's layout, in the base grade's outline, had 13.3% of track use
 (M4 19.0%), its tightest spot at 115% and 0.4% of the die above 100% on the
 same stage, and 5,681 first-iteration violations in all.

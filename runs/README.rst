@@ -193,3 +193,21 @@ record check holds later runs to it.
      - 0
      - 0
      - 9,815 / 10,405
+   * - `020 <020_compact_floorplan.rst>`_
+     - bf81e17
+     - compact derivative: four trial floorplans, each judged at global route and routed to the ECO stage; trial 3 kept; releases 1.0, 1.2 and 2.0 rebuilt with equal hashes after the shared script changes
+     - t1 +24.5, t2 +13.8, t3 +29.0, t4 +16.2 (router's estimate)
+     - 0
+     - +6.1 to +6.3 (router's estimate), FF
+     - 0
+     - 0
+     - 9,701 (t3)
+   * - `021 <021_release_3_0.rst>`_
+     - 5b1e638 (release 3.0)
+     - compact derivative: record run (SIGNOFF PASS), then release run from a clean checkout, make signoff-compact with --release
+     - +28.3
+     - 0
+     - +4.7 (func), +5.2 (shift, capture), FF
+     - 0
+     - 0
+     - 9,701
