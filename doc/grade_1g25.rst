@@ -215,4 +215,9 @@ layout (run 014) had 5,769, 1,801 of them at SRAM inputs with 34 ps or
 more of hold slack once routed. There the stages after the tree timed the
 SRAM clock drivers' wires with placement estimates of up to 96 ps, and
 the clock arrived about 90 ps earlier once routed, so the repair padded
-for a clock that was not there. The cause in the tree code is still open.
+for a clock that was not there. The cause was traced on the compact
+derivative: the driver's own wire, added after the tree, is priced as
+signal wire, while the tree's nets are priced by their routing layers
+(``doc/clocks.rst``, SRAM clocks). The derivative stands the drivers at
+their macros' pins; the grade keeps its released tree, whose signed-off
+layout has 550 SRAM input hold buffers.
