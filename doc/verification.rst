@@ -575,3 +575,16 @@ the hold and mask rules for a pattern generator in ``doc/integration.rst``
 (resets held high through shift, SRAMs as black boxes, the non-scanned
 synchronizers as state) rest on the specification and the netlist's
 structure, not on a simulation.
+
+Release 3.0
+-----------
+
+The compact derivative changes no RTL, bench or vector: it is release
+1.2's patched copy (``build/eco_src``), synthesized again to the same
+51,074 cells, so its bench, mutants and coverage are release 1.2's, run
+again by its sign-off (bench 16 of 16, coverage and mutants passed in its
+record and release runs). Its final netlist is its own, so ``make
+signoff-compact`` runs the scan shift and four-state reset benches on it
+with their bad cases (14,482 scan flops in 16 chains, 64 bits through
+each), proves it equal to the RTL (``equiv-final``), and sign-off runs the
+gate-level bench on it. CI proves its placed netlist equal to the RTL.
