@@ -119,8 +119,9 @@ applied, so every domain sees even the shortest pulse, and releases it up to
   too, since it shares this reset.
 - The datapath keeps running. A pending invalidation request that has
   already reached the core domain completes.
-- The management sticky bits are cleared. The core registers, the
-  captures included, keep their values.
+- The management sticky bits are cleared, except
+  ``MGMT_STATUS.CORE_RESET_SEEN``, which it sets (revision 3, see `Core reset
+  seen`_). The core registers, the captures included, keep their values.
 
 ``div_rst_n`` is driven low at power-on, for at least 8 ``core_clk`` cycles,
 while ``core_rst_n`` is also low. The block is not used while ``div_rst_n``
@@ -542,8 +543,10 @@ block lowers ``reg_ack``. The host raises the next request only after
      - ``ID``
      - RO
      - mgmt
-     - ``0x57424502``. Bits ``[7:0]`` are the revision. Revision 2 and
-       later have the captures at ``0x28`` to ``0x30``.
+     - ``0x57424503``. Bits ``[7:0]`` are the revision. Revision 2 and
+       later have the captures at ``0x28`` to ``0x30``; revision 3 and later
+       have ``MGMT_STATUS.CORE_RESET_SEEN``. Revision 2 reads
+       ``0x57424502``.
    * - ``0x04``
      - ``CONFIG``
      - RO
@@ -595,7 +598,8 @@ block lowers ``reg_ack``. The host raises the next request only after
      - RO, W1C
      - mgmt
      - ``[0]`` CORE_ACCESS_ERROR (sticky, write 1 to clear); ``[1]``
-       CORE_IN_RESET (read only).
+       CORE_IN_RESET (read only); ``[2]`` CORE_RESET_SEEN (sticky, write 1
+       to clear, set by a reset of either domain; revision 3, below).
    * - ``0x28``
      - ``FAULT_PAGE_LO``
      - RO
@@ -626,6 +630,60 @@ When a register write to ``STATUS`` clears a bit in the same cycle as the
 datapath sets it, the bit stays set. Counters and sticky bits are written by
 the datapath and read through the handshake, so a read returns a value that
 the register held at some time during the access.
+
+Core reset seen
+~~~~~~~~~~~~~~~
+
+``MGMT_STATUS.CORE_IN_RESET`` is a level. A core reset that starts and ends
+between two register reads leaves it 0 at both, although the reset dropped
+every rank in progress and cleared the translation cache, the counters, the
+sticky bits and the captures. Revision 3 adds ``MGMT_STATUS[2]``,
+``CORE_RESET_SEEN``, so that software polling the block can tell that it must
+abort those ranks and set the block up again.
+
+- The bit is in the management domain. In every ``mgmt_clk`` cycle in which
+  the management side sees the core domain in reset, that is in which
+  ``CORE_IN_RESET`` reads 1, the bit is set at the next ``mgmt_clk`` edge.
+  It reads 1 for the whole reset and stays 1 after it.
+- Writing 1 to ``MGMT_STATUS[2]`` clears it, in the ``mgmt_clk`` cycle in
+  which the block takes the write. A set in the same cycle wins, as for
+  ``STATUS``: a write that clears the bit while ``CORE_IN_RESET`` reads 1
+  has no effect. Software clears it once ``CORE_IN_RESET`` reads 0. Writing
+  0 leaves it as it is. The write is a management access: it is
+  acknowledged whether or not the core is in reset, and does not set
+  ``CORE_ACCESS_ERROR``.
+- A management reset sets it too. The two resets are released in either
+  order, so, whichever is released last, the bit reads 1 after any reset of
+  either domain, power-on included, until software clears it after the
+  reset has ended.
+- Timing. The management side sees the core domain in reset through two
+  two-flop synchronizers on ``mgmt_clk``: one of ``core_rst_n`` itself and
+  one of the core domain's run flag, which falls within 4 ``core_clk``
+  cycles of ``core_rst_n`` and rises up to 9 ``core_clk`` cycles after it.
+  ``CORE_IN_RESET`` reads 1 within 3 ``mgmt_clk`` cycles of ``core_rst_n``
+  falling and the bit follows one cycle later; ``CORE_IN_RESET`` reads 0
+  again within 3 ``mgmt_clk`` cycles of the run flag rising.
+- Shortest reset caught. The block must catch every core reset that this
+  interface allows: ``core_rst_n`` low for 8 ``core_clk`` cycles
+  (8.9 ns), which is longer than a ``mgmt_clk`` period (5 ns), so at least
+  one ``mgmt_clk`` edge samples the pin low with a full period of margin.
+- A reset shorter than one ``mgmt_clk`` period is shorter than those 8
+  cycles and outside this interface. The core domain still resets if a
+  ``core_clk`` edge samples the pin low, since its run flag holds the reset
+  until a ``quarter_clk`` edge has passed, but the run flag may then be low
+  for as little as 3 ``core_clk`` cycles (2.7 ns) and both synchronizers can
+  miss it. The bit is not defined for such a pulse: it may read 0 or 1
+  afterwards. Either way, the register port keeps working, and the next
+  reset of 8 cycles or more sets the bit.
+- A register access in flight. A read of ``MGMT_STATUS`` returns the bit as
+  it was in the cycle in which the block took the request; a set later in
+  the same access shows at the next read. A write of 1 that the block takes
+  in the cycle of a set, or while ``CORE_IN_RESET`` reads 1, leaves the bit
+  set. A core register access that meets the reset completes with an error,
+  as above, and the bit is set as for any reset.
+- A management reset during a core reset. Both set the bit. After both have
+  ended it reads 1, and a write of 1 then clears it.
+- In revision 2, ``MGMT_STATUS[2]`` reads 0 and writes to it are ignored.
 
 Fault and error captures
 ~~~~~~~~~~~~~~~~~~~~~~~~
