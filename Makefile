@@ -45,6 +45,8 @@ include flow/outline.mk
 include flow/grade.mk
 include flow/r21_checks.mk
 include flow/port_clocks.mk
+include flow/r31.mk
+include flow/r31_release.mk
 include tb/gate.mk
 include murphi/model.mk
 

@@ -56,7 +56,8 @@ spare-report:
 
 # One case deletes a listed spare flop, which must stop the report. The other
 # joins an input of a spare gate to a logic net, which must leave that gate
-# the only used gate or flop. Its cluster's tie cell then counts as used too.
+# the one gate or flop used beyond those of the good netlist. Its cluster's
+# tie cell then counts as used too.
 SPARE_BAD_DIR = $(R21_CHECK_DIR)/spares/bad
 SPARE_MISSING_CASE := tests/cases/spare_missing_flop.sed
 SPARE_MISSING_NAME := spare_half_clk_2
@@ -78,12 +79,16 @@ spare-report-bad:
 	grep -q '^spare report: FAIL, listed spare cells missing from the netlist: $(SPARE_MISSING_NAME)$$' $$log \
 	    || { echo "spare_missing_flop: stopped without naming $(SPARE_MISSING_NAME)"; tail -n 5 $$log; exit 1; }; \
 	echo "spare_missing_flop: rejected, $$(sed -n 's/^spare report: FAIL, //p' $$log)"
+	@$(SPARE_REPORT) --netlist $(SPARE_NETLIST) --out $(SPARE_BAD_DIR)/good.rpt > $(SPARE_BAD_DIR)/good.log 2>&1 \
+	    || { echo "spare report of the good netlist failed"; tail -n 5 $(SPARE_BAD_DIR)/good.log; exit 1; }
 	@report=$(SPARE_BAD_DIR)/spare_joined_nand.rpt; \
 	[ $$(cat $(SPARE_BAD_DIR)/spare_joined_nand.status) = 0 ] \
 	    || { echo "spare_joined_nand: the report failed"; tail -n 5 $(SPARE_BAD_DIR)/spare_joined_nand.log; exit 1; }; \
 	used=$$(awk '/^gates and flops / { print $$5 }' $$report); \
-	grep -q '^  $(SPARE_JOINED_NAME) ' $$report && [ "$$used" = 1 ] \
-	    || { echo "spare_joined_nand: $(SPARE_JOINED_NAME) is not the one used gate or flop ($$used used)"; exit 1; }; \
+	before=$$(awk '/^gates and flops / { print $$5 }' $(SPARE_BAD_DIR)/good.rpt); \
+	[ -n "$$before" ] || { echo "spare_joined_nand: no count of used spares in the good netlist's report"; exit 1; }; \
+	grep -q '^  $(SPARE_JOINED_NAME) ' $$report && [ "$$used" = $$((before + 1)) ] \
+	    || { echo "spare_joined_nand: $(SPARE_JOINED_NAME) is not the one more used gate or flop ($$before used before, $$used after)"; exit 1; }; \
 	echo "spare_joined_nand: $$(grep '^  $(SPARE_JOINED_NAME) ' $$report | sed 's/  */ /g;s/^ //')"
 
 # CAPTURE MODE IN THE CONFIGURATION
