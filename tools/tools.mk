@@ -92,6 +92,10 @@ EQUIV_WALL := 1200
 ECO_POINTS := python3 tools/eqcheck_points.py --threads $(TOOL_THREADS) --wall $(EQUIV_WALL)
 ECO_POINTS_INPUTS := tools/eqcheck_points.py
 
+# A layout netlist with rewired spare cells against a synthesized one.
+NETLIST_PROOF = python3 tools/prove_netlists.py --threads $(TOOL_THREADS) --wall $(EQUIV_WALL)
+NETLIST_PROOF_INPUTS := tools/prove_netlists.py tools/eqcheck_job.py
+
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) | build-root
 	rm -rf $(EQUIV_DIR)
