@@ -665,8 +665,9 @@ abort those ranks and set the block up again.
   again within 3 ``mgmt_clk`` cycles of the run flag rising.
 - Shortest reset caught. The block must catch every core reset that this
   interface allows: ``core_rst_n`` low for 8 ``core_clk`` cycles
-  (8.9 ns), which is longer than a ``mgmt_clk`` period (5 ns), so at least
-  one ``mgmt_clk`` edge samples the pin low with a full period of margin.
+  (7.1 ns), which is longer than a ``mgmt_clk`` period (5 ns) by 2.1 ns, so
+  at least one ``mgmt_clk`` edge samples the pin low with that margin, and
+  the run flag stays low longer still.
 - A reset shorter than one ``mgmt_clk`` period is shorter than those 8
   cycles and outside this interface. The core domain still resets if a
   ``core_clk`` edge samples the pin low, since its run flag holds the reset
