@@ -48,6 +48,7 @@ include flow/port_clocks.mk
 include flow/r31.mk
 include flow/r31_release.mk
 include tb/gate.mk
+include flow/r31_bench.mk
 include murphi/model.mk
 
 .PHONY: build-root synth check-clocks check-clocks-bad ci
@@ -108,14 +109,16 @@ check-clocks-bad: check-clocks
 # configuration. The compact derivative, whose RTL is release 1.2's copy,
 # runs its flow through placement beside them, with its floorplan and pin
 # checks and an early run of its configuration; lock runs on every
-# configuration.
+# configuration. Revision 3's copy (release 3.1) gets design, bench, mutants
+# and coverage like the other RTL that ships; its layout starts from release
+# 1.2's routed database, which CI does not build.
 CI_CHECKS := lock,design,bench
 CI_RTL_CHECKS := lock,design,bench,mutants,coverage
 CI_RTL_JOBS := 5
 PLACED_DEF = $(PNR_DIR)/6_detail_place.def
 PLACED_NETLIST = $(PNR_DIR)/6_detail_place.v
 
-.PHONY: ci ci-eco ci-1g25-rtl ci-tree-rtl ci-tree ci-1g25 ci-compact ci-lock ci-flow
+.PHONY: ci ci-eco ci-r31 ci-1g25-rtl ci-tree-rtl ci-tree ci-1g25 ci-compact ci-lock ci-flow
 CI_LOCK_CONFIGS := scad_wbe_r21 scad_wbe_1g25_r21 scad_wbe_compact
 
 ci: build-root
@@ -123,8 +126,9 @@ ci: build-root
 	$(MAKE) check-sdc check-sdc-bad
 	$(MAKE) eco-src
 	$(MAKE) GRADE=1g25 grade-src
+	$(MAKE) r31-src
 	$(MAKE) ci-lock
-	$(MAKE) -j 6 --output-sync=recurse ci-eco ci-1g25-rtl ci-tree-rtl ci-tree ci-1g25 ci-compact
+	$(MAKE) -j 7 --output-sync=recurse ci-eco ci-r31 ci-1g25-rtl ci-tree-rtl ci-tree ci-1g25 ci-compact
 
 ci-lock:
 	for config in $(CI_LOCK_CONFIGS); do \
@@ -133,6 +137,10 @@ ci-lock:
 
 ci-eco:
 	signoff run signoff/scad_wbe_eco.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_eco
+
+ci-r31:
+	signoff run signoff/scad_wbe_r31.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_r31
+	$(MAKE) r31-sim-rev2 r31-counter
 
 ci-1g25-rtl:
 	signoff run signoff/scad_wbe_1g25.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_1g25
@@ -182,14 +190,15 @@ ci-flow:
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 # SIGN-OFF
-# make signoff signs off release 2.1's base layout, which is release 1.2's
-# database unchanged, since scan capture met on it as released: release
-# 1.0's layout and the functional ECO on it from the RTL to GDS, their
-# hashes against the released ones, the project's own checks in the three
-# modes, then the sign-off command on release 2.1's configuration. A failing
-# own check does not stop the others or the command, but fails the target at
-# the end. make signoff-1.2 does the same with release 1.2's checks and
-# configuration.
+# make signoff signs off release 3.1, revision 3 on release 1.2's layout
+# (flow/r31_release.mk). make signoff-2.1 signs off release 2.1's base
+# layout, which is release 1.2's database unchanged, since scan capture met
+# on it as released: release 1.0's layout and the functional ECO on it from
+# the RTL to GDS, their hashes against the released ones, the project's own
+# checks in the three modes, then the sign-off command on release 2.1's
+# configuration. A failing own check does not stop the others or the
+# command, but fails the target at the end. make signoff-1.2 does the same
+# with release 1.2's checks and configuration.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(TOOL_THREADS)
 
@@ -218,8 +227,8 @@ R21_CHECKS := check-released check-released-bad check-clocks-bad clock-report cl
     scan-shift scan-shift-bad xsim xsim-bad cell-classes cell-classes-bad handoff handoff-bad \
     spare-report spare-report-bad early-bad
 
-.PHONY: signoff r21-views
-signoff: build-root
+.PHONY: signoff-2.1 r21-views
+signoff-2.1: build-root
 	$(MAKE) eco
 	$(call signoff_run,$(R21_CHECKS),build/r21/logs,signoff/scad_wbe_r21.toml,build/signoff/scad_wbe_r21,$(R21_VARS))
 

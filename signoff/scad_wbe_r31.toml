@@ -157,13 +157,68 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # HAND-OFF VIEWS
-# Release 2.1's abstract and timing models, capture's included, equal those
-# that make signoff builds from the released layout (make r21-views copies
-# them here).
+# Revision 3's abstract, timing models, netlist and SDCs equal those that make
+# signoff builds from the metal-only layout (make r31-views copies them here).
+# Its own names keep them outside the released configurations' globs.
 [[rebuilt]]
-committed = "views/r21/scad_wbe_r21.lef"
-built = "build/r21/handoff/scad_wbe_r21.lef"
+committed = "views/r31/scad_wbe_r31.lef"
+built = "build/r31/handoff/scad_wbe_r31.lef"
 
 [[rebuilt]]
-committed = "views/r21/*.lib"
-built = "build/r21/handoff/*.lib"
+committed = "views/r31/*.lib"
+built = "build/r31/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/r31/*.sdc"
+built = "build/r31/handoff/*.sdc"
+
+# METAL-ONLY CHANGE
+# Release 1.2's cells stay in their places, fill, taps and tie cells
+# included, and every layer that the change leaves alone keeps its shapes.
+# The spare flop that holds CORE_RESET_SEEN joins the management clock leaf
+# beside it, so the clock tree gains that one sink.
+[frozen]
+start = "build/eco/13_func_eco.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = ["spare_mgmt_clk_1"]
+reason = "the spare flop that holds CORE_RESET_SEEN joins the free-running management clock leaf beside it"
+
+# No cell is added, removed, resized or moved, and only the changed nets are
+# routed again: 22 nets, whose pins the patch moves (build/r31/patch/nets.txt).
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 22
+max = 22
+
+# Each fault must fail the frozen item that it is aimed at.
+[[fault]]
+name = "start_cell_moved"
+build = "sed -i -f tests/cases/r31_guard_moved_cell.sed build/r31/14_metal_eco.def"
+fails = "frozen:base_layers"
+
+[[fault]]
+name = "held_layer_wire_added"
+build = "sed -i -f tests/cases/r31_fault_added_wire.sed build/r31/14_metal_eco.def"
+fails = "frozen:layer/M5"
+
+[[fault]]
+name = "buffer_in_filler_site"
+build = "sed -i -f tests/cases/r31_fault_filler_buffer.sed build/r31/14_metal_eco.def"
+fails = "frozen:base_layers"
