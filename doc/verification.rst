@@ -503,6 +503,9 @@ it runs:
 - 400 idle core cycles, with every valid and ready input low;
 - reads of ``ID`` and ``CONFIG``, after which the neighbours raise their
   ready inputs;
+- in revision 3's copy, a read of ``MGMT_STATUS``, which must be ``0x4``
+  (``CORE_RESET_SEEN`` set by the power-on resets, no X or Z), a clear of
+  bit 2 and a read of ``0x0``;
 - one descriptor write, then one rank of one chunk with its translation
   requests, its data and flag writes, their responses and its completion
   record, all checked against the expected values, and a read of
