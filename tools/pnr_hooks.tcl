@@ -15,3 +15,9 @@ proc repair_setup_and_hold {hold_margin} {
 proc repair_hold {hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
+
+# The nets given are routed first and give way last, on their guides'
+# layers. Timing is off, so that no repeater or slack moves a held wire.
+proc detailed_route_nets_first {nets args} {
+  detailed_route -first_nets $nets -no_timing {*}$args
+}
