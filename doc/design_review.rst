@@ -658,3 +658,125 @@ first layout; the trials are in ``runs/020_compact_floorplan.rst``.
      - They are not in the derivative's list; the pin check takes their
        place.
      - ``COMPACT_CHECKS`` in ``grades/compact/grade.mk``
+
+Release 3.1 review
+------------------
+
+Release 3.1 is revision 3 of the register map (``MGMT_STATUS.CORE_RESET_SEEN``)
+made in metal on release 1.2's routed database, with the spare cells that
+release 1.2 placed. The cases below were worked through against the
+specification and the plan of the metal-only stage before the stage was
+run; ``runs/022_metal_eco.rst`` has the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Case
+     - Severity
+     - Resolution
+     - Covered by
+   * - K1
+     - A core reset that starts and ends between two management reads
+       leaves ``CORE_IN_RESET`` 0 at both, so polling software misses it.
+     - high
+     - ``CORE_RESET_SEEN``, sticky, set from the state that
+       ``CORE_IN_RESET`` reads.
+     - ``reset_seen``: twelve resets of 8 core cycles at twelve
+       ``mgmt_clk`` phases, between two reads (``make r31-sim``,
+       ``r31-sim-gate``, sign-off's bench and gate runs)
+   * - K2
+     - The shortest core reset of the interface (8 core cycles, 7.1 ns) is
+       only 2.1 ns longer than a ``mgmt_clk`` period; a shorter pulse can
+       fall between two management edges.
+     - high
+     - The specification requires the 8-cycle reset to be caught and leaves
+       shorter pulses free; the port must keep working after one.
+     - ``reset_seen`` short resets of 1 to 5 cycles at two phases each,
+       then an 8-cycle reset that must set the bit
+   * - K3
+     - A clear written while the core is still in reset would hide the
+       reset from the next poll.
+     - medium
+     - Set wins in every cycle in which ``CORE_IN_RESET`` reads 1.
+     - ``reset_seen`` clear during reset, and fifteen clears across the
+       start of a reset
+   * - K4
+     - The two resets are released in either order, and a management reset
+       would clear the management sticky bits.
+     - medium
+     - A management reset sets the bit too; the rule of ``doc/interface.rst``
+       (Reset) exempts it.
+     - ``reset_seen`` both resets in both release orders; four-state reset
+       bench reads ``0x4`` after power-on (``make xsim`` on the final
+       netlist)
+   * - K5
+     - A register access in flight when the bit sets.
+     - medium
+     - A read returns the bit of the cycle in which the port took it; the
+       next read shows the set.
+     - ``reset_seen`` read in flight, fifteen reads and six core reads
+       across the start of a reset
+   * - K6
+     - A spare flop has no reset pin, so the bit could power up as X.
+     - high
+     - The management reset sets it through the logic at ``D``; the RTL has
+       no reset branch.
+     - four-state reset run of the final netlist (``make xsim`` with
+       ``R31_VARS``), sign-off's gate runs from random and all-ones starts
+   * - K7
+     - The spare flop stays out of the scan chains, so its logic is not
+       tested by scan, and its new paths must still be timed in capture.
+     - medium
+     - Named as non-scan state in the pattern generator's rules
+       (``doc/integration.rst``); capture is timed like every mode.
+     - scan shift of the final netlist; sign-off's slack in capture;
+       ``build/r31/reports/14_changed_paths.rpt``
+   * - K8
+     - A metal change could move, add, remove or resize a start cell.
+     - high
+     - The stage's placement guard stops on any such change, before routing
+       and after.
+     - ``make r31-guard-bad``; sign-off's ``frozen:base_layers`` and its
+       faults (a start cell moved by a site, a ``BUFx2`` in a filler's site)
+   * - K9
+     - The router moves neighbours and clock trunks when it routes the
+       changed nets.
+     - high
+     - Every other net is held as special wiring while the changed nets are
+       routed, then only their wiring is spliced in.
+     - the stage's held-net comparison and ``make r31-held-bad``; sign-off's
+       ``frozen`` layers, its ``nets_rerouted`` goal and the added-wire fault
+   * - K10
+     - The used spare flop gains a sink on a management clock leaf.
+     - medium
+     - Listed in ``frozen.except`` with its reason; the leaf's other sinks
+       keep their places.
+     - sign-off's ``clock_tree`` and ``clocks``; ``make clock-report``
+   * - K11
+     - The logic patch on the spares may not implement revision 3.
+     - high
+     - The mapped netlist is proven equal to the resynthesized netlist before
+       the edits are written.
+     - ``make r31-patch`` and ``r31-patch-bad``; ``make r31-equiv-final``;
+       sign-off's ``equiv`` and ``rtl``
+   * - K12
+     - The stage could start from a database other than release 1.2's.
+     - high
+     - The stage checks the start's SHA-256 against ``flow/released.sha256``
+       first.
+     - ``make r31-metal-eco``; ``check-released`` and its bad case
+   * - K13
+     - Revision 3's patches under ``eco/*.patch`` would change releases 1.2,
+       2.0 and 3.0, which build from ``build/eco_src``.
+     - high
+     - Revision 3's patches live in ``eco/r31/`` and apply to a copy.
+     - ``make release-1.2``, ``release-2.0``, ``release-3.0`` against their
+       hashes
+   * - K14
+     - The mutation survivors' reasons may not hold where revision 3 touches
+       the register port.
+     - medium
+     - Each reason checked against revision 3's RTL; bit 27 of
+       ``BURSTS_OUT`` gets a counter bench on RTL.
+     - sign-off's mutants on revision 3's copy; ``make r31-counter``

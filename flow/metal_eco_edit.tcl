@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
 # EDITS
 # Each line moves one pin of a start cell onto a start net or a new net.
 set changed [dict create]
+set losing [dict create]
 set handle [open $::env(METAL_ECO_EDITS)]
 set lines [split [read $handle] "\n"]
 close $handle
@@ -80,6 +81,7 @@ foreach line $lines {
       $net setDoNotTouch 0
       if {$old ne "NULL"} {
         dict set changed [$old getName] 1
+        dict set losing [$old getName] 1
         set held_old [$old isDoNotTouch]
         $old setDoNotTouch 0
         $iterm disconnect
@@ -121,16 +123,27 @@ if {[llength [$block getInsts]] != [dict size $start_cells]} {
 }
 
 # WIRES OF THE CHANGED NETS
+# With METAL_ECO_KEEP_WIRES=1 a net that only gains pins keeps its wires, and
+# only the branches to its new pins are routed. A net that loses a pin is
+# routed whole, so that no dead stub is left on it.
+set keep_wires [expr {[info exists ::env(METAL_ECO_KEEP_WIRES)] && $::env(METAL_ECO_KEEP_WIRES) eq "1"}]
 set changed_names [lsort [dict keys $changed]]
+set kept_names {}
 foreach name $changed_names {
   set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
+  if {$wire eq "NULL"} continue
+  if {$keep_wires && ![dict exists $losing $name]} {
+    lappend kept_names $name
+  } else {
     odb::dbWire_destroy $wire
   }
 }
-puts "metal eco: [llength $changed_names] nets changed pins and lost their wires"
+puts "metal eco: [llength $changed_names] nets changed pins, [llength $kept_names] of them keep their wires"
 
 write_def $work_dir/patched.def
 set handle [open $work_dir/changed_nets.txt w]
 puts $handle [join $changed_names "\n"]
+close $handle
+set handle [open $work_dir/kept_nets.txt w]
+puts -nonewline $handle [join [concat $kept_names {{}}] "\n"]
 close $handle

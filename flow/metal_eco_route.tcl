@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/metal_eco_open.tcl
 
 # The scratch session reads the patched DEF, not the database, because the
 # router is known to crash on nets made special in a session read from .odb.
@@ -15,6 +16,12 @@ foreach name [split [string trim [read $handle]] "\n"] {
   dict set changed $name 1
 }
 close $handle
+set kept {}
+if {[file exists $work_dir/kept_nets.txt]} {
+  set handle [open $work_dir/kept_nets.txt]
+  set kept [regexp -all -inline {\S+} [read $handle]]
+  close $handle
+}
 
 # HELD NETS
 # The router moves the wires of other nets to make way, whatever their wire
@@ -60,17 +67,38 @@ puts "metal eco: $held nets held as special wiring"
 # opens no layer that the rest of the change leaves alone.
 set_routing_layers -signal $layers -clock $layers
 global_route -verbose -congestion_report_file $work_dir/congestion_$attempt.rpt
-detailed_route -output_drc $work_dir/route_drc_$attempt.rpt -verbose 1
+if {$kept eq {}} {
+  detailed_route -output_drc $work_dir/route_drc_$attempt.rpt -verbose 1
+} else {
+  # A kept net's wires reach M4 in places. The detailed route must see up to
+  # their top layer, or it routes those nets anew and drops the old wires.
+  # The changed nets go first and keep to their guides on the range.
+  set tech [ord::get_db_tech]
+  set top [lindex [split $layers -] end]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach name $kept {
+    $shapes begin [[$block findNet $name] getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} continue
+      set layer [$shape getTechLayer]
+      if {[$layer getRoutingLevel] > [[$tech findLayer $top] getRoutingLevel]} {
+        set top [$layer getName]
+      }
+    }
+  }
+  puts "metal eco: [llength $kept] nets keep their wires, detailed route up to $top"
+  detailed_route_nets_first [dict keys $changed] -top_routing_layer $top \
+      -output_drc $work_dir/route_drc_$attempt.rpt -verbose 1
+}
 
 set routed 0
 foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    incr routed
-  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+  set open [open_pins [$block findNet $name]]
+  if {$open eq {}} {
     incr routed
   } else {
-    puts "metal eco: $name was not routed"
+    puts "metal eco: $name leaves open: $open"
   }
 }
 set violations 0

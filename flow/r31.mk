@@ -53,20 +53,27 @@ METAL_ECO_START_DEF := $(ECO_DIR)/13_func_eco.def
 METAL_ECO_EDITS ?= $(METAL_ECO_DIR)/patch/edits.json
 METAL_ECO_DB := $(METAL_ECO_DIR)/14_metal_eco.odb
 METAL_ECO_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-METAL_ECO_SCRIPTS := flow/metal_eco_edit.tcl flow/metal_eco_route.tcl flow/metal_eco_save.tcl scripts/metal_eco.py
+METAL_ECO_SCRIPTS := flow/metal_eco_edit.tcl flow/metal_eco_route.tcl flow/metal_eco_save.tcl flow/metal_eco_open.tcl \
+    scripts/metal_eco.py
 
 # Layer ranges of the changed nets, tried in order. The first that routes
 # every changed net with no violation is kept. Pins are reached through V1
 # from M2.
 METAL_ECO_LAYER_RANGES := M2-M3 M2-M4 M2-M5 M2-M7
 
-METAL_ECO_RUN = PNR_RESULTS=$(METAL_ECO_DIR) METAL_ECO_WORK=$(METAL_ECO_WORK) taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
+# A changed net that only gains pins keeps its old wires, and the router adds
+# the branches to its new pins. Rerouted whole, such a net loses the M4 and M5
+# wire it had, and those masks change with it. 0 reroutes every changed net.
+METAL_ECO_KEEP_WIRES := 1
+
+METAL_ECO_RUN = PNR_RESULTS=$(METAL_ECO_DIR) METAL_ECO_WORK=$(METAL_ECO_WORK) METAL_ECO_KEEP_WIRES=$(METAL_ECO_KEEP_WIRES) taskset -c $(PNR_CPUS) $(PNR_SCRIPT)
 METAL_ECO = python3 scripts/metal_eco.py
 
-.PHONY: r31-metal-eco r31-guard-bad r31-held-bad
+.PHONY: r31-metal-eco r31-guard-bad r31-held-bad r31-open-bad
 $(METAL_ECO_DIR)/14_metal_eco.key: FORCE $(METAL_ECO_EDITS) | build-root
 	@$(STAGE_KEY) $@ --input $(METAL_ECO_SCRIPTS) $(METAL_ECO_EDITS) $(METAL_ECO_START) $(METAL_ECO_START_DEF) \
-	    flow/common.tcl flow/settings.tcl $(FLOW_INPUTS) --text $(FLOW_TEXTS) 'METAL_ECO_LAYER_RANGES=$(METAL_ECO_LAYER_RANGES)'
+	    flow/common.tcl flow/settings.tcl $(FLOW_INPUTS) --text $(FLOW_TEXTS) 'METAL_ECO_LAYER_RANGES=$(METAL_ECO_LAYER_RANGES)' \
+	    'METAL_ECO_KEEP_WIRES=$(METAL_ECO_KEEP_WIRES)'
 
 # The start must be release 1.2's database as released (make release-1.2).
 $(METAL_ECO_DB): $(METAL_ECO_DIR)/14_metal_eco.key
@@ -93,7 +100,7 @@ $(METAL_ECO_DB): $(METAL_ECO_DIR)/14_metal_eco.key
 	test -n "$$chosen" || { rm -f $<; echo "metal eco: no layer range routed clean"; exit 1; }; \
 	echo "kept: $${chosen/_/-}" >> $(METAL_ECO_DIR)/reports/14_route_attempts.rpt; \
 	$(METAL_ECO) splice --patched $(METAL_ECO_WORK)/patched.def --routed $(METAL_ECO_WORK)/routed_$$chosen.def \
-	    --nets $(METAL_ECO_WORK)/changed_nets.txt --out $(METAL_ECO_WORK)/spliced.def || { rm -f $<; exit 1; }
+	    --nets $(METAL_ECO_WORK)/changed_nets.txt --kept $(METAL_ECO_WORK)/kept_nets.txt --out $(METAL_ECO_WORK)/spliced.def || { rm -f $<; exit 1; }
 	METAL_ECO_SPLICED=$(METAL_ECO_WORK)/spliced.def $(METAL_ECO_RUN) flow/metal_eco_save.tcl \
 	    > $(METAL_ECO_DIR)/logs/14_save.log 2>&1 || { rm -f $<; tail -n 20 $(METAL_ECO_DIR)/logs/14_save.log; exit 1; }
 	$(METAL_ECO) guard --label after --start $(METAL_ECO_START_DEF) --layout $(METAL_ECO_DIR)/14_metal_eco.def || { rm -f $<; exit 1; }
@@ -107,7 +114,9 @@ r31-metal-eco: $(METAL_ECO_DB)
 # BAD CASES
 # A start cell moved by one site must stop the placement guard, which reads
 # a copy of the start DEF and needs no routing. A held wire moved by one track
-# in a copy of the stage's DEF must fail the comparison with the start.
+# in a copy of the stage's DEF must fail the comparison with the start. A
+# branch with its via to one pin removed must stop the check of the spliced
+# layout as an open net.
 METAL_ECO_BAD := $(METAL_ECO_DIR)/bad
 r31-guard-bad:
 	rm -rf $(METAL_ECO_BAD)/guard
@@ -136,6 +145,20 @@ r31-held-bad: $(METAL_ECO_DB)
 	    || { cat $(METAL_ECO_BAD)/held/held_wire.log; echo "r31-held-bad: the comparison failed for another reason"; exit 1; }
 	echo "r31-held-bad: $$(grep '^FAULT' $(METAL_ECO_BAD)/held/held_wire.rpt | sed 's/^FAULT //')"
 
+r31-open-bad: $(METAL_ECO_DB)
+	rm -rf $(METAL_ECO_BAD)/open
+	mkdir -p $(METAL_ECO_BAD)/open
+	sed -f tests/cases/r31_open_branch.sed $(METAL_ECO_DIR)/14_metal_eco.def > $(METAL_ECO_BAD)/open/open_branch.def
+	if cmp -s $(METAL_ECO_DIR)/14_metal_eco.def $(METAL_ECO_BAD)/open/open_branch.def; then echo "r31-open-bad: the case removes no via"; exit 1; fi
+	cp $(METAL_ECO_WORK)/changed_nets.txt $(METAL_ECO_BAD)/open
+	if METAL_ECO_SPLICED=$(METAL_ECO_BAD)/open/open_branch.def PNR_RESULTS=$(METAL_ECO_BAD)/open METAL_ECO_WORK=$(METAL_ECO_BAD)/open \
+	    taskset -c $(PNR_CPUS) $(PNR_SCRIPT) flow/metal_eco_save.tcl > $(METAL_ECO_BAD)/open/check.log 2>&1; then \
+	  echo "r31-open-bad: a branch without its pin via passed the check"; exit 1; \
+	fi
+	grep -q '^metal eco: r31_n3 leaves open: spare_cluster_7_nand_1/B$$' $(METAL_ECO_BAD)/open/check.log \
+	    || { tail -n 20 $(METAL_ECO_BAD)/open/check.log; echo "r31-open-bad: the check stopped for another reason"; exit 1; }
+	echo "r31-open-bad: $$(cat $(METAL_ECO_BAD)/open/final_check.txt)"
+
 # LOGIC PATCH ON THE SPARES
 # The patch is computed against release 1.2's routed netlist itself, so that
 # every start net it reads is a net of the layout, and is proven there. It is
@@ -153,6 +176,11 @@ R31_SPARE_SETTINGS := flow/func_eco.tcl
 R31_EDITS := $(R31_PATCH_DIR)/edits.json
 R31_LIBS := $(addprefix --lib ,$(LIB_FILES))
 R31_PROVE = $(NETLIST_PROOF)
+
+# Start nets that the patch must not read. Both carry core_alive on a long M5
+# run beside spare cluster 7, with their M2 and M3 wiring at the far ends, so
+# a branch from a cluster 7 pin would join them above M3 and add masks.
+R31_AVOID_NETS := eco_isolation_313_net _030153_
 R31_PROVE_INPUTS := $(NETLIST_PROOF_INPUTS)
 
 .PHONY: r31-patch r31-patch-bad
@@ -162,7 +190,7 @@ $(R31_PATCH_DIR)/patch.key: FORCE $(R31_SYNTH) | build-root
 	@mkdir -p $(R31_PATCH_DIR)
 	@$(STAGE_KEY) $@ --input scripts/eco_diff.py scripts/spare_map.py $(ECO_POINTS_INPUTS) $(R31_PROVE_INPUTS) \
 	    $(R31_START_NETLIST) $(R31_START_DEF) $(R31_SPARE_LIST) $(R31_SPARE_SETTINGS) $(R31_SYNTH) \
-	    --text 'LIB_FILES=$(LIB_FILES)'
+	    --text 'LIB_FILES=$(LIB_FILES)' 'R31_AVOID_NETS=$(R31_AVOID_NETS)'
 
 $(R31_EDITS): $(R31_PATCH_DIR)/patch.key
 	cd $(R31_PATCH_DIR) && rm -rf view cut points prove mapped prove_mapped bad *.txt *.json *.tcl *.rpt *.v
@@ -189,7 +217,7 @@ $(R31_EDITS): $(R31_PATCH_DIR)/patch.key
 	mkdir -p $(R31_PATCH_DIR)/mapped
 	python3 scripts/spare_map.py map --layout $(R31_START_NETLIST) $(R31_LIBS) --patch $(R31_PATCH_DIR)/patch.json \
 	    --view $(R31_PATCH_DIR)/view --def $(R31_START_DEF) --spares $(R31_SPARE_LIST) \
-	    --settings $(R31_SPARE_SETTINGS) --prefix r31 --edits $(R31_PATCH_DIR)/mapped/edits.json \
+	    --settings $(R31_SPARE_SETTINGS) $(addprefix --avoid-net ,$(R31_AVOID_NETS)) --prefix r31 --edits $(R31_PATCH_DIR)/mapped/edits.json \
 	    --report $(R31_PATCH_DIR)/mapped/map.rpt --nets $(R31_PATCH_DIR)/mapped/nets.txt \
 	    --mapped $(R31_PATCH_DIR)/mapped/mapped.v || { rm -f $<; exit 1; }
 	$(R31_PROVE) --golden $(R31_SYNTH) --candidate $(R31_PATCH_DIR)/mapped/mapped.v \

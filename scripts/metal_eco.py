@@ -237,6 +237,7 @@ def splice(args):
     routed_lines = read_lines(args.routed)
     changed = read_lines(args.nets)
     changed = [name for name in changed if name]
+    kept = set(name for name in read_lines(args.kept) if name) if args.kept else set()
     routed = entries(routed_lines, "NETS")[0]
     start, end = section(patched, "NETS")
     nets, order = entries(patched, "NETS")
@@ -247,8 +248,10 @@ def splice(args):
         new_head, new_routing = split_net(routed[name])
         if pins(old_head) != pins(new_head) or attributes(old_head) != attributes(new_head):
             return fail(f"splice: net {name} has other pins or attributes in {args.routed}")
-        if old_routing:
+        if old_routing and name not in kept:
             return fail(f"splice: changed net {name} still has wires in {args.patched}")
+        if name in kept and not old_routing:
+            return fail(f"splice: kept net {name} has no wires in {args.patched}")
         if len(pins(new_head)) > 1 and not new_routing:
             return fail(f"splice: changed net {name} was not routed")
         nets[name] = routed[name]
@@ -359,6 +362,7 @@ def main():
     command.add_argument("--patched", required=True)
     command.add_argument("--routed", required=True)
     command.add_argument("--nets", required=True)
+    command.add_argument("--kept", help="changed nets that keep their wires, one a line")
     command.add_argument("--out", required=True)
     command = commands.add_parser("report")
     command.add_argument("--start", required=True)

@@ -733,6 +733,10 @@ def build_mapping(args, cells, functions):
                and real in layout.insts and cells[layout.insts[real][0]]["state"]}
     excluded = set(start.clock_nets(eco_diff.CLOCK_PORTS))
     excluded |= {bit for name in lockups for bit in start.outputs(name).values()}
+    for net in args.avoid_net:
+        if net not in layout_pins:
+            raise PatchError(f"net {net} to avoid is not in the layout")
+        excluded.add("start_patch_" + net[len("eco_net_"):] if net.startswith("eco_net_") else net)
     tables = Tables(start, functions, patch)
     order = start.gate_order()
 
@@ -1010,6 +1014,8 @@ def main():
     parser.add_argument("--spares", type=Path, help="map: the spare stage's report")
     parser.add_argument("--settings", type=Path, help="map: Tcl file that sets spare_cluster_gates")
     parser.add_argument("--prefix", default="eco", help="map: first word of every new net")
+    parser.add_argument("--avoid-net", action="append", default=[],
+                        help="map: start net that the patch must not read, by its layout name")
     parser.add_argument("--max-inputs", type=int, default=26, help="map: inputs of a target at most")
     parser.add_argument("--edits", type=Path, help="map: the pin moves, JSON")
     parser.add_argument("--report", type=Path, help="map: the table of spare cells")
@@ -1036,6 +1042,9 @@ def main():
         if missing:
             raise PatchError(f"map needs --{', --'.join(name.replace('_file', '') for name in missing)}")
         edits, rows, changed, targets, mapped = build_mapping(args, cells, eco_diff.Functions(cells))
+        touched = sorted(set(args.avoid_net) & set(changed))
+        if touched:
+            raise PatchError(f"the mapping changes nets it must avoid: {' '.join(touched)}")
     except (PatchError, OSError, KeyError) as error:
         sys.exit(f"spare_map: {error!r}" if isinstance(error, KeyError) else f"spare_map: {error}")
 

@@ -185,7 +185,7 @@ except = ["spare_mgmt_clk_1"]
 reason = "the spare flop that holds CORE_RESET_SEEN joins the free-running management clock leaf beside it"
 
 # No cell is added, removed, resized or moved, and only the changed nets are
-# routed again: 22 nets, whose pins the patch moves (build/r31/patch/nets.txt).
+# routed again: 23 nets, whose pins the patch moves (build/r31/patch/nets.txt).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -204,8 +204,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 22
-max = 22
+min = 23
+max = 23
 
 # Each fault must fail the frozen item that it is aimed at.
 [[fault]]
