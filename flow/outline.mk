@@ -54,8 +54,11 @@ check-outline-bad: $(OUTLINE_DEF) | build-root
 
 # ABSTRACT PINS
 # The pins of a grade's abstract, supply pins included, must equal those of
-# release 1.2's, shape for shape.
-ABSTRACT_PINS = awk '/^  PIN /,/^  END [^ ]+$$/' $(1)
+# release 1.2's, shape for shape. The pins are compared in name order, since
+# a database read from DEF lists the supply pins first.
+ABSTRACT_PINS = awk '/^  PIN /,/^  END [^ ]+$$/' $(1) \
+    | awk '/^  PIN / { if (block != "") print block; block = $$0; next } { block = block "\001" $$0 } \
+        END { if (block != "") print block }' | LC_ALL=C sort | tr '\001' '\n'
 ABSTRACT_LEF ?= $(HANDOFF_DIR)/$(HANDOFF_NAME).lef
 ABSTRACT_BAD := tests/cases/abstract_moved_pin.sed
 

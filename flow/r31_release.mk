@@ -79,7 +79,7 @@ r31-build: build-root
 # four-state reset and revision 3 bench runs; the bench on release 1.2's RTL,
 # which must fail on revision 3's checks alone; the counter bench; hand-off
 # views, the abstract against release 1.2's pin for pin, and the spares left.
-R31_CHECKS := r31-patch-bad r31-guard-bad r31-held-bad check-clocks-bad r31-equiv-final \
+R31_CHECKS := r31-patch-bad r31-guard-bad r31-held-bad r31-open-bad check-clocks-bad r31-equiv-final \
     clock-report clock-report-bad scan-shift scan-shift-bad xsim xsim-bad r31-sim r31-sim-rev2 r31-sim-gate r31-sim-gate-rev2 \
     r31-counter handoff handoff-bad check-abstract-pins check-abstract-pins-bad spare-report spare-report-bad
 
