@@ -236,6 +236,23 @@ def report(types, used, netlist, spare_list):
     total_used = sum(1 for reason in used.values() if reason)
     lines.append(row("all", len(types) - total_used, total_used))
 
+    # Gates left in each cluster and flops left on each clock.
+    clusters = collections.defaultdict(lambda: [0, 0])
+    clocks = collections.defaultdict(lambda: [0, 0])
+    for name, cell in types.items():
+        if cell.startswith("TIE"):
+            continue
+        match = re.fullmatch(r"spare_cluster_(\d+)_\w+", name)
+        flop = re.fullmatch(r"spare_(\w+_clk)_\d+", name)
+        if match:
+            clusters[int(match.group(1))][0 if used[name] is None else 1] += 1
+        elif flop:
+            clocks[flop.group(1)][0 if used[name] is None else 1] += 1
+    lines += ["", f"{'cluster':<16} {'listed':>7} {'used':>7} {'remaining':>10}"]
+    lines += [row(f"cluster {number}", *clusters[number]) for number in sorted(clusters)]
+    lines += ["", f"{'flop clock':<16} {'listed':>7} {'used':>7} {'remaining':>10}"]
+    lines += [row(clock, *clocks[clock]) for clock in sorted(clocks)]
+
     # A tie cell counts as used once it feeds a cell that is no spare, as in
     # the layout's own cell classes.
     lines += ["", "used spares (cell, type, first connection that uses it)"]
