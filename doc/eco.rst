@@ -431,11 +431,220 @@ Release 2.1
 Release 2.1 needed no change on either layout: scan capture met on both
 databases as released (``runs/017_capture.rst``). No spare was used, and
 ``make spare-report`` lists every spare of each layout as remaining (368 on
-release 1.2's layout, 370 on grade 1g25's). The metal-only stage that would
-rewire spares, route only the changed nets and keep every base layer is
-therefore still not written. Run 017 records what sign-off's frozen check
+release 1.2's layout, 370 on grade 1g25's). No stage rewired spares then;
+release 3.1's metal-only stage (below) is the first. Run 017 records what sign-off's frozen check
 reports for one buffer put into a filler's site: ``placement`` passes and
 only ``base_layers`` fails, so a metal ECO's configuration should keep
 ``base_layers`` and carry that case as a ``[[fault]]``. A configuration
 cannot freeze an unchanged layout: sign-off refuses a ``frozen.start``
 equal to the final layout.
+
+Metal-only change: revision 3 (release 3.1)
+-------------------------------------------
+
+Revision 3 adds ``MGMT_STATUS.CORE_RESET_SEEN`` and reads ``ID``
+``0x57424503`` (``doc/interface.rst``, Core reset seen). It is the first
+change made on release 1.2's spare cells: release 1.2's routed database
+(``build/eco/13_func_eco.odb``, signed off again as release 2.1) gets new
+connections in metal and vias alone. No cell is added, removed, moved or
+resized, fill, taps and tie cells included, and the ports, pins, outline and
+clock tree stay as they are. ``make r31-build`` runs the whole sequence
+from the committed files; the figures below are those of run 022 and its
+record run (``runs/022_metal_eco.rst``).
+
+Sources
+~~~~~~~
+
+Revision 3's patches live in ``eco/r31/``, outside the glob of
+``eco/*.patch``, so ``build/eco_src`` and every release built from it
+(1.2, 2.0 and 3.0) stay as they are. ``make r31-src`` copies
+``build/eco_src`` to ``build/r31_src`` and applies ``01_rtl.patch``
+(``wbe_regs.sv`` only), ``02_model.patch``, ``03_testbench.patch`` and
+``04_design.patch``. ``make r31-synth`` synthesizes the copy with the same
+script into ``build/r31_synth`` (51,162 cells against release 1.2's 51,074),
+and ``make r31-equiv`` proves that netlist against the copy's RTL.
+
+The RTL describes what the spares can build: the bit's register has no
+reset branch, since a spare flop has no reset pin, and the management reset
+sets it through the logic in front of ``D``.
+
+Logic patch
+~~~~~~~~~~~
+
+``make r31-patch`` writes the pin moves into ``build/r31/patch/edits.json``:
+
+1. ``scripts/spare_map.py view`` makes a logic view of release 1.2's routed
+   netlist, so that every start net the patch reads is a net of the layout.
+   Physical cells and unused spares are left out, the cells that layout
+   added (repair, hold, isolation and port buffers, tie cells) get generated
+   names so that they count as ordinary gates, and the two scan lockup
+   latches stand as buffers.
+2. The cut, the points run and ``eco_diff.py patch`` of release 1.1's flow
+   (above) find three points: ``D`` of ``u_regs.reg_rdata[0]`` (``ID`` bit
+   0), ``D`` of ``u_regs.reg_rdata[2]`` (``MGMT_STATUS`` bit 2) and the new
+   register. Both changed points differ on fewer than 16 random vectors,
+   so no correction applies, and the proven patch copies 23 gates that
+   rebuild the 14-bit address compare.
+3. ``spare_map.py map`` builds each target again from start nets whose
+   support lies within its inputs (at most 23), checked on every input
+   combination, and covers the result with the spare functions (INV, NAND2,
+   NOR2, AOI21/22, OAI21/22, AO21/22 and the AO22 multiplexer) by the
+   fewest cells. Each cell goes to the free spare nearest the other ends of
+   the nets it joins, and the register to the nearest spare flop of its
+   tree. Covers at three prices of the one-a-cluster cells are tried, and
+   the one with the shortest wires is kept.
+4. Two start nets are left out as inputs (``R31_AVOID_NETS``):
+   ``eco_isolation_313_net`` and ``_030153_`` carry ``core_alive`` on a long
+   M5 run beside cluster 7, with their M2 and M3 wires at the far ends, so
+   a branch from a cluster 7 pin joins them above M3. The patch reads
+   ``_030154_``, the inverted ``core_alive``, wired on M2 and M3.
+5. The start netlist with the pin moves is proven equal to
+   ``build/r31_synth/scad_wbe.v`` (31,364 points, ``tools/README.rst``)
+   before ``edits.json`` is written. ``make r31-patch-bad`` swaps the
+   inputs of the used AO22 cells and must fail that proof.
+
+.. list-table:: Spare cells that revision 3 uses (``build/r31/patch/map.rpt``)
+   :header-rows: 1
+
+   * - Function
+     - Spare cell
+     - Cluster
+     - Distance to the nets it joins (um, summed)
+   * - AO21: ``reg_rdata[0]`` D = ID strobe + old D
+     - ``spare_cluster_7_mux_andor`` (AO22x1)
+     - 7
+     - 68.8
+   * - NOR2: write of bit 2
+     - ``spare_cluster_7_nor_0``
+     - 7
+     - 27.3
+   * - NAND2: not clear
+     - ``spare_cluster_7_nand_1``
+     - 7
+     - 55.3
+   * - AO21: ``reg_rdata[2]`` D = MGMT_STATUS strobe and seen + old D
+     - ``spare_cluster_17_mux_andor`` (AO22x1)
+     - 17
+     - 134.6
+   * - INV: ``QN`` to ``CORE_RESET_SEEN``
+     - ``spare_cluster_17_inverter_0``
+     - 17
+     - 39.9
+   * - NAND2
+     - ``spare_cluster_17_nand_0``
+     - 17
+     - 41.6
+   * - NAND2
+     - ``spare_cluster_17_nand_1``
+     - 17
+     - 42.0
+   * - NOR2: with the inverted ``core_alive``
+     - ``spare_cluster_17_nor_0``
+     - 17
+     - 45.7
+   * - INV: ``D`` of the bit
+     - ``spare_cluster_17_inverter_1``
+     - 17
+     - 40.7
+   * - Flop ``CORE_RESET_SEEN``
+     - ``spare_mgmt_clk_1`` (SDFHx1) on ``clknet_leaf_3__015368_``
+     - 
+     - 80.8 (leaf 1.1)
+
+Each distance is the sum, over the nets the cell joins, of the Manhattan
+distance from the cell to the nearest other pin of that net. Both AO21 cells
+have ``B1`` joined to ``B2``; no used gate keeps an input on its tie. The
+flop keeps ``SE`` and ``SI`` on its tie net, so it is outside the scan
+chains (``doc/integration.rst``, Release 3.1). Ten spare cells are used: nine
+gates and one flop. The spare report of the final netlist
+(``make spare-report`` with ``R31_VARS``) lists 279 gates and 27 flops left.
+
+Stage
+~~~~~
+
+``make r31-metal-eco`` (``flow/r31.mk``):
+
+1. The start database must carry its SHA-256 from ``flow/released.sha256``;
+   the stage stops otherwise.
+2. ``flow/metal_eco_edit.tcl`` checks every cell, pin and net of the edits,
+   refuses a supply net, a pin already on its target, a net with two
+   drivers and any added, removed or changed cell, and moves the pins. A
+   changed net is one that lost or gained a pin. Nets that only gained pins
+   keep their wires (8 of 23); the others lose them.
+3. The placement guard (``scripts/metal_eco.py guard``) compares every
+   component's master, place and orientation with the start, before routing
+   and again on the final DEF. ``make r31-guard-bad`` moves one start cell by
+   one site in a copy of the start DEF, which the guard must stop.
+4. A scratch session reads the edited DEF (``flow/metal_eco_route.tcl``).
+   Every other net becomes a special net with its shapes as special wiring,
+   which the router cannot move. The changed nets are routed on M2 and M3,
+   reaching pins through V1, with the nets that keep their wires first and
+   the router's timing off (``tools/pnr_hooks.tcl``), so that the new
+   branches join the old wires there. A net counts as routed only when its
+   wires, vias and pins form one piece (``flow/metal_eco_open.tcl``).
+5. Only the changed nets' wiring is spliced into the edited DEF, which is
+   read into ``14_metal_eco.odb`` (``flow/metal_eco_save.tcl``). There the
+   changed nets are checked again for open pins and the router's rule check
+   runs over their pins; ``make r31-open-bad`` takes one via off a new net,
+   which must stop it.
+6. ``reports/14_metal_eco.rpt`` lists each changed net's pins and wire by
+   layer before and after, and the layers whose shapes differ from the
+   start. It fails if any held net, supply net, component, pin, die, row or
+   track differs. ``make r31-held-bad`` moves one held wire in a copy.
+7. ``make r31-timing`` extracts the result (``14_metal_eco.spef``) and lists
+   the worst setup at SS and hold at FF through every used spare cell in
+   each mode (``reports/14_changed_paths.rpt``).
+
+The stage runs in about a minute, with 7 s of detailed routing, and two runs
+from an empty folder give the same database.
+
+Layers, nets and wire
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers changed (the respin's masks)
+     - Layers held, with their vias
+   * - M1, V1, M2, V2, M3: five masks
+     - V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9 and Pad
+
+M1 changes only at the pin access of the new connections. Sign-off's
+``[frozen]`` section lists every held layer, so its ``frozen`` check holds
+them to the start shape for shape.
+
+23 nets changed their pins and were routed again: 10 new nets, 3 spare tie
+nets that lost pins, the two old ``D`` nets of ``reg_rdata[0]`` and
+``reg_rdata[2]``, and 8 start nets that gained pins, the management clock
+leaf ``clknet_leaf_3__015368_`` among them (18.25 to 18.47 um, its 7.92 um
+of M4 kept). The change added 277.35 um of M2 and 186.10 um of M3
+(463.45 um). Every other net, 61,295 of them, keeps its wires, and sign-off's
+``nets_rerouted`` is 23.
+
+Tried first: routing each changed net whole. Its old wires went, so M4, V3
+and (for ``eco_isolation_313_net``) V4 and M5 changed too: nine layers,
+M1 to M5, where the new wires used only M1 to M3. Keeping the old wires
+with the router's standard options still rebuilt the nets with wires above
+the range, and an anchor pin on an old wire found no access point. Keeping
+the wires of the nets that only gain pins and routing them first held every
+layer above M3 except one: a branch joined ``eco_isolation_313_net``'s M5
+run, 1.5 um from the new pin, which the patch now avoids (item 4 above).
+Run 022 has the figures of each attempt.
+
+Pitfalls met
+~~~~~~~~~~~~
+
+- Release 1.2's synthesized netlist does not serve as the patch's start:
+  its generated names are not the layout's, and the same name can be
+  another cell there.
+- A net with special wiring is not routed at all, so holding a changed
+  net's own old wires as special wiring left 8 of 22 nets unrouted while
+  a count by wire objects still read 22 of 22.
+- A database read from DEF loses dont_touch and locked flags, and its
+  abstract lists the supply pins first; the pin check compares pins in name
+  order.
+- The checker's direct run of the layout netlist against revision 3's RTL
+  ended undecided, since release 1.0's register names in the layout and
+  the resynthesis hints do not meet. ``make r31-equiv-final`` proves the
+  layout netlist against the resynthesized netlist and that netlist against
+  the RTL.

@@ -3,7 +3,8 @@ Scad-WBE integration notes
 
 ``scad_wbe`` is a flat hard block in ASAP7 holding twelve SRAM macros, in
 two speed grades of one outline, and a compact derivative of the base
-grade in an outline of its own (release 3.0). Chip integration can place,
+grade in an outline of its own (release 3.0); release 3.1 is revision 3 of
+the register map in metal on the base layout. Chip integration can place,
 time, feed and test it from these notes, which give the base grade and
 then what grade 1g25 and the derivative change. Figures
 that release 1.2 changed come from run 012 (sign-off of the ECO
@@ -14,6 +15,61 @@ The others come from run 007 (release 1.0, commit 0869c42), whose database
 the release run 008 of commit 5efd829 rebuilt identically. Each figure
 names its run and report. Port behaviour and registers are
 specified in ``doc/interface.rst``.
+
+Release 3.1: revision 3 on release 1.2's layout
+-----------------------------------------------
+
+Release 3.1 is a drop-in for release 2.1's base layout. It is release 1.2's
+routed database with a change in metal and vias alone (``doc/eco.rst``,
+Metal-only change): the same cells in the same places, the same abstract
+(``make check-abstract-pins`` finds its 1,422 pins equal to release 1.2's,
+supply pins included; the LEF lists ``VDD`` and ``VSS`` first), the same
+supply pins and straps, the same ports and the same port budgets in
+``func``, ``shift`` and ``capture``. What changes:
+
+- ``ID`` reads ``0x57424503`` and ``MGMT_STATUS[2]`` is ``CORE_RESET_SEEN``
+  (``doc/interface.rst``, Core reset seen). Software that polls for
+  completions reads it to learn of a core reset that started and ended
+  between two reads; after power-on it reads 1 until cleared.
+- The respin changes five masks: M1, V1, M2, V2 and M3. V3 and everything
+  above it are release 1.2's.
+- The views are in ``views/r31/`` (``make r31-views``): abstract, Liberty of
+  each mode at SS and FF and ``func`` at TT, the SDC of each mode, the
+  clock report, and the netlist and GDS gzipped. The Liberty arcs may move
+  by the small load of the new branches on a few management nets; reload
+  them.
+- Grade 1g25 (release 2.0) and the compact derivative (release 3.0) stay at
+  revision 2.
+
+Scan. The flop that holds ``CORE_RESET_SEEN`` is the spare flop
+``spare_mgmt_clk_1``, which is in no scan chain: its ``SE`` and ``SI`` stay
+on their tie cell, and the 16 chains, their lengths and order are release
+1.2's. The pattern generator must model it as non-scan state that feeds
+``reg_rdata[2]`` (through ``spare_cluster_17_mux_andor`` into the ``D`` of
+``u_regs.reg_rdata[2]$_DFFE_PP_``) and its own ``D``. In capture it is clocked
+by ``core_clk`` through the management tree's test mux like every
+management register, and its state is unknown after shift, so treat it as
+X. Left untested by scan: the stuck-at faults on the pins of that flop
+(``D``, ``CLK``, ``QN``), of the six gates that feed only its ``D``
+(``spare_cluster_7_nor_0``, ``spare_cluster_7_nand_1``,
+``spare_cluster_17_nand_0``, ``spare_cluster_17_nand_1``,
+``spare_cluster_17_nor_0``, ``spare_cluster_17_inverter_1``), of
+``spare_cluster_17_inverter_0`` and of input ``A2`` of
+``spare_cluster_17_mux_andor``: 26 pins, 52 faults. The new paths are timed
+in capture like every other (sign-off's slack in ``capture``). The other 27
+spare flops stay as before: clock and inputs tied, masked.
+
+.. list-table:: Register map revision of each release
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+   * - 1.0
+     - ``0x57424501`` (revision 1)
+   * - 1.1, 1.2, 2.0, 2.1, 3.0
+     - ``0x57424502`` (revision 2)
+   * - 3.1
+     - ``0x57424503`` (revision 3)
 
 Release 3.0: compact derivative
 -------------------------------
@@ -179,7 +235,8 @@ What a pattern generator must model or mask:
   synchronizers hold 1. The handshake and alive synchronizers take the
   values of scan flops, so model them as non-scan state.
 - The 28 spare flops: clock and inputs tied, so they hold their
-  power-up value; mask them.
+  power-up value; mask them. In release 3.1 one of them holds
+  ``CORE_RESET_SEEN`` (Release 3.1, above).
 - ``BURSTS_OUT`` and ``COMPLETIONS`` count divided-clock events and are
   not defined in test mode.
 - No capture-only timing exception exists, so timing asks for no further
