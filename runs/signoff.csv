@@ -89,3 +89,18 @@ scad_wbe_r21,setup_slack_ns,0.059728
 scad_wbe_r21,synth_cells,51062
 scad_wbe_r21,timed_endpoints,92682
 scad_wbe_r21,wire_length_um,427201
+scad_wbe_r31,bench_cycles_per_chunk,7.986
+scad_wbe_r31,bench_interleaved_cycles_per_chunk,8.762
+scad_wbe_r31,cell_area_um2,9814.59
+scad_wbe_r31,core_area_um2,31022.4
+scad_wbe_r31,die_area_um2,32594.2
+scad_wbe_r31,excepted_endpoints,346
+scad_wbe_r31,exceptions,19
+scad_wbe_r31,hold_slack_ns,0.005276
+scad_wbe_r31,max_delays_ns,17.6667
+scad_wbe_r31,period_ns,0.888889
+scad_wbe_r31,power_mw,71.1434
+scad_wbe_r31,setup_slack_ns,0.059728
+scad_wbe_r31,synth_cells,51150
+scad_wbe_r31,timed_endpoints,92685
+scad_wbe_r31,wire_length_um,427665
