@@ -631,6 +631,35 @@ layer above M3 except one: a branch joined ``eco_isolation_313_net``'s M5
 run, 1.5 um from the new pin, which the patch now avoids (item 4 above).
 Run 022 has the figures of each attempt.
 
+Timing
+~~~~~~
+
+Sign-off's worst setup and hold in every mode and corner equal release
+2.1's base figures to 0.01 ps, and no worst path passes a changed net. The
+changed paths, through every used spare cell, with the router's extraction
+(``build/r31/reports/14_changed_paths.rpt``):
+
+.. list-table:: Worst slack through a used spare cell, ps
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, FF
+   * - func
+     - +184.0 (``answer_error`` to ``reg_rdata[2]``)
+     - +81.4 (``reg_rdata[0]`` to itself)
+   * - shift
+     - +8,910.6
+     - +55.9
+   * - capture
+     - +8,910.6
+     - +55.9
+
+Paths into the new flop keep +4,223 ps of setup and +71.7 ps of hold. The
+management clock leaf's wires are kept, so its other 16 sinks see the
+same wire; the clock report's management insertion mean moved from 107.2
+to 107.3 ps at SS.
+
 Pitfalls met
 ~~~~~~~~~~~~
 

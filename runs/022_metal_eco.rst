@@ -134,3 +134,60 @@ registers and the layout's): release 1.0's register names in the layout and
 the resynthesis hints do not meet. ``make r31-equiv-final`` now proves the
 layout netlist against the resynthesized netlist (the proof of the patch's
 job) and that netlist against the RTL; both pass.
+
+Record run
+----------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` in the working build
+(commit d94cd25 plus the spare report's cluster table), with the views of
+``make r31-views`` committed first. 59 minutes, 45 of them in the sign-off
+command. Every project check passed (patch, guard, held-wire and open-net
+bad cases, the clock check's cases, equivalence of the final netlist, the
+clock report and its bad case, scan shift and four-state reset of the final
+netlist and their bad cases, the revision 3 bench on its RTL, on release
+1.2's RTL, on the final netlist and on release 1.2's netlist, the counter
+bench, hand-off views and their bad case, the abstract pins and their bad
+case, the spare report and its bad cases)::
+
+    SIGNOFF PASS scad_wbe_r31: 31 passed; not applicable: antenna, levels, record
+    PASS  frozen       21 of 21 items passed   (cells added, removed, resized, moved 0; nets_rerouted 23)
+    PASS  equiv        6 of 6 items passed     (14,499 registers, 810 outputs, 1,056 macro inputs)
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  faults       3 of 3 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  mutants      2 of 2 items passed     (29 of 30, 17 of 20)
+
+Worst slack in ps (``build/signoff/scad_wbe_r31/report.json``), equal to
+release 2.1's base sign-off (run 018) to 0.01 ps in every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - func
+     - +59.73 / +162.62 / +215.74
+     - +23.62 / +13.24 / +5.28
+   * - shift
+     - +4,506.35 / +4,578.35 / +4,615.09
+     - +24.76 / +14.88 / +5.28
+   * - capture
+     - +4,506.35 / +4,578.35 / +4,614.86
+     - +24.76 / +14.88 / +5.28
+
+No worst path passes a changed net. Through the used spare cells, with the
+router's extraction (``build/r31/reports/14_changed_paths.rpt``, SS and FF
+only): func setup +184.0 ps (``u_regs.answer_error`` to ``reg_rdata[2]``
+through ``spare_cluster_17_mux_andor``), func hold +81.4 ps
+(``reg_rdata[0]`` through ``spare_cluster_7_mux_andor``), shift and capture
+setup +8,910.6 ps and hold +55.9 ps. Paths into the new flop: setup +4,223
+ps or more, hold +71.7 ps or more.
+
+IR drop VDD 0.99%, VSS 0.89%; power 71.14 mW (release 2.1: 71.19 mW).
+Clock report (SS): core 346.2, half 362.7, quarter 358.4 ps; skew core
+27.3, half 15.4, quarter 4.0, worst cross-ratio pair 34.0 ps. The three
+faults of the configuration failed ``frozen:base_layers`` (a start cell
+moved by one site; a ``BUFx2`` in ``FILLER_0_1011``'s site) and
+``frozen:layer/M5`` (0.36 um of M5 added to ``_000001_``).

@@ -211,3 +211,12 @@ record check holds later runs to it.
      - 0
      - 0
      - 9,701
+   * - `022 <022_metal_eco.rst>`_
+     - 4630c4f
+     - revision 3 in metal on release 1.2's layout: patch covers, stage attempts (whole reroute M1-M5, kept wires M1-M3), record run (SIGNOFF PASS)
+     - +59.7
+     - 0
+     - +5.3 (func, shift, capture), FF
+     - 0
+     - 0
+     - 9,815
