@@ -1,8 +1,9 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/metal_eco_open.tcl
 
-# The scratch session reads the patched DEF, not the database, because the
-# router is known to crash on nets made special in a session read from .odb.
+# The scratch session reads the patched DEF, not the database: the router
+# has been reported to crash on nets made special in a session read from
+# .odb (not tried here).
 read_lefs
 read_def $::env(METAL_ECO_PATCHED)
 set block [ord::get_db_block]

@@ -220,3 +220,12 @@ record check holds later runs to it.
      - 0
      - 0
      - 9,815
+   * - `023 <023_release_3_1.rst>`_
+     - 4630c4f (release 3.1)
+     - release: clean checkout, make signoff with --release (SIGNOFF PASS); releases 1.0, 1.2, 2.0 and 3.0 rebuilt with equal hashes
+     - +59.7
+     - 0
+     - +5.3 (func, shift, capture), FF
+     - 0
+     - 0
+     - 9,815
