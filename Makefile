@@ -135,8 +135,12 @@ ci-lock:
 	  signoff run signoff/$$config.toml --only lock --out build/signoff/ci_lock_$$config || exit 1; \
 	done
 
+# Release 1.2's copy differs from revision 3's in the register block alone,
+# and sign-off draws the same mutants in both, so its mutants and coverage
+# run in the full sign-offs of the releases built on it (make signoff-2.1,
+# signoff-compact) and CI keeps lock, design and bench for it.
 ci-eco:
-	signoff run signoff/scad_wbe_eco.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_eco
+	signoff run signoff/scad_wbe_eco.toml -j $(CI_RTL_JOBS) --only $(CI_CHECKS) --out build/signoff/ci_eco
 
 ci-r31:
 	signoff run signoff/scad_wbe_r31.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_r31
