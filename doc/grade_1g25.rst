@@ -123,7 +123,7 @@ Tracker entries
 ---------------
 
 The throughput target counts core cycles, and the host's write responses
-in the workload come 200 ns after the last beat. At 800 ps that is 250
+in the workload come 200 ns after the AW transfer. At 800 ps that is 250
 core cycles, so one chunk each 8 cycles keeps 31 writes in flight before
 issue and retirement add theirs. With release 1.2's 32 entries the
 grade's first layout measured 8.639 cycles a chunk (run 014). The

@@ -116,7 +116,8 @@ applied, so every domain sees even the shortest pulse, and releases it up to
 
 - While it is 0, ``reg_ack`` is 0.
 - A register handshake in flight is abandoned. The neighbour abandons it
-  too, since it shares this reset.
+  too, since it shares this reset. An abandoned write may or may not have
+  taken effect.
 - The datapath keeps running. A pending invalidation request that has
   already reached the core domain completes.
 - The management sticky bits are cleared, except
@@ -177,13 +178,14 @@ with another chunk's beats.
      - Sent as 0 and ignored.
 
 Staging has 64 chunk slots. A slot is taken at the first beat of a chunk and
-freed when the release unit has read the chunk's eighth beat, which is before
-any of that chunk's data appears on ``axi_w*``. A chunk can be released only
+freed when the release unit has read the chunk's last run, which is before
+that run's data appears on ``axi_w*``. A chunk can be released only
 when the rank's translation for it is held, so while no ``xlt_rsp`` is
 returned, no slot of a rank that waits for one is freed.
 
 ``chk_ready`` falls no later than 4 ``core_clk`` cycles after the beat that
-takes the last free slot, unless a slot has been freed in the meantime. It
+takes the last free slot (it is 0 at the fourth ``core_clk`` edge after that
+beat at the latest), unless a slot has been freed in the meantime. It
 may fall in the middle of a chunk, and that chunk then continues once a slot
 has been freed. It is high again no later than 4 cycles after a slot is
 freed.
@@ -396,8 +398,10 @@ North: descriptors, translation and completion (``quarter_clk``)
 
 A descriptor write takes effect for ranks whose first chunk arrives at
 least 8 ``core_clk`` cycles (two ``quarter_clk`` periods) after its
-``dsc`` transfer. Writing a descriptor that a rank in progress uses breaks contract rule 5,
-and that rank may then use either value. Descriptors survive a core reset.
+``dsc`` transfer. A rank whose first chunk arrives sooner uses the old or
+the new value, whole. Writing a descriptor that a rank in progress uses
+breaks contract rule 5, and that rank may then use either value.
+Descriptors survive a core reset.
 
 The translation service returns exactly one response for each request, with
 the request's tag. Responses may return in any order. At most 16 requests
@@ -442,7 +446,9 @@ The block caches translations in 64 sets of 4 ways. The set of IOVA page
 P[33:30]``, so buffers aligned to large powers of two spread over the sets.
 Each rank's context holds its current and its next host page. It looks a page
 up once, when it enters the page, and looks up the following page at the same
-time. A miss sends a request and stalls only its own context. A lookup that
+time. A look-ahead that has not been made when the context moves to a page
+other than the following one, or reaches its flag, is not made and not
+counted. A miss sends a request and stalls only its own context. A lookup that
 hits costs no request. After the rank's last chunk has been released, the
 flag page is looked up too, unless it is one of the two pages that the
 context holds. Misses of two contexts on one page are not merged, so the
@@ -460,7 +466,9 @@ A fault response is kept as the page's translation for that rank only: every
 write of the rank into that page is dropped, takes a tracker entry and
 completes with an error in order with the rank's other writes. Faults are not
 cached. A context that is freed discards the responses to its outstanding
-requests and sends them no more.
+requests and sends them no more. A valid response to such a request still
+fills the cache. A request of a freed context that is still waiting to be
+sent may be sent, and its response is discarded too.
 
 ``STATUS.XLT_FAULT`` is set by the drop of a write for a fault on its own
 page, never by the fault response itself. A fault on a page that no write of
@@ -592,7 +600,9 @@ block lowers ``reg_ack``. The host raises the next request only after
      - ``XLT_MISSES``
      - RO
      - core
-     - Translation requests sent, repeats after an invalidation included.
+     - Translation requests, repeats after an invalidation included,
+       counted when queued for the North port, up to three ahead of their
+       ``xlt_req`` transfers.
    * - ``0x24``
      - ``MGMT_STATUS``
      - RO, W1C
@@ -617,7 +627,8 @@ block lowers ``reg_ack``. The host raises the next request only after
      - The write error capture (below).
 
 Reads of unmapped addresses return 0 and writes to them are ignored; both
-are acknowledged.
+are acknowledged. Bits that a register does not list read 0, and writes to
+them are ignored.
 
 An access to a core register while the core domain is in reset completes
 with an error: it is acknowledged, a read returns 0, a write has no effect,
@@ -629,7 +640,9 @@ is free, and the acknowledge always comes.
 When a register write to ``STATUS`` clears a bit in the same cycle as the
 datapath sets it, the bit stays set. Counters and sticky bits are written by
 the datapath and read through the handshake, so a read returns a value that
-the register held at some time during the access.
+the register held at some time during the access. ``CHUNKS_IN``,
+``BURSTS_OUT`` and ``COMPLETIONS`` count a transfer at most 8 ``core_clk``
+cycles after it.
 
 Core reset seen
 ~~~~~~~~~~~~~~~

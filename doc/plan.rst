@@ -267,9 +267,11 @@ and needs no multiplier.
 
 Each context looks up a page when it enters it, and the following page at the
 same time, so a unit-stride rank asks for its next translation 16 chunks
-before it needs it. A run whose page is not held waits, and only its context
-waits. After a rank's last chunk, release issues the flag write with the
-translated flag page.
+before it needs it. A look-ahead that has not been made when the context
+moves to a page other than the following one, or reaches its flag, is not
+made. A run whose page is not held waits, and only its context waits. After
+a rank's last chunk, release issues the flag write with the translated flag
+page.
 
 Host write keeps the per-rank order because it issues AWs in the order of its
 command queue and AWID is the rank. A flag waits outside that queue, in a

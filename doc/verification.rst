@@ -341,8 +341,9 @@ Not checked:
   an access error (``MGMT_STATUS`` reads 1), since the block holds the core
   domain in reset for a few cycles more. The run checks only the
   acknowledge and the data (0), not ``CORE_ACCESS_ERROR``.
-- A ``STATUS`` clear abandoned by a management reset. The specification
-  does not say whether it takes effect, and no run has one.
+- A ``STATUS`` clear abandoned by a management reset. No run has one, and
+  a check of it can only require that the clear has taken effect whole or
+  not at all.
 
 Grade 1g25
 ----------

@@ -84,7 +84,7 @@ Sign-off (``make signoff-1g25 SIGNOFF_ARGS=--record``) failed two items::
   that the repair had put on it. The stage's extraction read it 3.6 ps
   better than sign-off.
 - The throughput is the grade's own. The workload's write responses come
-  200 ns after the last beat, 250 core cycles at 800 ps against 225 at
+  200 ns after the AW transfer, 250 core cycles at 800 ps against 225 at
   888.9 ps. At one chunk each 8 cycles that keeps 31 writes in flight
   before issue and retirement add theirs, and ``TRACKER_ENTRIES`` is 32. A
   simulation of the workload run alone on the grade's sources at 0.8 ns
