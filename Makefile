@@ -49,6 +49,7 @@ include flow/r31.mk
 include flow/r31_release.mk
 include tb/gate.mk
 include flow/r31_bench.mk
+include flow/r32.mk
 include murphi/model.mk
 
 .PHONY: build-root synth check-clocks check-clocks-bad ci
@@ -101,89 +102,64 @@ check-clocks-bad: check-clocks
 	done
 
 # CONTINUOUS INTEGRATION
-# Sign-off checks on the sources alone, each distinct RTL once: the tree
-# (release 1.0) for design and bench, the patched copy of release 1.2 and
-# grade 1g25's copy for design, bench, mutants and coverage. The regular
-# flow runs through placement for the tree and for the grade beside them,
-# each on cores of its own, and then the lighter checks of its
-# configuration. The compact derivative, whose RTL is release 1.2's copy,
-# runs its flow through placement beside them, with its floorplan and pin
-# checks and an early run of its configuration; lock runs on every
-# configuration. Revision 3's copy (release 3.1) gets design, bench, mutants
-# and coverage like the other RTL that ships; its layout starts from release
-# 1.2's routed database, which CI does not build.
+# Sign-off checks on the sources of each configuration that ships (release
+# 3.2): design, bench, mutants and coverage on the base grade's copy
+# (revision 3) and grade 1g25's copy, with the base grade's counter bench;
+# design and bench on the compact derivative's copy, which differs from the
+# base grade's in the register block alone and whose mutant draw is the
+# same (its mutants and coverage run in make signoff-compact). The regular
+# flow runs through placement for each configuration beside them, each on
+# cores of its own, with its floorplan, clock and pin or outline checks,
+# equivalence of the placed netlist and an early run of its configuration.
 CI_CHECKS := lock,design,bench
 CI_RTL_CHECKS := lock,design,bench,mutants,coverage
 CI_RTL_JOBS := 5
 PLACED_DEF = $(PNR_DIR)/6_detail_place.def
 PLACED_NETLIST = $(PNR_DIR)/6_detail_place.v
 
-.PHONY: ci ci-eco ci-r31 ci-1g25-rtl ci-tree-rtl ci-tree ci-1g25 ci-compact ci-lock ci-flow
-CI_LOCK_CONFIGS := scad_wbe_r21 scad_wbe_1g25_r21 scad_wbe_compact
+.PHONY: ci ci-lock ci-flow ci-r32-rtl ci-1g25-rtl ci-compact-rtl ci-r32 ci-1g25 ci-compact
+CI_LOCK_CONFIGS := scad_wbe_r32 scad_wbe_1g25_r32 scad_wbe_compact_r32
 
 ci: build-root
 	$(MAKE) tools-check
 	$(MAKE) check-sdc check-sdc-bad
 	$(MAKE) eco-src
+	$(MAKE) GRADE=r32 grade-src
 	$(MAKE) GRADE=1g25 grade-src
-	$(MAKE) r31-src
+	$(MAKE) GRADE=compact grade-src
 	$(MAKE) ci-lock
-	$(MAKE) -j 7 --output-sync=recurse ci-eco ci-r31 ci-1g25-rtl ci-tree-rtl ci-tree ci-1g25 ci-compact
+	$(MAKE) -j 6 --output-sync=recurse ci-r32-rtl ci-1g25-rtl ci-compact-rtl ci-r32 ci-1g25 ci-compact
 
 ci-lock:
 	for config in $(CI_LOCK_CONFIGS); do \
 	  signoff run signoff/$$config.toml --only lock --out build/signoff/ci_lock_$$config || exit 1; \
 	done
 
-# Release 1.2's copy differs from revision 3's in the register block alone,
-# and sign-off draws the same mutants in both, so its mutants and coverage
-# run in the full sign-offs of the releases built on it (make signoff-2.1,
-# signoff-compact) and CI keeps lock, design and bench for it.
-ci-eco:
-	signoff run signoff/scad_wbe_eco.toml -j $(CI_RTL_JOBS) --only $(CI_CHECKS) --out build/signoff/ci_eco
-
-ci-r31:
-	signoff run signoff/scad_wbe_r31.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_r31
-	$(MAKE) r31-sim-rev2 r31-counter
+ci-r32-rtl:
+	signoff run signoff/scad_wbe_r32.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_r32
+	$(MAKE) GRADE=r32 counter
 
 ci-1g25-rtl:
-	signoff run signoff/scad_wbe_1g25.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_1g25
+	signoff run signoff/scad_wbe_1g25_r32.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_1g25
 
-ci-tree-rtl:
-	signoff run signoff/scad_wbe.toml -j 2 --only $(CI_CHECKS) --out build/signoff/ci
+ci-compact-rtl:
+	signoff run signoff/scad_wbe_compact_r32.toml -j 2 --only $(CI_CHECKS) --out build/signoff/ci_compact
 
-# Release 2.1's configurations hold the same SDCs and the capture mode, so
-# their early runs take the placed designs of the tree and of the grade
-# beside those of the released configurations.
-ci-tree:
-	$(MAKE) ci-flow PNR_CPUS=0-3
-	$(MAKE) check-guards-bad PNR_CPUS=0-3
-	$(MAKE) -j 2 --output-sync=target ci-early-tree ci-early-tree-r21
+ci-r32:
+	$(MAKE) GRADE=r32 ci-flow PNR_CPUS=0-3
+	$(MAKE) GRADE=r32 check-guards-bad PNR_CPUS=0-3
+	$(MAKE) GRADE=r32 check-outline OUTLINE_DEF=build/r32/pnr/6_detail_place.def
+	signoff run signoff/scad_wbe_r32.toml -j 2 --early build/r32/pnr/6_detail_place.def --out build/signoff/early_r32
 
 ci-1g25:
 	$(MAKE) GRADE=1g25 ci-flow PNR_CPUS=4-7
 	$(MAKE) GRADE=1g25 check-outline OUTLINE_DEF=build/1g25/pnr/6_detail_place.def
-	$(MAKE) -j 2 --output-sync=target ci-early-1g25 ci-early-1g25-r21
-
-.PHONY: ci-early-tree ci-early-tree-r21 ci-early-1g25 ci-early-1g25-r21
-ci-early-tree:
-	signoff run signoff/scad_wbe.toml -j $(TOOL_THREADS) --early $(PLACED_DEF) --out build/signoff/early
-
-ci-early-tree-r21:
-	signoff run signoff/scad_wbe_r21.toml -j 2 --early $(PLACED_DEF) --out build/signoff/early_r21
-
-ci-early-1g25:
-	signoff run signoff/scad_wbe_1g25.toml -j $(TOOL_THREADS) --early build/1g25/pnr/6_detail_place.def \
-	    --out build/signoff/early_1g25
-
-ci-early-1g25-r21:
-	signoff run signoff/scad_wbe_1g25_r21.toml -j 2 --early build/1g25/pnr/6_detail_place.def \
-	    --out build/signoff/early_1g25_r21
+	signoff run signoff/scad_wbe_1g25_r32.toml -j 2 --early build/1g25/pnr/6_detail_place.def --out build/signoff/early_1g25
 
 ci-compact:
 	$(MAKE) GRADE=compact ci-flow PNR_CPUS=8-11
 	$(MAKE) GRADE=compact check-pins check-pins-bad PINS_LAYOUT=build/compact/pnr/6_detail_place.def
-	signoff run signoff/scad_wbe_compact.toml -j 2 --early build/compact/pnr/6_detail_place.def \
+	signoff run signoff/scad_wbe_compact_r32.toml -j 2 --early build/compact/pnr/6_detail_place.def \
 	    --out build/signoff/early_compact
 
 ci-flow:
@@ -194,18 +170,29 @@ ci-flow:
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 # SIGN-OFF
-# make signoff signs off release 3.1, revision 3 on release 1.2's layout
-# (flow/r31_release.mk). make signoff-2.1 signs off release 2.1's base
-# layout, which is release 1.2's database unchanged, since scan capture met
-# on it as released: release 1.0's layout and the functional ECO on it from
-# the RTL to GDS, their hashes against the released ones, the project's own
-# checks in the three modes, then the sign-off command on release 2.1's
-# configuration. A failing own check does not stop the others or the
-# command, but fails the target at the end. make signoff-1.2 does the same
-# with release 1.2's checks and configuration.
+# make signoff signs off release 3.2: the base grade's layout, grade 1g25's
+# and the compact derivative's, one after the other (flow/grade.mk). A
+# failing own check does not stop the others or the command, but fails the
+# target at the end.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(TOOL_THREADS)
 
+.PHONY: signoff
+signoff: build-root
+	@failed=""; \
+	for target in signoff-r32 signoff-1g25 signoff-compact; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+
+# RELEASES 1.2 TO 3.1
+# make signoff-3.1 signs off release 3.1, revision 3 on release 1.2's layout
+# (flow/r31_release.mk). make signoff-2.1 signs off release 2.1's base
+# layout, which is release 1.2's database unchanged: release 1.0's layout
+# and the functional ECO on it from the RTL to GDS, their hashes against
+# the released ones, the project's own checks in the three modes, then the
+# sign-off command on release 2.1's configuration. make signoff-1.2 does
+# the same with release 1.2's checks and configuration.
 # $(call signoff_run,CHECKS,LOG_DIR,CONFIG,OUT,VARIABLES)
 define signoff_run
 	@mkdir -p $(2)

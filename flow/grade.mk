@@ -1,49 +1,24 @@
-# SPEED GRADES
-# make signoff-1g25 builds grade 1g25 from its sources to GDS, checks its
-# routed database against release 2.0's, runs the project's checks on it in
-# the three modes and the sign-off command on release 2.1's configuration
-# of the grade, whose layout is release 2.0's unchanged. make signoff-2.0
-# does the same with release 2.0's checks and configuration. Every other
-# target takes GRADE=1g25 to work on the grade's build.
-R21_1G25_VARS = HANDOFF_DIR=build/1g25/r21/handoff HANDOFF_NAME=scad_wbe_1g25_r21 VIEWS_DIR=views/1g25_r21 \
-    CLOCK_REPORT_OUT=build/1g25/r21/reports 'HANDOFF_MODES=$(R21_MODES)' 'CLOCK_REPORT_MODES=$(R21_MODES)'
+# RELEASE 3.2
+# Release 3.2 lays out each configuration that ships anew from its mended
+# sources (eco/r32/): the base grade (GRADE=r32, revision 3), grade 1g25 and
+# the compact derivative (both revision 2). Each sign-off target builds its
+# layout from the sources to GDS, runs the project's checks on it and then
+# the sign-off command on the configuration. Every other target takes
+# GRADE=NAME to work on that build. Releases 2.0, 2.1 and 3.0 of grade 1g25
+# and of the derivative build from their commits (README.rst, Releases).
+.PHONY: signoff-r32 signoff-1g25 signoff-compact views-r32 views-1g25 views-compact
+signoff-r32: build-root
+	$(MAKE) GRADE=r32 grade-signoff
 
-.PHONY: signoff-1g25 signoff-2.0 release-2.0 r21-views-1g25
 signoff-1g25: build-root
-	$(MAKE) GRADE=1g25 grade-signoff GRADE_CONFIG=signoff/scad_wbe_1g25_r21.toml \
-	    GRADE_SIGNOFF_OUT=build/signoff/scad_wbe_1g25_r21 GRADE_LOG_DIR=build/1g25/r21/logs \
-	    'GRADE_FIRST_CHECKS=check-released check-released-bad' \
-	    'GRADE_LAST_CHECKS=spare-report spare-report-bad early-bad' \
-	    $(R21_1G25_VARS)
-
-signoff-2.0: build-root
 	$(MAKE) GRADE=1g25 grade-signoff
 
-# make release-2.0 rebuilds the grade's routed database and checks it
-# against release 2.0's hash.
-release-2.0: build-root
-	$(MAKE) GRADE=1g25 route
-	$(MAKE) GRADE=1g25 check-released
-
-# The committed views of release 2.1's layout of the grade.
-r21-views-1g25:
-	$(MAKE) GRADE=1g25 views $(R21_1G25_VARS)
-
-# COMPACT DERIVATIVE
-# make signoff-compact builds the derivative from its sources to GDS, runs
-# the project's checks on it and the sign-off command on its configuration.
-# make release-3.0 rebuilds its routed database and checks the hash of
-# release 3.0's.
-.PHONY: signoff-compact release-3.0 compact-views
 signoff-compact: build-root
 	$(MAKE) GRADE=compact compact-signoff
 
-release-3.0: build-root
-	$(MAKE) GRADE=compact route
-	$(MAKE) GRADE=compact check-released
-
-compact-views:
-	$(MAKE) GRADE=compact views
+# The committed views of each layout.
+views-r32 views-1g25 views-compact: views-%:
+	$(MAKE) GRADE=$* views
 
 # RELEASE 1.2 AT 1.25 GHZ
 # Release 1.2's routed database timed with the grade's constraints, with
@@ -64,9 +39,10 @@ ifneq ($(GRADE),base)
 ifneq ($(GRADE_SRC),)
 
 # GRADE SOURCES
-# The grade's copy is release 1.2's patched copy with the grade's own
-# patches on top, so the tree and release 1.2's copy stay as they are.
-GRADE_PATCHES := $(sort $(wildcard grades/$(GRADE)/*.patch))
+# A configuration's copy is release 1.2's patched copy with its own patches
+# on top (GRADE_PATCHES, grades/NAME/*.patch unless its grade.mk names
+# others), so the tree and release 1.2's copy stay as they are.
+GRADE_PATCHES ?= $(sort $(wildcard grades/$(GRADE)/*.patch))
 
 .PHONY: grade-src
 $(GRADE_SRC).key: FORCE $(ECO_SRC)/.done

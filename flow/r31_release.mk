@@ -1,5 +1,5 @@
 # RELEASE 3.1 SIGN-OFF
-# make signoff builds release 1.2's layout, checks its hashes, makes the
+# make signoff-3.1 builds release 1.2's layout, checks its hashes, makes the
 # revision 3 netlist and the metal-only stage on it, then runs the project's
 # checks on the result and the sign-off command on signoff/scad_wbe_r31.toml.
 R31_DIR := build/r31
@@ -83,8 +83,8 @@ R31_CHECKS := r31-patch-bad r31-guard-bad r31-held-bad r31-open-bad check-clocks
     clock-report clock-report-bad scan-shift scan-shift-bad xsim xsim-bad r31-sim r31-sim-rev2 r31-sim-gate r31-sim-gate-rev2 \
     r31-counter handoff handoff-bad check-abstract-pins check-abstract-pins-bad spare-report spare-report-bad
 
-.PHONY: signoff release-3.1 r31-views
-signoff: build-root
+.PHONY: signoff-3.1 release-3.1 r31-views
+signoff-3.1: build-root
 	$(MAKE) r31-build
 	$(call signoff_run,$(R31_CHECKS),$(R31_DIR)/logs/checks,$(R31_CONFIG),build/signoff/scad_wbe_r31,$(R31_VARS))
 

@@ -1,7 +1,9 @@
 # SPEED GRADE 1G25
-# Release 1.2's function at 1.25 GHz with a layout of its own, in release
-# 1.2's outline and pin plan. Every folder is the grade's own.
+# Release 1.2's function at 1.25 GHz, with the mends of eco/r32/, in a
+# layout of its own in release 1.2's outline and pin plan. Every folder is
+# the grade's own.
 GRADE_SRC := build/1g25_src
+GRADE_PATCHES := $(sort $(wildcard grades/1g25/*.patch)) $(sort $(wildcard eco/r32/*.patch))
 SYNTH_DIR := build/1g25/synth
 SYNTH_RTL := $(GRADE_SRC)/rtl
 SYNTH_PREREQUISITE := $(GRADE_SRC)/.done
@@ -13,13 +15,15 @@ FINAL_DIR := $(PNR_DIR)
 FINAL_NAME := 12_eco
 GDS_FILE := build/1g25/gds/scad_wbe_1g25.gds
 HANDOFF_DIR := build/1g25/handoff
-HANDOFF_NAME := scad_wbe_1g25
-VIEWS_DIR := views/1g25
+HANDOFF_NAME := scad_wbe_1g25_r32
+VIEWS_DIR := views/1g25_r32
 SPARES_REPORT := $(PNR_DIR)/reports/spares.rpt
 GATE_DIR := build/1g25/gate
 GATE_SRC := $(GRADE_SRC)
 EQUIV_DIR := build/1g25/eqcheck
 CLOCK_DIR := build/1g25/clocks
+R21_CHECK_DIR := build/1g25/checks
+R21_CONFIG := signoff/scad_wbe_1g25_r32.toml
 
 # LAYOUT
 # The grade's settings follow the base settings in every stage, and the
@@ -32,15 +36,19 @@ GRADE_ENV := GRADE=1g25 PNR_GRADE_SETTINGS=$(GRADE_SETTINGS) PNR_OUTLINE=$(OUTLI
 GRADE_INPUTS := $(GRADE_SETTINGS) $(GRADE_OUTLINE)
 
 # SIGN-OFF
-GRADE_CONFIG := signoff/scad_wbe_1g25.toml
-GRADE_SIGNOFF_OUT := build/signoff/scad_wbe_1g25
+GRADE_CONFIG := signoff/scad_wbe_1g25_r32.toml
+GRADE_SIGNOFF_OUT := build/signoff/scad_wbe_1g25_r32
+GRADE_LOG_DIR := build/1g25/logs
+GRADE_LAST_CHECKS := spare-report spare-report-bad early-bad
 
 # CHECKS
 # The grade's layout is no ECO, so its added cells are sorted against its
 # own synthesized netlist.
 CELL_CLASSES_SYNTH := --synth $(SYNTH_DIR)/scad_wbe.v
-PICTURE_NAME := layout_1g25
+PICTURE_NAME := layout_1g25_r32
 
 # The outline is release 1.2's, so the floorplan check reports the start
 # utilization and check-outline judges the outline.
 FLOORPLAN_CHECK_ARGS := --fixed-outline
+HANDOFF_MODES := func shift capture
+CLOCK_REPORT_MODES := func shift capture

@@ -1,23 +1,25 @@
 # COMPACT DERIVATIVE
-# Release 1.2's function at 1.125 GHz, the netlist of release 1.2's patched
-# copy, laid out anew in a die 15% smaller than the base grade's, with a
-# macro plan and pin regions of its own. It keeps the base grade's
-# constraints, so only its folders, settings and pin plan are its own.
+# Release 1.2's function at 1.125 GHz with the mends of eco/r32/, laid out
+# in a die 15% smaller than the base grade's, with a macro plan and pin
+# regions of its own. It keeps the base grade's constraints, so only its
+# sources, folders, settings and pin plan are its own.
 SDC_GRADE := base
+GRADE_SRC := build/compact_src
+GRADE_PATCHES := $(sort $(wildcard eco/r32/*.patch))
 SYNTH_DIR := build/compact/synth
-SYNTH_RTL := build/eco_src/rtl
-SYNTH_PREREQUISITE := build/eco_src/.done
+SYNTH_RTL := $(GRADE_SRC)/rtl
+SYNTH_PREREQUISITE := $(GRADE_SRC)/.done
 SYNTH_SDC := constraints/func.sdc
 PNR_DIR := build/compact/pnr
 FINAL_DIR := $(PNR_DIR)
 FINAL_NAME := 12_eco
 GDS_FILE := build/compact/gds/scad_wbe_compact.gds
 HANDOFF_DIR := build/compact/handoff
-HANDOFF_NAME := scad_wbe_compact
-VIEWS_DIR := views/compact
+HANDOFF_NAME := scad_wbe_compact_r32
+VIEWS_DIR := views/compact_r32
 SPARES_REPORT := $(PNR_DIR)/reports/spares.rpt
 GATE_DIR := build/compact/gate
-GATE_SRC := build/eco_src
+GATE_SRC := $(GRADE_SRC)
 EQUIV_DIR := build/compact/equiv
 CLOCK_DIR := build/compact/clocks
 
@@ -41,8 +43,9 @@ $(COMPACT_PINS): views/scad_wbe.lef scripts/remap_pins.py scripts/lef_pins.py fl
 	    --outline $(COMPACT_PIN_DIR)/outline.tcl --pins $@ --map $(COMPACT_PIN_DIR)/pin_map.json
 
 # SIGN-OFF
-GRADE_CONFIG := signoff/scad_wbe_compact.toml
-GRADE_SIGNOFF_OUT := build/signoff/scad_wbe_compact
+GRADE_CONFIG := signoff/scad_wbe_compact_r32.toml
+GRADE_SIGNOFF_OUT := build/signoff/scad_wbe_compact_r32
+R21_CONFIG := $(GRADE_CONFIG)
 
 # CHECKS
 # The floorplan check holds the layout to the derivative's outline and macro
@@ -88,7 +91,7 @@ check-pins-bad: $(PINS_LAYOUT) | build-root
 	$(call PINS_CASE,other_layer,layer dsc)
 
 CELL_CLASSES_SYNTH := --synth $(SYNTH_DIR)/scad_wbe.v
-PICTURE_NAME := layout_compact
+PICTURE_NAME := layout_compact_r32
 
 # SPARE COMPARISON
 # A reference with one clock's spare flops raised above the layout's must
@@ -142,7 +145,7 @@ CLOCK_REPORT_MODES := func shift capture
 # takes its place.
 COMPACT_CHECKS := check-clocks-bad check-floorplan check-floorplan-bad equiv-final clock-report clock-report-bad \
     scan-shift scan-shift-bad xsim xsim-bad cell-classes cell-classes-bad handoff handoff-bad \
-    check-pins check-pins-bad spare-report spare-report-bad spare-compare-bad
+    check-pins check-pins-bad spare-report spare-report-bad spare-compare-bad early-bad
 COMPACT_LOG_DIR := build/compact/logs
 
 .PHONY: compact-signoff
