@@ -104,7 +104,8 @@ check-clocks-bad: check-clocks
 # CONTINUOUS INTEGRATION
 # Sign-off checks on the sources of each configuration that ships (release
 # 3.2): design, bench, mutants and coverage on the base grade's copy
-# (revision 3) and grade 1g25's copy, with the base grade's counter bench;
+# (revision 3) and grade 1g25's copy, with the base grade's counter bench,
+# the divided port gate assertion and the mends' tests on the old RTL;
 # design and bench on the compact derivative's copy, which differs from the
 # base grade's in the register block alone and whose mutant draw is the
 # same (its mutants and coverage run in make signoff-compact). The regular
@@ -137,13 +138,15 @@ ci-lock:
 
 ci-r32-rtl:
 	signoff run signoff/scad_wbe_r32.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_r32
-	$(MAKE) GRADE=r32 counter
+	$(MAKE) GRADE=r32 counter divided-gate premend
 
 ci-1g25-rtl:
 	signoff run signoff/scad_wbe_1g25_r32.toml -j $(CI_RTL_JOBS) --only $(CI_RTL_CHECKS) --out build/signoff/ci_1g25
+	$(MAKE) GRADE=1g25 divided-gate premend
 
 ci-compact-rtl:
 	signoff run signoff/scad_wbe_compact_r32.toml -j 2 --only $(CI_CHECKS) --out build/signoff/ci_compact
+	$(MAKE) GRADE=compact divided-gate premend
 
 ci-r32:
 	$(MAKE) GRADE=r32 ci-flow PNR_CPUS=0-3

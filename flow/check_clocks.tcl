@@ -126,11 +126,14 @@ dict for {name definition} $wanted {
 
 # BOUNDS
 # Each set_max_delay that the timer holds must be one of these, at this
-# value in ps. A key is {FROM TO}, with each end a KIND:NAME or empty.
+# value in ps. A key is {FROM TO}, with each end a KIND:NAME or empty, or
+# {through PIN} for a bound through a pin alone.
 set bounds [dict create \
   func [dict create \
     [list port:core_rst_n {}]         [expr {2 * $core_period}] \
     [list port:mgmt_rst_n {}]         [dict get $grade_values mgmt_period] \
+    [list through pin:u_clocking.u_half_port_en.u_cell/B]    [expr {2 * $core_period}] \
+    [list through pin:u_clocking.u_quarter_port_en.u_cell/B] [expr {2 * $core_period}] \
     [list clock:mgmt_clk clock:core_clk] $core_period \
     [list clock:core_clk clock:mgmt_clk] $core_period] \
   shift [dict create \
@@ -180,6 +183,9 @@ interp delete $reader
 
 proc bound_name {key} {
   lassign $key from to
+  if {$from eq "through"} {
+    return "through $to"
+  }
   string trim "[expr {$from eq "" ? "" : "from $from"}] [expr {$to eq "" ? "" : "to $to"}]"
 }
 
@@ -187,9 +193,12 @@ set found {}
 foreach arguments $commands {
   set value ""
   set ends [dict create -from {} -to {}]
+  set through {}
   for {set index 0} {$index < [llength $arguments]} {incr index} {
     set word [lindex $arguments $index]
-    if {$word in {-from -to}} {
+    if {$word eq "-through"} {
+      set through [regexp -all -inline {[^\s{}]+} [lindex $arguments [incr index]]]
+    } elseif {$word in {-from -to}} {
       dict set ends $word [regexp -all -inline {[^\s{}]+} [lindex $arguments [incr index]]]
     } elseif {[string is double -strict $word] && $value eq ""} {
       set value $word
@@ -209,19 +218,32 @@ foreach arguments $commands {
     }
   }
 
-  foreach from [dict get $ends -from] {
-    foreach to [dict get $ends -to] {
-      set key [list $from $to]
-      if {$value eq "" || ![dict exists $wanted_bounds $key]} {
-        error "clock check: set_max_delay [join $shown] is no bound of $mode in grade $grade"
-      }
-      set limit [dict get $wanted_bounds $key]
-      if {abs($value - $limit) > $tolerance} {
-        error [format "clock check: the bound %s is %.3f ps, not %.3f ps as in grade %s" \
-            [bound_name $key] $value $limit $grade]
-      }
-      dict set found $key $value
+  set keys {}
+  if {[llength $through]} {
+    if {[dict get $ends -from] ne {{}} || [dict get $ends -to] ne {{}}} {
+      error "clock check: set_max_delay [join $shown] through [join $through] is no bound of $mode in grade $grade"
     }
+    lappend shown through {*}$through
+    foreach pin $through {
+      lappend keys [list through $pin]
+    }
+  } else {
+    foreach from [dict get $ends -from] {
+      foreach to [dict get $ends -to] {
+        lappend keys [list $from $to]
+      }
+    }
+  }
+  foreach key $keys {
+    if {$value eq "" || ![dict exists $wanted_bounds $key]} {
+      error "clock check: set_max_delay [join $shown] is no bound of $mode in grade $grade"
+    }
+    set limit [dict get $wanted_bounds $key]
+    if {abs($value - $limit) > $tolerance} {
+      error [format "clock check: the bound %s is %.3f ps, not %.3f ps as in grade %s" \
+          [bound_name $key] $value $limit $grade]
+    }
+    dict set found $key $value
   }
   puts [format "clock check: bound %10.3f ps  %s" $value [join $shown]]
 }

@@ -41,12 +41,17 @@ ifneq ($(GRADE_SRC),)
 # GRADE SOURCES
 # A configuration's copy is release 1.2's patched copy with its own patches
 # on top (GRADE_PATCHES, grades/NAME/*.patch unless its grade.mk names
-# others), so the tree and release 1.2's copy stay as they are.
+# others), then release 3.2's mends (GRADE_MEND_PATCHES), so the tree and
+# release 1.2's copy stay as they are. The mends' hunks of the design
+# description name the copy's folder as @COPY@, so its paths are set to
+# that before them and to the copy's own after.
 GRADE_PATCHES ?= $(sort $(wildcard grades/$(GRADE)/*.patch))
+GRADE_MEND_PATCHES ?=
 
 .PHONY: grade-src
 $(GRADE_SRC).key: FORCE $(ECO_SRC)/.done
-	@$(STAGE_KEY) $@ --input $(ECO_SRC).key $(GRADE_PATCHES)
+	@$(STAGE_KEY) $@ --input $(ECO_SRC).key $(GRADE_PATCHES) $(GRADE_MEND_PATCHES) \
+	    --text 'PATCHES=$(GRADE_PATCHES)' 'MEND_PATCHES=$(GRADE_MEND_PATCHES)' 
 
 $(GRADE_SRC)/.done: $(GRADE_SRC).key
 	rm -rf $(GRADE_SRC)
@@ -55,6 +60,13 @@ $(GRADE_SRC)/.done: $(GRADE_SRC).key
 	for patch in $(GRADE_PATCHES); do \
 	  patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { rm -f $<; exit 1; }; \
 	done
+	sed -i -E 's#build/[a-z0-9_]+_src/#@COPY@/#g' $(GRADE_SRC)/design.json
+	for patch in $(GRADE_MEND_PATCHES); do \
+	  patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { rm -f $<; exit 1; }; \
+	done
+	sed -i 's#@COPY@/#$(GRADE_SRC)/#g' $(GRADE_SRC)/design.json
+	! grep -n '@COPY@\|build/[a-z0-9_]*_src/' $(GRADE_SRC)/design.json | grep -v '$(GRADE_SRC)/' \
+	    || { rm -f $<; echo "$(GRADE_SRC)/design.json names another copy"; exit 1; }
 	touch $@
 
 grade-src: $(GRADE_SRC)/.done

@@ -38,3 +38,85 @@ counter: $(GRADE_SRC)/.done
 	@test "$$(grep -v '^- ' $(COUNTER_DIR)/good.log | tail -n 1)" = "BENCH PASS"
 	@grep '^BENCH FAIL .*BURSTS_OUT: register 0x14 reads' $(COUNTER_DIR)/bad.log \
 	    || { echo "counter: the lost bit 27 was not seen"; exit 1; }
+
+# DIVIDED PORT GATES
+# tb/divided_gate_tb.sv of the copy watches u_clocking.divided_ready, whose
+# path to the ports constraints/func.sdc bounds rather than times against
+# the divided clocks. The power-on run at several power-up states must see
+# it rise with both gates closed every time, and the case that holds the
+# half enable open must be reported.
+DIVIDED_GATE_DIR = $(COPY_TB_DIR)/divided_gate
+DIVIDED_GATE_SEEDS := 1 2 3 4 5 6 7 8
+DIVIDED_GATE_RUN = +test=power_on+contract +cases=$(GRADE_SRC)/tests/cases +verilator+rand+reset+2
+
+.PHONY: divided-gate
+divided-gate: $(GRADE_SRC)/.done
+	$(call copy_bench,$(DIVIDED_GATE_DIR),divided_gate_tb,$(GRADE_SRC)/rtl,$(GRADE_SRC)/tb/scad_wbe_tb.sv $(GRADE_SRC)/tb/divided_gate_tb.sv)
+	@status=0; \
+	for seed in $(DIVIDED_GATE_SEEDS) bad; do \
+	  log=$(DIVIDED_GATE_DIR)/run.$$seed.log; \
+	  if [ $$seed = bad ]; then extra="+verilator+seed+1 +seed=1 +divided_gate_bad"; \
+	  else extra="+verilator+seed+$$seed +seed=$$seed"; fi; \
+	  $(DIVIDED_GATE_DIR)/divided_gate_tb $(DIVIDED_GATE_RUN) $$extra +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  verdict=$$(grep '^divided gate: [A-Z]*' $$log | tail -n 1); \
+	  printf '%-5s %s\n' $$seed "$$verdict"; \
+	  if [ $$seed = bad ]; then \
+	    grep -q '^divided gate: FAIL' $$log || { echo "divided-gate: the open half enable was not reported"; status=1; }; \
+	  else \
+	    grep -q '^divided gate: PASS' $$log && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+	        || { echo "divided-gate: seed $$seed failed, see $$log"; status=1; }; \
+	  fi; \
+	done; \
+	exit $$status
+
+# THE MENDS' TESTS ON THE OLD RTL
+# The copy's benches on its own RTL with release 3.2's RTL patch taken back.
+# Each run with the power_on or a freed_ test must fail on those tests'
+# checks, with every other run passing. The bench stops after eight
+# failures, before freed_stale in the xlate run, so freed_stale also runs
+# alone. The four-state reset run must find a valid output unknown or high
+# at the release.
+PREMEND_DIR = $(COPY_TB_DIR)/premend
+PREMEND_PATCH := eco/r32/01_rtl.patch
+
+.PHONY: premend
+premend: $(GRADE_SRC)/.done
+	rm -rf $(PREMEND_DIR)
+	mkdir -p $(PREMEND_DIR)
+	cp -r $(GRADE_SRC)/rtl $(PREMEND_DIR)/rtl
+	patch -d $(PREMEND_DIR) -p1 -R -s --no-backup-if-mismatch < $(PREMEND_PATCH)
+	$(call copy_bench,$(PREMEND_DIR)/bench,$(BENCH_TOP),$(PREMEND_DIR)/rtl,$(GRADE_SRC)/tb/scad_wbe_tb.sv)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(GRADE_SRC)/design.json > $(PREMEND_DIR)/runs.txt
+	@grep -q 'power_on' $(PREMEND_DIR)/runs.txt && grep -q 'freed_fault' $(PREMEND_DIR)/runs.txt \
+	    && grep -q 'freed_stale' $(PREMEND_DIR)/runs.txt \
+	    || { echo "premend: $(GRADE_SRC)/design.json has no power_on, freed_fault or freed_stale run"; exit 1; }
+	@status=0; \
+	while read -r arguments; do \
+	  name=$$(echo "$$arguments" | sed 's/ *+cases=[^ ]*//; s/^+//; s/ +/,/g'); \
+	  log=$(PREMEND_DIR)/run.$$name.log; \
+	  $(PREMEND_DIR)/bench/$(BENCH_TOP) $$arguments +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  verdict=$$(grep -v '^- ' $$log | grep -v '^FIGURE ' | tail -n 1); \
+	  printf '%-56s %s\n' "$$name" "$$verdict"; \
+	  case "$$arguments" in \
+	    *power_on*) grep -q '^BENCH FAIL .*power-on, .*core_rst_n released with div_rst_n' $$log \
+	        || { echo "premend: $$name did not fail on the power-on check"; status=1; } ;; \
+	    *freed_*) grep -q '^BENCH FAIL .*after the freed context of rank' $$log \
+	        || { echo "premend: $$name did not fail on the freed context's fault"; status=1; } ;; \
+	    *) [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log \
+	        || { echo "premend: $$name failed on the old RTL"; status=1; } ;; \
+	  esac; \
+	done < $(PREMEND_DIR)/runs.txt; \
+	log=$(PREMEND_DIR)/run.freed_stale.log; \
+	$(PREMEND_DIR)/bench/$(BENCH_TOP) +test=freed_stale +cases=$(GRADE_SRC)/tests/cases +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	printf '%-56s %s\n' "test=freed_stale" "$$(grep -v '^- ' $$log | grep -v '^FIGURE ' | tail -n 1)"; \
+	grep -q '^BENCH FAIL .*is sent again after the stale answer' $$log \
+	    || { echo "premend: freed_stale alone did not fail on the stale request sent again"; status=1; }; \
+	{ echo $(GRADE_SRC)/tb/reset_tb.sv; echo $(GRADE_SRC)/tb/kit_cells.sv; ls $(PREMEND_DIR)/rtl/*.sv $(PREMEND_DIR)/rtl/models/*.sv; } \
+	    > $(PREMEND_DIR)/xsim.f; \
+	$(SIM_FOUR_STATE) -f $(PREMEND_DIR)/xsim.f --top reset_tb > $(PREMEND_DIR)/xsim.log 2>&1; \
+	xstatus=$$?; \
+	printf '%-56s %s\n' "four-state reset" "$$(grep '^XSIM' $(PREMEND_DIR)/xsim.log | tail -n 1)"; \
+	[ $$xstatus -ne 0 ] && grep -q '^XSIM FAIL .*after core_rst_n rose with div_rst_n' $(PREMEND_DIR)/xsim.log \
+	    || { echo "premend: the four-state reset run did not fail at the release"; status=1; }; \
+	test $$status -eq 0 && echo "premend: the old RTL fails the mends' tests alone"

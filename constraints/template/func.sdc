@@ -94,6 +94,16 @@ set_output_delay {*}$mgmt_outside -min 0 $south_outputs
 set_max_delay @core_reset_bound@ -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
+# The half and quarter port gates also wait for u_clocking.divided_ready, a
+# core_clk flag that div_rst_n clears. It rises one core edge after the
+# first divided edge, when both divided enables have just loaded 0, and
+# falls only while core_rst_n is low, so it never opens or closes a gate by
+# itself (tb/divided_gate_tb.sv asserts this). Its path to the ports is
+# bounded as core_rst_n's is; the pins below carry the two alone.
+set divided_gates [get_pins {u_clocking.u_half_port_en.u_cell/B u_clocking.u_quarter_port_en.u_cell/B}]
+set_max_delay @core_reset_bound@ -ignore_clock_latency -through $divided_gates
+set_false_path -hold -through $divided_gates
+
 # mgmt_rst_n works the same way on mgmt_clk and is bounded to one mgmt period.
 set_max_delay @mgmt_reset_bound@ -ignore_clock_latency -from [get_ports mgmt_rst_n]
 set_false_path -hold -from [get_ports mgmt_rst_n]

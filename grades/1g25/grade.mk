@@ -3,7 +3,8 @@
 # layout of its own in release 1.2's outline and pin plan. Every folder is
 # the grade's own.
 GRADE_SRC := build/1g25_src
-GRADE_PATCHES := $(sort $(wildcard grades/1g25/*.patch)) $(sort $(wildcard eco/r32/*.patch))
+GRADE_PATCHES := $(sort $(wildcard grades/1g25/*.patch))
+GRADE_MEND_PATCHES := $(sort $(wildcard eco/r32/*.patch)) $(sort $(wildcard eco/r32/rev2/*.patch))
 SYNTH_DIR := build/1g25/synth
 SYNTH_RTL := $(GRADE_SRC)/rtl
 SYNTH_PREREQUISITE := $(GRADE_SRC)/.done
@@ -39,7 +40,7 @@ GRADE_INPUTS := $(GRADE_SETTINGS) $(GRADE_OUTLINE)
 GRADE_CONFIG := signoff/scad_wbe_1g25_r32.toml
 GRADE_SIGNOFF_OUT := build/signoff/scad_wbe_1g25_r32
 GRADE_LOG_DIR := build/1g25/logs
-GRADE_LAST_CHECKS := spare-report spare-report-bad early-bad
+GRADE_LAST_CHECKS := spare-report spare-report-bad early-bad divided-gate premend
 
 # CHECKS
 # The grade's layout is no ECO, so its added cells are sorted against its

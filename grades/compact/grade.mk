@@ -5,7 +5,8 @@
 # sources, folders, settings and pin plan are its own.
 SDC_GRADE := base
 GRADE_SRC := build/compact_src
-GRADE_PATCHES := $(sort $(wildcard eco/r32/*.patch))
+GRADE_PATCHES :=
+GRADE_MEND_PATCHES := $(sort $(wildcard eco/r32/*.patch)) $(sort $(wildcard eco/r32/rev2/*.patch))
 SYNTH_DIR := build/compact/synth
 SYNTH_RTL := $(GRADE_SRC)/rtl
 SYNTH_PREREQUISITE := $(GRADE_SRC)/.done
@@ -145,7 +146,7 @@ CLOCK_REPORT_MODES := func shift capture
 # takes its place.
 COMPACT_CHECKS := check-clocks-bad check-floorplan check-floorplan-bad equiv-final clock-report clock-report-bad \
     scan-shift scan-shift-bad xsim xsim-bad cell-classes cell-classes-bad handoff handoff-bad \
-    check-pins check-pins-bad spare-report spare-report-bad spare-compare-bad early-bad
+    check-pins check-pins-bad spare-report spare-report-bad spare-compare-bad early-bad divided-gate premend
 COMPACT_LOG_DIR := build/compact/logs
 
 .PHONY: compact-signoff

@@ -4,7 +4,8 @@
 # pin plan at the base grade's constraints. Every folder is its own.
 SDC_GRADE := base
 GRADE_SRC := build/r32_src
-GRADE_PATCHES := $(sort $(wildcard eco/r31/*.patch)) $(sort $(wildcard eco/r32/*.patch))
+GRADE_PATCHES := $(sort $(wildcard eco/r31/*.patch))
+GRADE_MEND_PATCHES := $(sort $(wildcard eco/r32/*.patch)) $(sort $(wildcard eco/r32/rev3/*.patch))
 SYNTH_DIR := build/r32/synth
 SYNTH_RTL := $(GRADE_SRC)/rtl
 SYNTH_PREREQUISITE := $(GRADE_SRC)/.done
@@ -38,7 +39,7 @@ GRADE_INPUTS := $(GRADE_SETTINGS) $(GRADE_OUTLINE)
 GRADE_CONFIG := signoff/scad_wbe_r32.toml
 GRADE_SIGNOFF_OUT := build/signoff/scad_wbe_r32
 GRADE_LOG_DIR := build/r32/logs
-GRADE_LAST_CHECKS := spare-report spare-report-bad early-bad counter
+GRADE_LAST_CHECKS := spare-report spare-report-bad early-bad counter divided-gate premend
 
 # CHECKS
 CELL_CLASSES_SYNTH := --synth $(SYNTH_DIR)/scad_wbe.v
