@@ -508,6 +508,10 @@ Exception                                 Mode   Reason
 ``core_rst_n`` max 1777.8 ps, hold cut    func   asserted asynchronously and released through
                                                  two-flop synchronizers, and the port gates must
                                                  see the release within two core cycles
+``divided_ready`` through the half and    func   rises one core edge after the first divided
+quarter port gates, max 1777.8 ps, hold          edge, with both divided enables 0, and falls
+cut (release 3.2)                                only with ``core_rst_n`` low, so no port moves
+                                                 with it (``make divided-gate`` asserts it)
 ``mgmt_rst_n`` max 5000 ps, hold cut      func   the same on ``mgmt_clk``, within one period
 ``scan_out*`` max 888.9 ps, no clock      func   nothing samples it, and a chain may end in
                                                  either clock family

@@ -180,6 +180,14 @@ Resets
   reset reaches nothing but these gates and the synchronizers. An enable
   register on a divided clock sees the reset only at its own edges, which is
   why ``core_rst_n`` must stay low for 8 core cycles.
+- The divided clocks do not run while ``div_rst_n`` is low, so ``half_open``
+  and ``quarter_open`` keep their power-up values until the first divided
+  edge. The core domain's run flag is loaded through the whole divider
+  reset, so that edge loads them 0, and the half and quarter gates also take
+  ``divided_ready``, a ``core_clk`` flag that ``div_rst_n`` clears and that
+  rises one core edge later. It changes only while both divided enables or
+  ``core_rst_n`` are 0, and its path to the ports is bounded as
+  ``core_rst_n``'s is (``doc/integration.rst``, Port timing).
 - ``mgmt_rst_n`` is handled the same way on ``mgmt_clk``.
 - Functional flip-flops have a synchronous reset, since ASAP7's scan
   flip-flops have no asynchronous one. The synchronizer flops are not scanned.

@@ -16,6 +16,14 @@ signoff-1g25: build-root
 signoff-compact: build-root
 	$(MAKE) GRADE=compact compact-signoff
 
+# make release-3.2 rebuilds the three routed databases and checks each
+# against its released hash (flow/released.sha256).
+.PHONY: release-3.2
+release-3.2: build-root
+	@for grade in r32 1g25 compact; do \
+	  $(MAKE) GRADE=$$grade route && $(MAKE) GRADE=$$grade check-released || exit 1; \
+	done
+
 # The committed views of each layout.
 views-r32 views-1g25 views-compact: views-%:
 	$(MAKE) GRADE=$* views

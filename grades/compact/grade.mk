@@ -144,7 +144,7 @@ CLOCK_REPORT_MODES := func shift capture
 # clocks from the sign-off report. The outline check, which holds grade
 # 1g25 to release 1.2's outline and pins, does not apply: the pin check
 # takes its place.
-COMPACT_CHECKS := check-clocks-bad check-floorplan check-floorplan-bad equiv-final clock-report clock-report-bad \
+COMPACT_CHECKS := check-released check-released-bad check-clocks-bad check-floorplan check-floorplan-bad equiv-final clock-report clock-report-bad \
     scan-shift scan-shift-bad xsim xsim-bad cell-classes cell-classes-bad handoff handoff-bad \
     check-pins check-pins-bad spare-report spare-report-bad spare-compare-bad early-bad divided-gate premend
 COMPACT_LOG_DIR := build/compact/logs

@@ -38,6 +38,7 @@ GRADE_INPUTS := $(GRADE_SETTINGS) $(GRADE_OUTLINE)
 # SIGN-OFF
 GRADE_CONFIG := signoff/scad_wbe_r32.toml
 GRADE_SIGNOFF_OUT := build/signoff/scad_wbe_r32
+GRADE_FIRST_CHECKS := check-released check-released-bad
 GRADE_LOG_DIR := build/r32/logs
 GRADE_LAST_CHECKS := spare-report spare-report-bad early-bad counter divided-gate premend
 
