@@ -15,3 +15,9 @@ set spare_cluster_gates {
 set spare_cluster_area 900.0   ;# um2 of rows for each cluster
 set spare_leaves_per_flop 8    ;# free-running leaves of a tree for each spare flop
 set spare_flops_minimum 4      ;# spare flops of every tree at least
+
+# CLOCK TREE
+# The latest core register at SS after the tree. The first layout, at the
+# base aim of 360 ps, came 11.1 ps under the tree's estimate once routed
+# (364.8 to 353.7 ps), over the 350 ps cap.
+set core_insertion_aim 350.0
