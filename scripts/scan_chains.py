@@ -111,7 +111,7 @@ def trace(index, instances, driven):
             net = pins.get("D")
         elif kind.startswith(("BUF", "HB")):
             net = pins.get("A")
-        elif kind.startswith("INV"):
+        elif kind.startswith(("INV", "CKINVDC")):
             inverters += 1
             net = pins.get("A")
         else:
