@@ -4,7 +4,8 @@ Scad-WBE integration notes
 ``scad_wbe`` is a flat hard block in ASAP7 holding twelve SRAM macros, in
 two speed grades of one outline, and a compact derivative of the base
 grade in an outline of its own (release 3.0); release 3.1 is revision 3 of
-the register map in metal on the base layout. Chip integration can place,
+the register map in metal on the base layout, and release 3.2 lays out all
+three configurations anew with two mends of the RTL. Chip integration can place,
 time, feed and test it from these notes, which give the base grade and
 then what grade 1g25 and the derivative change. Figures
 that release 1.2 changed come from run 012 (sign-off of the ECO
@@ -15,6 +16,58 @@ The others come from run 007 (release 1.0, commit 0869c42), whose database
 the release run 008 of commit 5efd829 rebuilt identically. Each figure
 names its run and report. Port behaviour and registers are
 specified in ``doc/interface.rst``.
+
+Release 3.2: the mends, in a new layout of each configuration
+---------------------------------------------------------------
+
+Release 3.2 mends two faults that every earlier release carries, and lays
+each configuration out anew from its mended RTL with the regular flow
+(``runs/024_release_3_2.rst``):
+
+- A power-on that releases ``core_rst_n`` on the edge that releases
+  ``div_rst_n``, as the Resets section below allows, drove ``axi_awvalid``,
+  ``axi_wvalid``, ``cpl_valid`` and ``xlt_req_valid`` from power-up state
+  for up to five core cycles. Every valid output now stays 0 until a real
+  write, request or record.
+- The answer to a translation request of a freed context reached the next
+  rank that took that context and waited on the same page, and a stale
+  request of a freed context was sent again. Such answers are now
+  discarded; a valid one still fills the cache.
+
+Nothing else changes: ports, registers, ``ID`` (the base grade reads
+``0x57424503``, grade 1g25 and the derivative ``0x57424502``), modes,
+budgets and the reset rules. The register map revision names the map, which
+the mends leave as it is, so software tells release 3.2 from earlier ones by
+its part, not by ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Replaces
+     - Abstract
+     - Views
+   * - Base grade, revision 3
+     - release 3.1
+     - release 1.2's die and 1,422 pins, shape for shape
+       (``make GRADE=r32 check-abstract-pins``)
+     - ``views/r32/`` (``scad_wbe_r32*``)
+   * - Grade 1g25, revision 2
+     - release 2.0 (2.1)
+     - the same
+     - ``views/1g25_r32/``
+   * - Compact derivative, revision 2
+     - release 3.0
+     - release 3.0's die and pins (the pin blocks of the LEF are equal)
+     - ``views/compact_r32/``
+
+Each is a new layout: cells, placement, clock trees, scan chain order and
+spare cells are its own, so reload every timing view and the scan
+description; the scan chains keep their 16 ports. The half and quarter port
+gates take a new ``core_clk`` flag (``u_clocking.divided_ready``), whose
+path to the ports is bounded like ``core_rst_n``'s (Port timing). Release
+3.1's spare-cell change does not carry over: the base grade's revision 3
+register is an ordinary scan flop, and all spares are free.
 
 Release 3.1: revision 3 on release 1.2's layout
 -----------------------------------------------

@@ -592,3 +592,34 @@ signoff-compact`` runs the scan shift and four-state reset benches on it
 with their bad cases (14,482 scan flops in 16 chains, 64 bits through
 each), proves it equal to the RTL (``equiv-final``), and sign-off runs the
 gate-level bench on it. CI proves its placed netlist equal to the RTL.
+
+Release 3.2
+-----------
+
+Release 3.2 mends two faults in every copy that ships, with tests that
+fail on the RTL before the mends (``tb/README.rst``, Release 3.2). Each
+configuration runs them through sign-off's bench on RTL and netlists, and
+``make GRADE=NAME premend`` runs them on its RTL with the RTL patch taken
+back, where each new test fails on its own check and every other run
+passes, on all three copies.
+
+- Power-on with ``core_rst_n`` released with ``div_rst_n``: in two states
+  from all-ones and random power-up values (the regs and contract runs), and
+  in the four-state reset run, which now releases both on one edge and
+  requires the valid outputs known 0 from that edge. The old RTL drove
+  ``axi_awvalid``, ``axi_wvalid``, ``xlt_req_valid`` and ``cpl_valid`` in 17
+  of 24 random power-up states and left them unknown in four states for
+  five cycles. From all-zero registers, which sign-off's runs start from
+  unless told otherwise, the old RTL passes.
+- A freed context's answers (``freed_fault``, ``freed_stale``): the old RTL
+  gave the next rank on the context the freed rank's fault in 7 of 10
+  timings and sent a stale request again in 5 of 5.
+- The new bound on ``u_clocking.divided_ready`` rests on its changing only
+  with the divided enables or ``core_rst_n`` at 0; ``make divided-gate``
+  asserts that at eight random power-up states, and reports a run that
+  holds ``half_open`` open.
+
+The four-state reset run keeps its 8-cycle window for the ready outputs;
+the later release of ``core_rst_n`` that it ran before is left to the
+two-state runs without ``power_on``, which release ``core_rst_n`` five or
+more cycles after ``div_rst_n``.
