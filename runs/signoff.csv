@@ -44,6 +44,21 @@ scad_wbe_1g25_r21,setup_slack_ns,0.022457
 scad_wbe_1g25_r21,synth_cells,55121
 scad_wbe_1g25_r21,timed_endpoints,96126
 scad_wbe_1g25_r21,wire_length_um,443621
+scad_wbe_1g25_r32,bench_cycles_per_chunk,7.986
+scad_wbe_1g25_r32,bench_interleaved_cycles_per_chunk,8.844
+scad_wbe_1g25_r32,cell_area_um2,10453.7
+scad_wbe_1g25_r32,core_area_um2,31022.4
+scad_wbe_1g25_r32,die_area_um2,32594.2
+scad_wbe_1g25_r32,excepted_endpoints,360
+scad_wbe_1g25_r32,exceptions,21
+scad_wbe_1g25_r32,hold_slack_ns,0.005183
+scad_wbe_1g25_r32,max_delays_ns,17.4
+scad_wbe_1g25_r32,period_ns,0.8
+scad_wbe_1g25_r32,power_mw,76.3134
+scad_wbe_1g25_r32,setup_slack_ns,0.039191
+scad_wbe_1g25_r32,synth_cells,55784
+scad_wbe_1g25_r32,timed_endpoints,96246
+scad_wbe_1g25_r32,wire_length_um,444089
 scad_wbe_compact,bench_cycles_per_chunk,7.986
 scad_wbe_compact,bench_interleaved_cycles_per_chunk,8.75
 scad_wbe_compact,cell_area_um2,9701.23
