@@ -119,3 +119,18 @@ scad_wbe_r31,setup_slack_ns,0.059728
 scad_wbe_r31,synth_cells,51150
 scad_wbe_r31,timed_endpoints,92685
 scad_wbe_r31,wire_length_um,427665
+scad_wbe_r32,bench_cycles_per_chunk,7.986
+scad_wbe_r32,bench_interleaved_cycles_per_chunk,8.762
+scad_wbe_r32,cell_area_um2,9928.09
+scad_wbe_r32,core_area_um2,31022.4
+scad_wbe_r32,die_area_um2,32594.2
+scad_wbe_r32,excepted_endpoints,360
+scad_wbe_r32,exceptions,21
+scad_wbe_r32,hold_slack_ns,0.004952
+scad_wbe_r32,max_delays_ns,17.6667
+scad_wbe_r32,period_ns,0.888889
+scad_wbe_r32,power_mw,70.513
+scad_wbe_r32,setup_slack_ns,0.029683
+scad_wbe_r32,synth_cells,51193
+scad_wbe_r32,timed_endpoints,92808
+scad_wbe_r32,wire_length_um,430794
