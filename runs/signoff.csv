@@ -74,6 +74,21 @@ scad_wbe_compact,setup_slack_ns,0.028262
 scad_wbe_compact,synth_cells,51062
 scad_wbe_compact,timed_endpoints,92682
 scad_wbe_compact,wire_length_um,446246
+scad_wbe_compact_r32,bench_cycles_per_chunk,7.986
+scad_wbe_compact_r32,bench_interleaved_cycles_per_chunk,8.75
+scad_wbe_compact_r32,cell_area_um2,9865.6
+scad_wbe_compact_r32,core_area_um2,26244.2
+scad_wbe_compact_r32,die_area_um2,27691.5
+scad_wbe_compact_r32,excepted_endpoints,360
+scad_wbe_compact_r32,exceptions,21
+scad_wbe_compact_r32,hold_slack_ns,0.005211
+scad_wbe_compact_r32,max_delays_ns,17.6667
+scad_wbe_compact_r32,period_ns,0.888889
+scad_wbe_compact_r32,power_mw,70.7213
+scad_wbe_compact_r32,setup_slack_ns,0.008013
+scad_wbe_compact_r32,synth_cells,51325
+scad_wbe_compact_r32,timed_endpoints,92802
+scad_wbe_compact_r32,wire_length_um,451060
 scad_wbe_eco,bench_cycles_per_chunk,7.986
 scad_wbe_eco,bench_interleaved_cycles_per_chunk,8.75
 scad_wbe_eco,cell_area_um2,9814.25
