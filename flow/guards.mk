@@ -36,7 +36,7 @@ check-guards-bad: $(PNR_DIR)/3_scan_swap.odb
 	    *) echo "$$name: cannot apply a $$case case to $$edits"; exit 1;; \
 	  esac; \
 	  cmp -s $$original $$edited && { echo "$$name: the case changes nothing"; exit 1; }; \
-	  if MODE=func PNR_RESULTS=$$dir PNR_NETLIST=$(SYNTH_NETLIST) PNR_SDC=$$dir/func.sdc \
+	  if MODE=func GRADE=$(SDC_GRADE) PNR_RESULTS=$$dir PNR_NETLIST=$(SYNTH_NETLIST) PNR_SDC=$$dir/func.sdc \
 	      PNR_SHIFT_SDC=$$dir/shift.sdc taskset -c $(PNR_CPUS) $(PNR_SCRIPT) $$dir/flow/$$stage.tcl \
 	      > $$dir/$$stage.log 2>&1; then \
 	    echo "$$name: accepted by $$stage"; exit 1; \
