@@ -229,3 +229,12 @@ record check holds later runs to it.
      - 0
      - 0
      - 9,815
+   * - `024 <024_release_3_2.rst>`_
+     - 02c4eda (release 3.2)
+     - the mends laid out anew in the three configurations: base grade (first at the 360 ps aim, over the insertion cap; kept at 350 ps; SRAM drivers at their pins tried, not kept), grade 1g25, compact; record runs (SIGNOFF PASS each); clean-clone rebuild to the hashes
+     - +29.7 (base), +39.2 (1g25), +8.0 (compact)
+     - 0
+     - +4.95 (base, shift), +5.2 (1g25, compact), FF
+     - 0
+     - 0
+     - 9,928 / 10,454 / 9,866
